@@ -1,0 +1,40 @@
+# ==============================================================================
+# ldu_bank.toml : sign-off configuration of the cache bank partition
+# ==============================================================================
+
+include = "signoff/ldu_bank.limits.toml"
+design  = "designs/ldu_bank.json"
+
+[files]
+synth = "build/ldu_bank/synth/ldu_bank.v"
+def   = "build/ldu_bank/final/6_final.def"
+gds   = "build/ldu_bank/final/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/ldu_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ldu_bank.shift.sdc"]
+
+# Macros and their own models
+[[macro]]
+name  = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.sv"]
+
+# Scan chains
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after the first global placement"
