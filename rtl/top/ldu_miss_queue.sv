@@ -1,0 +1,207 @@
+// =============================================================================
+// ldu_miss_queue.sv : in-order wait queue of load misses and stores
+// =============================================================================
+
+module ldu_miss_queue
+  import ldu_pkg::*;
+#(
+  parameter int CONFLICT_LOADS = 4,
+  parameter int ITEM_W         = 41
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+
+  input  logic [3:0]          bank_rsp_valid,
+  input  logic [4*3-1:0]      bank_rsp_op,
+  input  logic [3:0]          bank_rsp_hit,
+  input  logic [4*6-1:0]      bank_rsp_dest,
+  input  logic [4*SET_W-1:0]  bank_rsp_set,
+  input  logic [4*TAG_W-1:0]  bank_rsp_tag,
+  input  logic [4*BYTE_W-1:0] bank_rsp_byte,
+  input  logic [4*3-1:0]      bank_rsp_size,
+  input  logic [3:0]          bank_rsp_signed,
+  input  logic [4*SEQ_W-1:0]  bank_rsp_seq,
+
+  output logic [3:0]          install_seen,
+  output logic                arrival_any,
+
+  output logic [1:0]          head_valid,
+  output logic [ITEM_W-1:0]   head0,
+  output logic [ITEM_W-1:0]   head1,
+  input  logic [1:0]          pop_count,
+
+  output logic                empty,
+  output logic                ld_hold
+);
+
+  // ---------------------------------------------------------------------------
+  // Sizes
+  // ---------------------------------------------------------------------------
+
+  // Loads that can still arrive when ld_hold rises: two for each of the nine
+  // edges from I0 to the queue write (I0, A1, B2 to B6, capture, and the cycle
+  // before ld_stall takes effect), plus the loads parked in the conflict queue.
+  localparam int LOADS_IN_FLIGHT = 2 * 9 + CONFLICT_LOADS;
+  localparam int LOAD_MARGIN     = 2;
+  localparam int DEPTH           = LOADS_IN_FLIGHT + STORE_SLOTS + LOAD_MARGIN;
+  localparam int PTR_W           = $clog2(DEPTH);
+  localparam int COUNT_W         = $clog2(DEPTH + 1);
+
+  typedef struct packed {
+    logic              is_store;
+    logic [LINE_W-1:0] line;
+    logic              word;
+    logic              sign_ext;
+    logic [2:0]        size;
+    logic [BYTE_W-1:0] offset;
+    logic [5:0]        dest;
+  } miss_item_t;
+
+  function automatic logic [PTR_W-1:0] wrap(input logic [PTR_W:0] position);
+    wrap = (position >= (PTR_W+1)'(DEPTH)) ? PTR_W'(position - (PTR_W+1)'(DEPTH)) : PTR_W'(position);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Capture of the bank responses
+  // ---------------------------------------------------------------------------
+
+  logic [3:0]       arrival_valid;
+  logic [1:0]       arrival_age [4];
+  miss_item_t       arrival_item [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_valid <= '0;
+      install_seen  <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        arrival_valid[b] <= bank_rsp_valid[b]
+                            && ((bank_rsp_op[3*b +: 3] == OP_LOAD && !bank_rsp_hit[b])
+                                || bank_rsp_op[3*b +: 3] == OP_STORE);
+        install_seen[b]  <= bank_rsp_valid[b] && bank_rsp_op[3*b +: 3] == OP_INSTALL;
+      end
+    end
+  end
+
+  // Payload, no reset
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      arrival_age[b]           <= bank_rsp_seq[SEQ_W*b+4 +: 2];
+      arrival_item[b].is_store <= bank_rsp_op[3*b +: 3] == OP_STORE;
+      arrival_item[b].line     <= {bank_rsp_tag[TAG_W*b +: TAG_W], bank_rsp_set[SET_W*b +: SET_W], b[1]};
+      arrival_item[b].word     <= b[0];
+      arrival_item[b].sign_ext <= bank_rsp_signed[b];
+      arrival_item[b].size     <= bank_rsp_size[3*b +: 3];
+      arrival_item[b].offset   <= bank_rsp_byte[BYTE_W*b +: BYTE_W];
+      arrival_item[b].dest     <= bank_rsp_op[3*b +: 3] == OP_STORE
+                                  ? {3'b000, bank_rsp_seq[SEQ_W*b+1 +: 3]}
+                                  : bank_rsp_dest[6*b +: 6];
+    end
+  end
+
+  assign arrival_any = |arrival_valid;
+
+  // ---------------------------------------------------------------------------
+  // Order of the arrivals
+  // ---------------------------------------------------------------------------
+
+  // An arrival goes behind every arrival of its cycle with a lower age
+  logic [1:0] arrival_rank [4];
+  logic [2:0] arrival_count;
+  logic [2:0] arrival_loads;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      arrival_rank[b] = 2'd0;
+      for (int other = 0; other < 4; other++) begin
+        if (other != b && arrival_valid[other] && arrival_age[other] < arrival_age[b]) begin
+          arrival_rank[b] = arrival_rank[b] + 2'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    arrival_count = '0;
+    arrival_loads = '0;
+    for (int b = 0; b < 4; b++) begin
+      arrival_count = arrival_count + 3'(arrival_valid[b]);
+      arrival_loads = arrival_loads + 3'(arrival_valid[b] && !arrival_item[b].is_store);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Queue storage
+  // ---------------------------------------------------------------------------
+
+  miss_item_t          slots [DEPTH];
+  logic [PTR_W-1:0]    head;
+  logic [PTR_W-1:0]    tail;
+  logic [COUNT_W-1:0]  count;
+  logic [COUNT_W-1:0]  load_count;
+  logic [COUNT_W-1:0]  count_next;
+  logic [COUNT_W-1:0]  load_count_next;
+  logic [2:0]          popped_loads;
+  miss_item_t          item0;
+  miss_item_t          item1;
+
+  assign item0 = slots[head];
+  assign item1 = slots[wrap({1'b0, head} + 1'b1)];
+
+  assign head_valid[0] = count != '0;
+  assign head_valid[1] = count > COUNT_W'(1);
+  assign head0         = item0;
+  assign head1         = item1;
+  assign empty         = count == '0;
+
+  always_comb begin
+    popped_loads = '0;
+    if (pop_count != 2'd0 && !item0.is_store) begin
+      popped_loads = popped_loads + 3'd1;
+    end
+    if (pop_count == 2'd2 && !item1.is_store) begin
+      popped_loads = popped_loads + 3'd1;
+    end
+  end
+
+  assign count_next      = count + COUNT_W'(arrival_count) - COUNT_W'(pop_count);
+  assign load_count_next = load_count + COUNT_W'(arrival_loads) - COUNT_W'(popped_loads);
+
+  always_ff @(posedge clk) begin
+    for (int position = 0; position < DEPTH; position++) begin
+      for (int b = 0; b < 4; b++) begin
+        if (arrival_valid[b] && wrap({1'b0, tail} + (PTR_W+1)'(arrival_rank[b])) == PTR_W'(position)) begin
+          slots[position] <= arrival_item[b];
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pointers and hold
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head       <= '0;
+      tail       <= '0;
+      count      <= '0;
+      load_count <= '0;
+      ld_hold    <= 1'b1;
+    end else begin
+      head       <= wrap({1'b0, head} + (PTR_W+1)'(pop_count));
+      tail       <= wrap({1'b0, tail} + (PTR_W+1)'(arrival_count));
+      count      <= count_next;
+      load_count <= load_count_next;
+      ld_hold    <= load_count_next > COUNT_W'(DEPTH - STORE_SLOTS - LOADS_IN_FLIGHT);
+    end
+  end
+
+  // Stores never take more than their buffer slots, so the load reserve holds
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (32'(count) + 32'(arrival_count) <= DEPTH + 32'(pop_count));
+    end
+  end
+
+endmodule
