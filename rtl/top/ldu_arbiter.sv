@@ -345,7 +345,9 @@ module ldu_arbiter
   assign in_gnt = idle & inst_read_ready & ~(head_ready & ~inst_first);
   assign st_any = |st_gnt;
 
-  assign done_next = (wr_gnt & rmw_install) | inst_drop_open | inst_drop_read;
+  // An install taken down while its read half is open still gets its done
+  // pulse, because the back end has seen or may yet see the bank response.
+  assign done_next = (wr_gnt & rmw_install) | inst_drop_open | inst_drop_read | inst_gone;
 
   // ---------------------------------------------------------------------------
   // Sequence numbers: rank of age among the operations granted together
