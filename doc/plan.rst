@@ -1,0 +1,994 @@
+#########################
+Tilapia-LDU Specification
+#########################
+
+Tilapia-LDU is the load unit and 128 KB L1 data cache of one core of a media
+VLIW DSP. It is built in ASAP7 for a 937.5 MHz clock (1066.67 ps). In every
+cycle it takes up to two loads from the issue stage and one store from the
+store unit. Hits return in eight cycles, misses stay outstanding in a miss
+file, and fills are written into the register file out of order through a
+dedicated fill port. A scoreboard stalls the issue stage on the use of a
+pending register. The Tilapia-LDU requirements hold over this document. The
+ports, registers, protocols and collisions are specified in the Tilapia-LDU
+Interface.
+
+=====================
+1 Design overview
+=====================
+
+The unit has two levels. The cache bank is one partition, ``ldu_bank``, which
+is hardened once and placed four times. The top level, ``tilapia_ldu``, holds
+the rest of the logic in a spine that runs from west to east between the
+banks. The banks are interleaved on 32-byte words, so two loads to different
+banks can both be served in one cycle.
+
+The units of the design and their places are listed in the following table.
+
+=====================  ===============  ===============================================
+Unit                   Place            Function
+=====================  ===============  ===============================================
+issue registers        spine, west      capture of both load slots, the store and the
+                                        scoreboard specifiers (I0)
+scoreboard             spine, west      one pending bit per register, stall-on-use check
+address generation     spine, west      ``base + offset``, alignment, bank decode
+arbiter                spine, west      conflict queue, store queue, bank grants, A1
+                                        request registers
+return crossbar        spine, west      four bank outputs to two write ports (R7, R8)
+register block         spine, middle    configuration, status, error and event counters
+miss unit              spine, east      wait queue, miss file, store write buffer, fill
+                                        macros, fill staging, L2 link registers
+cache bank (x4)        2 x 2 around     tags, data, check bits, way select, correction,
+                       the spine        subword extract, read-modify-write
+=====================  ===============  ===============================================
+
+A load is taken in a cycle in which the issue stage can issue its bundle. Its
+address is formed and decoded in cycle 1, and the arbiter grants it its bank.
+The bank reads all four ways of data, check bits and tags, selects the way that
+hits, corrects a single-bit error and extracts the addressed bytes. The result
+returns through the crossbar to one of the two hit write ports ``rf0`` and
+``rf1``. A load that misses goes on to the miss file at the east end, which
+merges it with other loads of its line or sends a new read to the L2. When the
+four beats of the line have arrived, the line is installed in its two banks and
+every merged load is written through ``rff``.
+
+A store is written into the cache if its line is present and is always written
+through to the L2 over the same link that carries the line reads, so that
+stores and reads reach the L2 in the order in which they were taken. The cache
+allocates nothing on a store miss.
+
+The size of the design is set by the Tilapia-LDU requirements at about 100,000
+cells as placed, 21,000 in each bank and 16,000 at the top, with 58 SRAM
+macros.
+
+===============================
+2 Addressing and memories
+===============================
+
+2.1 Addresses
+-------------
+
+Byte addresses are 30 bits wide, which covers a 1 GiB data space. The effective
+address of a load is the low 30 bits of ``base + offset``, added in 32 bits,
+with its low ``size`` bits then cleared, so that an access of 2\ :sup:`size`
+bytes is aligned down to its size. Sizes 0 to 5 give 1 to 32 bytes, and the
+reserved codes 6 and 7 act as 5. A store addresses one 32-byte word and carries
+a byte enable for each of its bytes.
+
+Lines are 64 bytes long, so each line spans two banks. The address fields are
+given in the following table.
+
+========  ===========  ===============================================
+Field     Bits         Use
+========  ===========  ===============================================
+byte      A[4:0]       byte within a 32-byte word
+bank      A[6:5]       bank 0 to 3 (A[5] is the word within the line)
+set       A[14:7]      one of 256 sets in a bank
+tag       A[29:15]     15-bit tag
+line      A[29:6]      miss-file and L2 line address
+========  ===========  ===============================================
+
+The words of a line with A[6] = 0 are held by banks 0 and 1, and those with
+A[6] = 1 by banks 2 and 3. Each line therefore has one word in a west bank and
+one in an east bank.
+
+2.2 Memories
+------------
+
+Every memory is a macro of the kit behind a wrapper of the project. The macros
+are listed in the following table.
+
+====================  =========  ==================================================  ===================
+Macro                 Count      Organisation                                        Wrapper
+====================  =========  ==================================================  ===================
+fakeram_256x128       8 a bank   way w, low or high 16 bytes of the word, row = set  ``ldu_sram_data``
+fakeram7_256x32       4 a bank   way w, four granules of 8 check bits, row = set     ``ldu_sram_check``
+fakeram7_128x64       2 a bank   set[7] selects the macro, row = set[6:0], four      ``ldu_sram_tag``
+                                 ways of {valid, tag} in 16 bits each
+fakeregfile_128x64    2 at top   bits 63:0 or 127:64 of a fill beat, row = entry     ``ldu_sram_fill``
+                                 x 4 + beat
+====================  =========  ==================================================  ===================
+
+That is 56 macros in the banks and 2 at the top, 58 in all. A bank holds
+4 ways x 256 sets x 32 bytes, which is 32 KB, and the four banks hold 128 KB.
+None of the macros has a write mask, so every write replaces a whole row, and
+the bank writes tags and data through a read-modify-write buffer. The fill
+macros have one read and one write port and hold 32 lines, which is more than
+the largest accepted entry count.
+
+The kit ships no model for fakeram7_128x64 and a model with the wrong ports for
+fakeregfile_128x64, so the project writes a model of each of the four macros.
+These models replace a row on a write and do not forward write data to the read
+port.
+
+2.3 Check bits
+--------------
+
+Every 64-bit granule of a word (granule g is bits 64g+63:64g) carries 8 check
+bits of a (72,64) SEC-DED Hsiao code, held in byte g of the check-bit row of
+its way. Bit j of the 72-bit codeword is data bit j for j below 64 and check
+bit j-64 above. The syndrome is the XOR of the stored and the recomputed check
+bits, so a syndrome of zero means no error.
+
+The parity-check matrix is fixed as follows, and the bench computes syndromes
+from the same definition.
+
+* Data bits 0 to 55 have as their columns the 56 patterns of weight three, in
+  ascending order of their value.
+* Data bit 56+i (i from 0 to 7) has the complement of the pattern with bits i,
+  (i+1) mod 8 and (i+3) mod 8 set, which has weight five.
+* Check bit k has the unit column with bit k set.
+
+Every column is distinct and of odd weight, and every check bit covers 26 data
+bits. A syndrome equal to a column names the single bit in error, which is
+corrected. Any other nonzero syndrome is uncorrectable. A granule written back
+as uncorrectable has its fresh check bits XORed with 0x03, which gives a
+syndrome of weight two.
+
+2.4 Load result
+---------------
+
+The 2\ :sup:`size` bytes at the aligned address are placed in the low bits of
+the 256-bit result, the lowest address in bits 7:0. The bits above are copies
+of the top bit of the loaded value when ``signed`` is 1 and zero otherwise. A
+32-byte load returns the whole word.
+
+=====================
+3 Load pipeline
+=====================
+
+The load-hit latency is eight cycles for every bank, counted from the issue
+input register to the register-file write register, because the compiler
+schedules on it. Cycle n is the clock period that ends at rising edge n, and a
+transfer taken in cycle n is sampled at edge n. The cycles of a hit are listed
+in the following table, each ending in the register named.
+
+=====  ================  ===================================================  ===================================
+Cycle  Place             Work                                                 Register at its end
+=====  ================  ===================================================  ===================================
+0      top, west edge    capture                                              I0, issue input
+1      top, spine west   address generation, bank decode, arbitration         A1, one request register per bank
+2      top to bank       wire to the bank port                                B2, bank input
+3      bank              fan-out of set and controls to the 14 macros         macro inputs (B3)
+4      bank              SRAM read, tag compare                               B4, four ways of data and check
+                                                                              bits, hit vector
+5      bank              way select, syndrome                                 B5
+6      bank              correction, subword extract, sign or zero extension  B6, bank output
+7      bank to top       4-to-2 return crossbar                               R7 (spine west), miss-file stage
+                                                                              input (spine east)
+8      top, west edge    drive to the port                                    R8, ``rf0`` and ``rf1``
+=====  ================  ===================================================  ===================================
+
+A load taken at edge n is in I0 from edge n and in R8 from edge n+8. It is
+therefore on ``rf0`` or ``rf1`` during cycle n+9, and the register file samples
+it at edge n+9. A request on the bank's ``req_`` ports during cycle m gives its
+response on ``rsp_`` during cycle m+5 for every operation (``BANK_LATENCY`` = 5).
+
+The ways are registered before way select, so the tag compare does not gate
+the 288-bit data path in the SRAM cycle. The arbiter grants at most one
+operation per bank and at most two loads per cycle, and gives each granted load
+a return lane. Because every bank has the same latency, the loads granted in
+one cycle reach R7 together, and the crossbar never has more than two results.
+A load that loses arbitration waits in the conflict queue, which holds four
+loads, and completes later than eight cycles. ``ld_stall`` is driven from a
+register and rises early enough that no taken load is ever dropped.
+
+The middle of the spine carries repeated buses only. No register stage is placed
+on the hit path between A1 and R7 outside the banks.
+
+=====================================
+4 Ordering and bank operations
+=====================================
+
+4.1 Order
+---------
+
+Accesses are ordered by the cycle in which each is taken at its port, and in
+one cycle the loads come before the store. The arbiter keeps that order for each
+bank by the following rules.
+
+* No store is granted ahead of an older load to the same bank.
+* No load is granted ahead of an older store to the same 32-byte word.
+* Stores are granted in the order in which they were taken. The store queue at
+  A1 holds three stores in taking order.
+
+Loads, stores and fills to other words may pass one another. The order of the
+operations granted in one cycle is carried to the miss file in the sequence
+field of the bank request (``req_seq``).
+
+4.2 Bank operations
+-------------------
+
+The arbiter issues five operations to a bank. They are given in the following
+table.
+
+===========  ============================================  =====================================================
+Operation    Reads                                         Writes
+===========  ============================================  =====================================================
+LOAD         tags, four ways of data and check bits        nothing
+STORE        as LOAD, always checked and corrected         nothing (read half of a read-modify-write)
+INSTALL      tags                                          nothing (read half of a read-modify-write)
+WRITE        nothing                                       the open read-modify-write of the bank
+CLEAR        nothing                                       zeros into row set[6:0] of both tag macros
+===========  ============================================  =====================================================
+
+STORE and INSTALL are read-modify-writes, each granted as a read half and later
+as a WRITE. The bank holds the merged word, its check bits and, for an INSTALL,
+the new tag row in its one read-modify-write buffer.
+
+4.3 Read-modify-write rules
+---------------------------
+
+The rules below keep one read-modify-write per bank and keep it off the loads
+as far as possible.
+
+* From the grant of a STORE or INSTALL read half until its WRITE is granted or
+  the INSTALL is cancelled, no other STORE or INSTALL is granted to that bank
+  and no load to that set (the blocked set). Loads to other sets of the bank
+  continue.
+* A WRITE is granted at least ``RMW_WRITE_GAP`` = 5 cycles after its read half.
+* A load wants a bank cycle when it could be granted in it. A load that waits
+  for a blocked set does not want the cycle.
+* Read halves and WRITEs are granted only in a bank cycle that no load wants.
+  At peak two banks are idle in every cycle, so they normally find one at once.
+* A STORE half that has been ready for 16 cycles is granted in the next cycle of
+  its bank, ahead of loads. A STORE WRITE is also granted ahead of loads when a
+  load waits for its blocked set.
+* An INSTALL is never forced, because a forced install would stall bundles that
+  depend on no miss. It is cancelled instead when one of its halves has been
+  ready for 16 cycles, when a load wants its blocked set, or when a store to its
+  word is between its A1 grant and the miss file (section 5.3). A cancelled
+  INSTALL leaves its word uncached, and the loads of its entry still complete
+  through ``rff``.
+
+4.4 Stores
+----------
+
+A STORE writes only on a hit, into the way that hits, with fresh check bits.
+Its read always checks and corrects all four granules, whatever the control
+register says, so a single-bit error is never written back with valid check
+bits. The store's enabled bytes are merged into the corrected word. A granule
+that cannot be corrected is written back with the poisoned code of section 2.3,
+so it still reads as uncorrectable, and every error that the read finds is
+reported. A store with no enabled byte is taken and performs nothing.
+
+Every store taken is also written through to the L2, hit or miss, as one write
+flit for each 16-byte half that has an enabled byte. The store's data waits in
+the store write buffer at the east end, which has 8 slots (``STORE_SLOTS``),
+until the store reaches the miss-file stage.
+
+4.5 Installs
+------------
+
+An INSTALL writes one 32-byte word, its check bits and its tag into one bank. It
+reads the set's tag row first. If the line is already present in that bank, it
+writes nothing, because that copy already holds every later store. Otherwise
+its WRITE takes the lowest invalid way, or else the way of the bank's 2-bit
+round-robin victim counter, which then advances. The counter advances only on
+a WRITE that uses it. A line can therefore never be present twice in one bank.
+
+4.6 Clears
+----------
+
+CLEAR writes a row of zeros into both tag macros of a bank, which invalidates
+sets r and r+128 at once. Each bank runs the 128 CLEARs of its rows in 128
+consecutive cycles, all four banks together. CLEARs run only after reset and
+during invalidate-all (section 7.3).
+
+==========================
+5 Misses and fills
+==========================
+
+5.1 Miss file
+-------------
+
+A load that misses leaves the bank with its line address and load details.
+Loads and stores reach the miss-file stage at cycle 8 in the order in which A1
+granted them, because every bank has the same pipeline. The miss file has
+``MISS_ENTRIES`` entries (section 12), and each entry sends one L2 read with its
+index as ``l2_req_id``. An entry holds its line, up to four loads (destination,
+word, byte, size and sign), the beats received and a mark for each word.
+
+A miss merges into a busy entry of its line that takes loads. An entry takes
+loads while it has fewer than four, is not draining and has no word marked. A
+miss that finds no such entry allocates a free entry. Two misses to one line
+that reach the stage in one cycle share one entry, the younger merging into the
+entry that the older allocated. A fifth load to a line, or a load to a line whose
+entry is draining or marked, allocates a second entry for the line, whose read
+follows the first.
+
+5.2 Wait queue
+--------------
+
+Misses that find no entry free wait in an in-order wait queue, and every store
+passes through the same queue so that it stays behind the older misses. The
+queue must take every load that can still arrive after ``ld_hold`` rises, so
+that ``ld_stall`` never throttles hits while entries are free. The loads that
+can arrive after the back end's state is registered are counted in the
+following table.
+
+=================================================================  ================
+Source                                                             Loads
+=================================================================  ================
+I0, A1, B2 to B6 and the miss-file capture register (8 edges)      16
+loads taken in the cycle before ``ld_stall`` takes effect           2
+conflict queue                                                     4
+=================================================================  ================
+
+That is 22 loads. The queue also holds up to ``STORE_SLOTS`` = 8 stores, since a
+store holds its buffer slot from the cycle in which it is taken until its write
+flits leave. Two more places are kept as margin, so the depth is
+22 + 8 + 2 = 32 operations. ``ld_hold`` is registered and is high in the cycle
+after one in which more than 2 loads would be left in the queue. The front end
+ORs it into the ``ld_stall`` register. The RTL is held to the following
+statements.
+
+* The wait queue never overflows.
+* ``ld_hold`` is low in every cycle that follows a cycle in which a miss entry
+  is free and no load waits in the queue.
+
+5.3 Stores at the miss-file stage
+---------------------------------
+
+At the miss-file stage a store releases its L2 write behind every older read
+and marks the word of each entry of its line. The mark is set when the store
+leaves the wait queue. A marked entry installs nothing in the store's bank and
+takes no more loads, so a later load to that line allocates a new entry, whose
+read follows the write. Its loads, all older than the store, complete with the
+fill data, which is the data that they must see.
+
+An INSTALL of a word must not be performed when a store to that word was
+granted at A1 after the load that allocated the entry, because the fill then
+lacks the store. Holding the INSTALL could deadlock a store that waits in the
+queue for the entry, so the INSTALL is cancelled instead. Three windows cover a
+store from A1 onwards without a gap.
+
+* While a store is between its A1 grant and the back end, the front end grants
+  no INSTALL read half for the same bank, set and tag, and cancels the INSTALL.
+  This window ends no earlier than the first cycle in which the back end's
+  install request reflects the store, so the two windows overlap.
+* While a store waits in the wait queue, the back end withdraws, or never
+  raises, an install request for its word, and counts the install as done on
+  the front end's cancellation pulse.
+* From the cycle in which the store leaves the queue, its mark keeps the entry
+  from installing the word.
+
+An INSTALL whose read half was granted before the store's A1 grant cannot be
+overtaken, because the store needs the bank's read-modify-write buffer. The
+store then finds the installed line and updates it. The property that the
+models and the bench check is that no INSTALL WRITE writes a word absent from
+its bank when a STORE to that word was granted at A1 after the A1 grant of the
+load that allocated the entry.
+
+5.4 Fills
+---------
+
+Fill beats carry their entry and beat number and may arrive in any order and
+interleaving. Each beat is written into the fill macros in the cycle after it
+is taken, and its credit is returned (section 5.5). When an entry has all four
+beats, its line is read out into the 512-bit staging register, four rows in
+four cycles. Two INSTALL requests then go to the line's banks, and each merged
+load is extracted, extended and written through ``rff``, one per cycle. The
+entry is freed when both installs are done or cancelled and every load is
+written. The pending bit of each ``rff`` write is announced one cycle ahead from
+a register beside the scoreboard.
+
+5.5 L2 link
+-----------
+
+The L2 link carries line reads and write-through stores in one order, which
+is the order in which their loads and stores reached the miss-file stage.
+Credits are counted in both directions. The unit holds a request credit for
+each flit that it sends, and the L2 holds a fill credit for each beat. The
+unit's request-credit counter starts at zero after reset, and the L2 may give
+up to 16 credits.
+
+After tag initialisation the unit returns ``FILL_CREDITS`` = 8 fill credits, one
+in each cycle, and then one for each beat that it takes. The credit of a beat
+taken at edge t is returned in cycle t+3 at the latest. A credit then travels a
+loop of five cycles when the L2 registers it on arrival and drives the next
+beat from a register, so 8 credits keep one beat in every cycle with 3 cycles to
+spare for the L2's own delay. The L2 returns its request credits only after it
+has seen the first fill credit, so no credit is sent to a counter that is still
+in reset.
+
+=====================
+6 Scoreboard
+=====================
+
+A pending bit is kept for each of the 64 vector registers. A bit is set for
+every load taken, hit or miss, and is cleared at the edge after which its
+write appears on ``rf0``, ``rf1`` or ``rff``. A bundle issues in a cycle in
+which ``ld_stall`` and ``sb_stall`` are both low, and its loads are taken in
+that cycle.
+
+In every cycle the core presents on ``sb_`` the 12 source and 4 destination
+specifiers of the bundle that will wait to issue in the next cycle. The unit
+takes them in every cycle in which ``ld_stall`` and ``sb_stall`` are both low,
+and otherwise checks again the specifiers that it last took. The check runs in
+the cycle of taking, against the pending bits as they will stand after its
+edge. These include the loads taken in that cycle and the writes that will
+appear on the three write ports in the next cycle, which are known from R7 and
+from the announce register. The result is registered and drives ``sb_stall`` in
+the next cycle, the cycle in which that bundle would issue.
+
+The check gets the 604.67 ps that the 430 ps input budget leaves in the cycle,
+less the setup of its register, and ``sb_stall`` leaves a register. The loads
+taken in the cycle are compared with the specifiers directly, beside the path
+through the pending bits. Destination specifiers are checked too, because a
+later write to a pending register would otherwise be overwritten by the fill.
+Two loads of one bundle to one destination are legal. Slot 1 is performed and
+slot 0 is dropped.
+
+A load taken at edge n clears its bit at edge n+8. A bundle that reads its
+destination can therefore be taken at edge n+9, nine cycles after the load's
+own, without a stall.
+
+===========================================
+7 Configuration, errors and reset
+===========================================
+
+7.1 Register block
+------------------
+
+The register port holds identification, control, status, two saturating error
+counters, the last error's bank, set, way, granule and syndrome, error
+injection, and counters of loads, hits, misses, merges and conflicts. Unused
+addresses read zero and are acknowledged. The map is given in the Tilapia-LDU
+Interface, section 3.
+
+7.2 Errors
+----------
+
+An error event is one bank access with one or more granules in error. Loads
+with correction enabled and every STORE read half are checked. An event is
+uncorrectable if any granule is. A load with an uncorrectable error is written
+with its data as read and ``werr`` set. A load with correction disabled is not
+checked, reports nothing and returns the data as stored. The cache is not
+scrubbed, so a correctable error is reported on every load that reads it.
+
+Error injection flips one bit, or two adjacent bits, of the codeword of chosen
+granules in every STORE and INSTALL WRITE of chosen banks, so that the
+correction paths can be tested from the register port.
+
+7.3 Invalidate-all
+------------------
+
+A write of invalidate-all is acknowledged at once. It raises ``ld_stall``, waits
+until the pipeline, the conflict queue, the wait queue and every miss entry with
+its installs have drained and no operation has been granted for 10 cycles, and
+then runs the 128 CLEAR cycles. A status bit
+shows that it has finished. A wait for an empty miss file alone could last for
+ever under a stream of misses, which is why new loads are stopped first.
+
+Stores taken during invalidate-all still complete. Those granted before the
+drain ends are performed as usual, and the rest are held at A1 until the CLEARs
+end, so no store meets a CLEAR. Every store reaches the L2 in order, and no line
+is present in the cache when the status bit sets.
+
+7.4 Reset
+---------
+
+``rst_n`` is synchronous and active low. It is sampled by one rank of reset
+registers, replicated by region, and every other register is reset from that
+rank. Let edge r be the first edge at which ``rst_n`` is sampled low. The rank
+is low from edge r, and all other logic is reset at edge r+1 and leaves reset
+together. The port handshake registers (``ld_stall``, ``st_stall``,
+``sb_stall``, ``reg_ack``, ``reg_irq``, ``l2_req_valid``, ``l2_fill_credit``,
+``rf0_wen``, ``rf1_wen`` and ``rff_wen``) belong to the rank and sample
+``rst_n`` themselves. They take their reset values at edge r, so no port accepts
+a transfer from cycle r+1, in which the logic behind it is being reset. A
+transfer taken in cycle r, the cycle in which ``rst_n`` first falls, is
+discarded with the rest of the work in flight.
+
+The minimum reset length is two cycles (``rst_n`` low at two consecutive
+edges). On the edge on which ``rst_n`` is first sampled high, the handshake
+registers load values computed from the logic behind them. After two low edges
+that logic has been reset at the second one, so the values loaded are those of
+the reset state. After a single low edge the logic would still hold its state
+from before reset, and a stall could fall while the tags are not yet cleared.
+Two cycles also cover the rest of the unit, since every other register is reset
+directly from the rank and none needs more than one edge to clear.
+
+After reset the tags are cleared by 128 CLEAR cycles. Until they end,
+``ld_stall``, ``st_stall`` and ``sb_stall`` are high, ``reg_ack`` and
+``l2_req_valid`` are low, and no fill credit is returned. The L2 end of the link
+is reset with ``rst_n`` and drops all of its state. There is one clock domain
+and one reset, so no part of the unit is reset alone.
+
+===================================
+8 Clocks, modes and test
+===================================
+
+8.1 Clocks and modes
+--------------------
+
+There is one clock port, ``clk``. The constraints name it differently in each
+mode, as the following table gives.
+
+=======  ============  ==========  =============  ===========  =====================
+Mode     Clock         Period      Setup unc.     Hold unc.    Case analysis
+=======  ============  ==========  =============  ===========  =====================
+func     ``core_clk``  1066.67 ps  32 ps          8 ps         ``scan_en`` = 0
+shift    ``scan_clk``  10 ns       32 ps          8 ps         ``scan_en`` = 1
+=======  ============  ==========  =============  ===========  =====================
+
+The core clock is one eighth of the 7,500 MT/s LPDDR5 rate. There is no
+asynchronous clock and no divided clock.
+
+8.2 Scan and clock gates
+------------------------
+
+Every flip-flop is a scan flip-flop. Each bank has four chains and the top four,
+so the top level has 20 chains, and ``scan_in[4b+3:4b]`` and
+``scan_out[4b+3:4b]`` are bank b's, bits 19:16 the top's own. The chains are
+stitched by location after the first global placement, and ``scan_out`` is tied
+low in the RTL. Clock gates are the kit's ICG cells behind ``ldu_clock_gate``,
+with their test enable on ``scan_en``.
+
+8.3 Clock tree
+--------------
+
+The clock enters at the west end of the spine. The top's tree runs along the
+spine to the middle of each bank's spine edge, where the bank's clock pin is.
+The top's registers on the bank ports (A1 and R7) are balanced against the
+bank's own insertion delay, so that the port budgets of section 11.2 hold in
+flat timing.
+
+Inside a bank, the SRAM clock pins are taken from an earlier branch than the
+registers that drive the SRAM inputs. The lead is at least 60 ps at the fast
+corner, measured as the hold check measures it with derates applied, which
+covers the macros' 50 ps hold and the 8 ps hold uncertainty with no delay cells.
+It is at most 150 ps at the fast corner, because the B4 registers are clocked that
+much after the SRAM and the SRAM's output must not change before their hold
+ends. The derivation is given in section 11.3.
+
+=====================
+9 Floorplan
+=====================
+
+9.1 Arrangement
+---------------
+
+The four banks sit 2 x 2 around a spine that runs west to east across the die.
+Bank 0 is north-west, bank 1 north-east, bank 2 south-west and bank 3
+south-east. North banks are placed R0 and south banks MX, so every bank has its
+ports on the edge that faces the spine. The request and response ports are in
+the west half of that edge and the clock pin in its middle.
+
+The west end of the spine holds the issue registers, the scoreboard, address
+generation, the arbiter, the A1 registers and the return crossbar. The middle
+carries the repeated request, return, write-data and miss-report buses, with no
+register stage on the hit path, and the register block beside the channel. The
+east end holds the miss unit, the two fill macros and the L2 link registers. The
+channel between the west and east banks holds only buffers and taps, and the
+register and scan ports enter through it from the south edge.
+
+The regions of the first outline are given in the following table, with the
+origin at the south-west corner of the die.
+
+==============  ==================  ==================  ===========
+Region          x (um)              y (um)              Orientation
+==============  ==================  ==================  ===========
+bank 2          0 to 205.9          0 to 160            MX
+bank 3          217.9 to 423.8      0 to 160            MX
+spine           0 to 423.8          160 to 240
+bank 0          0 to 205.9          240 to 400          R0
+bank 1          217.9 to 423.8      240 to 400          R0
+channel         205.9 to 217.9      0 to 160 and
+                                    240 to 400
+==============  ==================  ==================  ===========
+
+9.2 Bank outline
+----------------
+
+The width of the bank is set by its data macros and the tap rule. The eight
+data macros form four way pairs along the edge away from the spine. In each
+pair the low macro is mirrored (MY) to face the high macro across a logic
+channel that holds both macros' pins and that way's B4 registers. The stock tap
+rule places no tap in a row shorter than 14 um beside a macro, so each channel
+keeps rows of at least 14 um between the 2 um macro halos. The channel is
+therefore 14 + 2 x 2 = 18 um, rounded up to 18.036 um on the 0.054 um site grid.
+A way column is 2 x 16.72 + 18.036 = 51.476 um, and the bank is
+4 x 51.476 = 205.904 um wide.
+
+The check-bit macro of each way stands under its low data macro, flush with the
+column's west edge and mirrored, so its pins face the pocket that opens into the
+channel. The two tag macros stand under the high data macros of ways 1 and 2
+and face those ways' channels. Every row piece in the check-bit row is then at
+least 22 um long. The datapath and port registers fill the band along the spine
+edge.
+
+The height is set from the cells at the 54% starting utilization that the
+Tilapia-LDU requirements give. Utilization is counted as sign-off counts it, as
+the area of the cells and the macros over the core, with flip-flops at the area
+of their scan twins. The height is therefore
+
+   H = (13,362.6 um\ :sup:`2` + C) / (0.54 x 205.904 um)
+
+rounded up to the 0.27 um row, where 13,362.6 um\ :sup:`2` is the area of the
+14 macros and C is the cell area of the bank's first synthesis. It may not be
+less than the data row (84 um), the check-bit row (42 um) and a band of 16 um,
+which is 142 um. At that height C would be 2,426 um\ :sup:`2`, about
+0.116 um\ :sup:`2` a cell, and a smaller netlist would leave the bank under 54%.
+
+The first outline is 205.9 x 160 um, which holds 4,427 um\ :sup:`2` of cells at
+54% (an estimate of 0.21 um\ :sup:`2` a cell, with the scan flip-flops at
+0.3645 um\ :sup:`2`). It leaves a band of 160 - 84 - 42 = 34 um. The outline used
+is recorded in the run record of the bank's first floorplan.
+
+9.3 Spine
+---------
+
+The spine's height is set by the horizontal tracks that its buses need where
+they cross the channel. The wires that cross it with every A1 register at the
+west end are counted in the following table.
+
+======================================================================  =====  =====
+Bus                                                                     Dir    Wires
+======================================================================  =====  =====
+request fields of banks 1 and 3, without write data (2 x 49)            east   98
+write data and byte enables of banks 1 and 3 (2 x 288)                  east   576
+store address, word, enables and slot to the store write buffer         east   317
+configuration of banks 1 and 3 (2 x 14)                                 east   28
+miss reports of banks 0 and 2, responses without data (2 x 51)          east   102
+install done                                                            east   4
+hit returns of banks 1 and 3 (2 x 266)                                  west   532
+install requests with four words, set and tag                           west   1,051
+fill write and its announcement                                         west   270
+holds, store slot, idle and event counts                                west   12
+error events of banks 1 and 3 (2 x 22)                                  west   44
+total                                                                          3,034
+======================================================================  =====  =====
+
+The long buses run on M4 and M6, whose pitches are 0.048 um and 0.064 um. An
+80 um spine gives 1,667 M4 and 1,250 M6 tracks, and 70% of them (2,042) are
+planned for signals, the rest going to the grid's vias and to detours. The
+install words and the fill write (1,321 wires) enter no port on the way, so
+they may run on the top's M6 stripes over the bank rows, which give about 850
+tracks in each row (section 9.5). The remaining 1,713 wires then use 84% of the
+spine's planned tracks, and a spine of 1,713 / 25.5 = 67 um would be the least.
+The 80 um spine keeps 16% in hand, and its height is confirmed from the
+global-route congestion map.
+
+The top is 2 x 205.904 + 12 = 423.808 um wide and 2 x 160 + 80 = 400 um high
+with the first bank outline. Its height follows the bank's.
+
+9.4 Channel and taps
+--------------------
+
+The channel between the west and east banks is 12 um wide, the most that the
+Tilapia-LDU requirements allow. It carries the 117 register and scan wires from
+the south edge on M5 and M7, which have 250 and 187 tracks in it. Its rows are
+12 - 2 x 2 = 8 um long between the banks' halos, so the stock tap rule gives them
+no taps. A script of the floorplan places a tap cell in every row of the
+channel, since one tap covers an 8 um row within the 30 um tap distance. The
+project's floorplan check fails on any row piece that holds cells but no tap.
+
+9.5 M6 for the top
+------------------
+
+The bank leaves at least one third of its M6 tracks to the top. Its M6 is a
+routing blockage in stripes of 3.2 um (50 tracks) on a 9.6 um period, starting
+at the bank's lower edge, and the bank's abstract leaves those stripes open.
+With a 160 um bank that is 17 stripes and 850 of its 2,500 tracks (34%). The
+bank's own M6 power straps lie in the two thirds that it keeps. M7 above the
+banks belongs to the top alone.
+
+9.6 Pins
+--------
+
+The pins of each edge are counted in the following table.
+
+===============  =======  =============================================================
+Edge             Pins     Ports
+===============  =======  =============================================================
+top, west        1,372    ``clk``, ``rst_n``, ``ld0_``, ``ld1_``, ``ld_stall``, ``st_``,
+                          ``sb_``, ``rf0_``, ``rf1_``, ``rff_``
+top, east        315      ``l2_``
+top, south       117      ``reg_``, ``scan_`` (through the channel)
+bank, spine      691      every bank port, ``req_`` and ``rsp_`` in the west half
+===============  =======  =============================================================
+
+The west pins are spread over the spine's 80 um on M4 and M6 and take 47% of
+those layers' tracks there. The bank's 644 request and response pins use 30% of
+the M5 tracks of the west half of its spine edge.
+
+============================
+10 Power grid and IR drop
+============================
+
+The bank's grid uses M1 and M2 rails, M5 straps on a 5.4 um pitch and M6
+straps on the 9.6 um period of the top's stripes, and its M6 straps are its
+power pins. The macros' M4 supply bars are joined by the M5 straps that cross
+them. The top's M8 and M9 mesh reaches the bank pins and the spine's grid
+through via stacks. The top is fed at the bumps of the core's flip-chip array,
+which has VDD and VSS pads of 16 um on a 50 um pitch for each rail, offset by
+half a pitch. With the first outline that is about 8 x 8 bumps for each rail.
+
+The static drop is at most 3% of the 0.63 V supply (18.9 mV) on each rail. The
+drops of the two levels add, so the limit is shared as 1% (6.3 mV) in the bank,
+measured from its M6 pins, and 2% (12.6 mV) at the top, from the bumps to the
+bank pins and the spine's cells. The drop is computed with every macro active
+in every cycle, at 3 mW for each 256x128 macro and 1 mW for each other macro.
+The macro loads are given in the following table.
+
+==============================  ============  ===============
+Level                           Macro power   Current at 0.63 V
+==============================  ============  ===============
+bank (8 x 3 mW + 6 x 1 mW)      30 mW         47.6 mA
+top, fill macros (2 x 1 mW)     2 mW          3.2 mA
+die (4 banks and the top)       122 mW        193.7 mA
+==============================  ============  ===============
+
+The logic's power is taken from the workload run at sign-off and comes on top.
+
+=====================
+11 Timing budgets
+=====================
+
+11.1 Port budgets
+-----------------
+
+The timing targets are met at SS, 0.63 V, 100 C, with hold also at FF, 5% OCV,
+a setup uncertainty of 32 ps and a hold uncertainty of 8 ps. Port budgets count
+from the mean clock arrival at the registers. Every input is driven by a BUFx4 cell and
+every output loaded with 3 fF. The port budgets of the top are given in the
+following table, with the time that each leaves inside the unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 28
+
+   * - Ports
+     - Input delay
+     - Output delay
+     - Left inside
+   * - west (``ld``, ``st``, ``sb`` and ``rst_n`` in, ``rf0``, ``rf1`` and ``rff`` out)
+     - 430 ps
+     - 480 ps
+     - 604.67 ps in, 554.67 ps out
+   * - east (``l2_``)
+     - 580 ps
+     - 580 ps
+     - 454.67 ps
+   * - south (``reg_``, and ``scan_`` in func)
+     - 530 ps
+     - 530 ps
+     - 504.67 ps
+   * - every port in shift
+     - 3.0 ns
+     - 3.0 ns
+     - 6.968 ns
+
+Every output of the top is driven from a register, except ``scan_out``, which
+comes from the ends of the chains. Every input reaches a register within its
+cycle.
+
+11.2 Bank port budgets
+----------------------
+
+Every bank port is registered on both sides, by A1 and B2 on the way in and by
+B6 and R7 on the way out. The bank's budgets give the top 60% of the period for
+its register and wire on each side, which is an input and output delay of
+0.6 x 1066.67 = 640 ps. The bank keeps 1066.67 - 640 - 32 = 394.67 ps from each
+input port to its first register and from its last register to each output.
+The bank's scan ports take the same budget in func and 3.0 ns in shift.
+
+In flat timing the two shares make one path of 1034.67 ps. Cycle 2 carries A1 to
+B2 of the farthest bank, and cycle 7 carries B6 through the return crossbar to
+R7. From banks 1 and 3, the response pins lie up to about 300 um east of R7, so
+cycle 7 has about 375 um of repeated wire and the crossbar in its 640 ps
+(estimate).
+
+11.3 SRAM clock lead
+--------------------
+
+The SRAM clock pins lead the registers that drive them by a lead L. At the
+SRAM's inputs, the hold check requires clock-to-output plus wire to be at least
+50 + 8 - L ps, which holds for any path when L is at least 58 ps. The lead is set
+at 60 ps at the fast corner, with 2 ps to spare, and no delay cell is needed.
+
+At the outputs, the B4 registers are clocked L after the SRAM. The SRAM's
+clock-to-output is 218 ps in its typical view and 196 ps with the 10% early
+derate, which must exceed L plus the register's hold and the 8 ps uncertainty.
+That gives an upper bound near 170 ps, and the lead is held to at most 150 ps at the
+fast corner.
+
+At the slow corner the lead grows with the buffer delays, to roughly 1.8 times
+its fast value (estimate). A 60 ps lead then costs cycle 3 about 110 ps, which
+leaves 1066.67 - 32 - 110 - 55 = 870 ps for the fan-out to the 14 macros after
+the SRAM's 50 ps setup with its 10% derate. Cycle 4 gains the same amount for the
+SRAM read and the tag compare.
+
+11.4 Main paths
+---------------
+
+The paths that carry most risk are listed in the following table. Every figure
+in it is an estimate until sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 18 46
+
+   * - Path
+     - Budget
+     - Estimate or concern
+   * - cycle 1, I0 to A1 (add, decode, arbitration)
+     - 1034.67 ps
+     - about 880 ps in LVT cells
+   * - scoreboard check, ``sb_`` and ``ld`` inputs to its register
+     - 604.67 ps
+     - 16 specifiers against 64 bits and the loads of the cycle
+   * - cycle 7 from banks 1 and 3
+     - 640 ps at the top
+     - about 375 um of wire and the crossbar
+   * - cycle 4, SRAM read and tag compare
+     - 1034.67 ps and the lead
+     - 218 ps typical read, typical-only view
+   * - hold into the SRAM pins
+     - fast corner
+     - lead of 60 to 150 ps
+
+11.5 Threshold voltage
+----------------------
+
+SLVT cells make up at most 25% of the cells of each level.
+
+=================================
+12 Size and MISS_ENTRIES
+=================================
+
+The Tilapia-LDU requirements estimate 21,000 cells for a bank and 16,000 for the
+top's own logic, 37,000 unique. A count of the registers of this design puts the
+top nearer 24,000 (about 5,400 flip-flops) and a bank below 21,000. The first
+synthesis counts both levels, and the planned sizes are corrected from that
+count, without padding or cutting function.
+
+The miss-status entries set the top's size most. Each entry holds about 100
+register bits (estimate), and its line compare is repeated for both misses of a
+cycle. The outstanding misses equal the entry count, which may be 8 to 24.
+
+``MISS_ENTRIES`` is 16, the planned value, and the run record of the first synthesis confirms it.
+
+The first synthesis may move the value within 8 to 24 to bring the top nearest
+its cell estimate. ``MISS_ENTRIES`` is a parameter of ``tilapia_ldu`` and is read
+back from the ID register. No parameter of ``ldu_bank`` is overridden, because
+the bank is hardened once.
+
+=====================
+13 Limitations
+=====================
+
+The design has the following known limitations.
+
+* Tags carry no check bits. A tag row holds the valid bit and the 15-bit tag of
+  each way in 16 bits, so an error in a tag can give a false hit or a false miss
+  without any report.
+* The kit's SRAM macros have a typical timing view only. Every SRAM timing figure
+  (cycle 3 setup, the cycle 4 read, hold into the macros and the lead of section
+  11.3) is therefore an estimate, even after sign-off, which applies a 10% derate
+  to these macros.
+* An uncorrectable error is reported and not recovered, although the L2 holds
+  good data because every store is written through. Software can invalidate the
+  cache and load again.
+* A granule that is uncorrectable stays poisoned when a store overwrites all its
+  bytes. The next load of it reports an uncorrectable error until the line is
+  refilled.
+* A load that keeps wanting a set that an INSTALL blocks cancels that INSTALL
+  each time, so such a line may never be cached. Its loads still complete.
+* The victim counter is one per bank, not one per set.
+* The unit does not check the core's or the L2's side of the protocols. A
+  bundle issued against ``sb_stall`` or a beat sent without a credit has no
+  specified outcome.
+
+=========================
+14 Verification plan
+=========================
+
+14.1 Bench
+----------
+
+One self-checking top-level bench tests both levels, the bank through its first
+copy. A reference model predicts every write on ``rf0``, ``rf1`` and ``rff``
+(register, data and error), every flit on the L2 link and every register read,
+and the bench fails on any difference. Its L2 model answers reads out of order
+and returns credits at random. The runs are given in the following table.
+
+======================  ==================================================================
+Run                     Content
+======================  ==================================================================
+``test=workload``       two loads per cycle to different banks, all hits, for the figures
+                        ``loads_per_cycle``, ``hit_latency_cycles`` (worst bank) and
+                        ``hit_latency_spread_cycles``, and the activity for power
+``test=misses``         misses with merges, out-of-order fills, a miss during a drain,
+                        every entry busy and no request credits
+``test=independent``    misses filling at the peak load rate beside independent bundles,
+                        for the figure ``independent_stalls``
+``test=conflicts``      bank conflicts, two loads to one word, a full conflict queue
+``test=stores``         a load and a store to one word in both orders, hit and miss, with
+                        the miss file full and the credits exhausted, stores against
+                        outstanding and draining entries, stores to one bank in a row
+``test=ecc``            injected single and double errors, correction on and off, partial
+                        stores beside an injected error, error counters and status
+``test=scoreboard``     a stalled bundle with loads, ``ld_stall`` high with ``sb_stall``
+                        low, fill clears, two loads to one destination, empty issue slots
+``test=capacity``       every way of a set, victim selection, the wait queue at its depth,
+                        ``ld_hold``
+``test=reset``          reset alone, in mid-traffic at the minimum length and from a random
+                        start, an access in the first cycle after reset and after
+                        initialisation, reset in each cycle of a register transfer and of
+                        a fill
+``test=registers``      register map and reset values, write-1-to-clear, counters,
+                        invalidate-all under sustained misses, access against
+                        invalidate-all and reset
+``test=random``         random mixed traffic against the reference model
+======================  ==================================================================
+
+``loads_per_cycle`` counts the loads performed over the cycles of the measured
+window, and must be at least 1.98. ``hit_latency_cycles`` is the cycle of the
+register-file write less the cycle of taking, less one, over hits without a
+conflict, and must be at most 8. ``hit_latency_spread_cycles`` is its range over
+the four banks and must be 0. ``independent_stalls`` counts the cycles in which
+a bundle that names no register pending on a miss waits with ``ld_stall`` or
+``sb_stall`` high, in a run without stores or bank conflicts that keeps an entry
+free, and must be 0.
+
+14.2 Protocol models
+--------------------
+
+The ordering and replay rules of the miss path are model-checked with two
+Murphi models, which ``make model`` runs. The message model covers the miss
+file, the wait queue, the store write buffer and the L2 link at two lines, two
+entries, two store slots and two credits each way. A1, the banks and the
+pipeline to the miss-file stage act in one step, INSTALLs act at once on the
+cache, and CLEAR, invalidate-all, the check bits and the register file are left
+out. The pipeline model runs A1 to the miss-file stage cycle by cycle, with the
+read-modify-write buffers, the install windows of section 5.3 and the wait
+queue, and only the stalls and bypasses that this specification states. Both
+check data (a line in the cache is never older than the L2, and every load
+returns the data of its place in the order), ownership (one read outstanding
+for each entry, and no line present twice in a bank), conserved credits and
+freedom from deadlock. The pipeline model leaves out the check bits, the
+register port and the scoreboard. Each counterexample becomes a directed case of
+the run named for it in the Tilapia-LDU Design Review.
+
+14.3 Sign-off and own checks
+----------------------------
+
+The installed sign-off runs on each level and judges the bench on the RTL and
+the netlists, coverage, mutants, equivalence, timing in both modes at both
+corners, the layout, power and IR drop, DRC and LVS. The project's own scripts
+cover the rest.
+
+* A scan shift simulation through every chain of both levels.
+* A short four-state simulation in which no control output is unknown after
+  reset.
+* Flat timing of the top with the four banks' netlists and parasitics, which
+  shows cycles 2 and 7 and the eight-cycle latency on every bank.
+* The floorplan check, which holds the placed design and the flow's settings to
+  the starting utilization, keep-outs, pin sides, macro orientation, scan
+  chains, routing layers, the channel width, the M6 stripes and the taps of
+  every row piece.
+* The SLVT share of each level.
+* Where the constraints limit the slew on clock paths, the slew at every pin of
+  the clock tree at each corner and mode on the final layout.
