@@ -1,0 +1,207 @@
+#########################
+Tilapia-LDU Design Review
+#########################
+
+The plan of Tilapia-LDU was reviewed against the Tilapia-LDU requirements
+before any design work, by working concrete cases through it. Findings R1 to
+R12 come from that review and R13 to R17 from the review of the changes that
+followed. R18 to R22 were found while the specification was written. Every fix
+below is part of the Tilapia-LDU Specification and the Tilapia-LDU Interface.
+Bench runs are named by their plusargs, and ``make model`` runs the protocol
+models.
+
+The findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A load to line X misses and a store to X is taken a cycle later. The store
+       reaches the L2 on its own path before the load's read, so the older load
+       returns the younger store's data.
+     - high
+     - Every store is written through on the unit's own L2 link. Loads and stores
+       reach the miss file in A1 order through one in-order wait queue, where a
+       store releases its write behind every older read and marks the entries of
+       its line.
+     - ``make model``, ``test=stores``
+   * - R2
+     - A bundle with a load to r5 stalls on a pending r3 while ``ld_stall`` is
+       low. Its load is taken in every cycle of the stall, sets r5 pending and
+       then holds the bundle on its own destination for good.
+     - high
+     - A load is taken only when ``ld_stall`` and ``sb_stall`` are both low, and
+       only taken loads set pending bits.
+     - ``test=scoreboard``
+   * - R3
+     - With the check after its register, ``sb_stall`` has 1066.67 - 480 - 32 =
+       555 ps for a check of about 500 ps plus the clock insertion and 5% OCV,
+       which misses by about 44 ps.
+     - high
+     - The check runs in the cycle of taking, against the pending bits of the
+       next cycle, and ``sb_stall`` leaves a register.
+     - sign-off of the ``sb_`` and ``ld`` input paths into the check register at
+       SS
+   * - R4
+     - At two hits per cycle, the write cycle reserved for an INSTALL delays a
+       hit to that bank, whose consumer stalls although it depends on no miss.
+       Giving loads priority instead starves the INSTALL.
+     - high
+     - Read halves and WRITEs take only bank cycles that no load wants (refined
+       by R16).
+     - ``test=independent``
+   * - R5
+     - An entry has written its only load through ``rff`` and waits for a bank
+       cycle for its INSTALL. A new miss to its line merges into it, is never
+       written, and its register stays pending.
+     - medium
+     - An entry takes no loads once it starts to drain, and the later miss
+       allocates a new entry.
+     - ``make model``, ``test=misses``
+   * - R6
+     - Under a miss to a new line every four cycles the miss file is never
+       empty, so invalidate-all never starts. A CLEAR between an INSTALL's tag
+       read and tag write is undone by that write.
+     - medium
+     - Invalidate-all raises ``ld_stall`` at once, waits until the pipeline, the
+       queues and every entry with its installs have drained, and then runs the
+       CLEARs. It is acknowledged at once, and a status bit shows its end.
+     - ``test=registers``
+   * - R7
+     - Banks that leave reset after the top miss the first CLEARs and keep their
+       power-up tags. Credit pulses sent just after reset reach a counter still
+       in reset, and a transfer taken as reset falls has no rule.
+     - medium
+     - One reset rank reaches every register through the same stages, the CLEARs
+       start after reset, the L2 returns request credits only after the first
+       fill credit, and a transfer taken as ``rst_n`` falls is discarded.
+     - ``test=reset``
+   * - R8
+     - With correction off, a partial store over a word with a single-bit error
+       in another granule writes fresh check bits over the bad bit, which then
+       reads as good.
+     - medium
+     - A STORE read always checks and corrects, writes an uncorrectable granule
+       back poisoned, and reports every error.
+     - ``test=ecc``
+   * - R9
+     - The top's registers (I0, four A1, R7, R8, the fill registers, the staging
+       register, 16 entries and the pending bits) come to about 5,400
+       flip-flops, so the top is nearer 24,000 cells than 16,000.
+     - medium
+     - The wait queue is sized for the loads in flight only. The first synthesis
+       counts both levels, sets ``MISS_ENTRIES`` within 8 to 24 nearest the
+       estimate, and the planned sizes are corrected without padding or cutting
+       function.
+     - first synthesis of both levels, in its run record
+   * - R10
+     - Four way pairs in a 190 um bank leave 14.06 um channels with 10 um rows
+       between the halos, which the stock tap rule leaves bare, so the B4
+       registers there fail the tap rule.
+     - medium
+     - Each channel keeps rows of at least 14 um (18.036 um between the macros),
+       which makes the bank 205.9 um wide.
+     - the floorplan check, ``signoff run --early`` on the placed bank
+   * - R11
+     - An SRAM clock lead of 60 ps set at the slow corner is about 31 to 35 ps at
+       the fast corner, under the 50 ps hold and 8 ps uncertainty of the macros.
+     - medium
+     - The lead is specified at the fast corner, from 60 to 150 ps.
+     - sign-off of hold into the SRAM pins at the fast corner, at both levels and
+       in flat timing
+   * - R12
+     - Request and return registers for each bank in the middle of the spine add
+       a stage to the hit path, which then takes nine cycles.
+     - medium
+     - The middle of the spine carries repeated buses only.
+     - ``test=workload`` (``hit_latency_cycles`` 8, spread 0), sign-off of the
+       cycle 7 paths in flat timing
+   * - R13
+     - A store waits in the wait queue for an entry whose INSTALL of the store's
+       word is held back for that store, so neither moves. Granting the INSTALL
+       instead writes the line without the store's bytes.
+     - high
+     - INSTALLs are cancelled, not held, by the front end while a store to the
+       word is between A1 and the miss file and by the back end while one waits
+       in the queue. Entries are marked when the store leaves the queue.
+     - ``make model``, ``test=stores``
+   * - R14
+     - In a cycle with ``ld_stall`` high and ``sb_stall`` low the waiting bundle
+       does not issue, but the next bundle's specifiers are taken, so the next
+       ``sb_stall`` judges the wrong bundle.
+     - high
+     - Specifiers are taken only when ``ld_stall`` and ``sb_stall`` are both low,
+       and otherwise the last ones taken are checked again.
+     - ``test=scoreboard``
+   * - R15
+     - A second STORE to a bank, granted while the first one's WRITE is pending,
+       overwrites the bank's one read-modify-write buffer, and the first WRITE
+       puts the second store's word into the first store's set.
+     - high
+     - From a STORE or INSTALL read grant until its WRITE or its cancellation, no
+       other STORE or INSTALL goes to that bank. Loads to other sets continue.
+     - ``test=stores``, ``make model``
+   * - R16
+     - An INSTALL half that has waited 16 cycles takes its bank's next cycle
+       ahead of a hit, which returns late and stalls an independent bundle.
+     - medium
+     - An INSTALL is cancelled, not forced, when a half has waited 16 cycles or a
+       load wants its blocked set. Its loads still complete through ``rff``, and
+       only STORE halves are forced.
+     - ``test=independent``
+   * - R17
+     - The buffers in the 12 um channel between the west and east banks stand in
+       8 um rows, which the stock tap rule leaves without taps.
+     - medium
+     - A floorplan script places a tap in every row of the channel, and the
+       project's floorplan check fails on a row piece with cells and no tap.
+     - the floorplan check, ``signoff run --early`` on the top
+   * - R18
+     - ``rst_n`` is sampled low at edge r, but the stall registers are reset from
+       the rank at edge r+1 and are still low in cycle r+1. The core issues a
+       bundle that I0 takes as it is reset, so a port accepts a transfer while
+       the logic behind it is in reset.
+     - medium
+     - The port handshake registers sample ``rst_n`` themselves and take their
+       reset values at edge r. The reset lasts at least 2 cycles, so that on
+       release they load values of the reset state.
+     - ``test=reset``
+   * - R19
+     - The arbitration rules order a store only against loads. Two stores to one
+       word that wait for their bank can be granted younger first, and the cache
+       and the L2 then end with the older store's bytes.
+     - high
+     - Stores are granted in the order in which they were taken.
+     - ``test=stores``, ``make model``
+   * - R20
+     - The rule that ``sb_`` carries the bundle after the waiting one says
+       nothing when no bundle waits. A core that then presents no specifiers
+       lets the next bundle issue unchecked against a pending source.
+     - medium
+     - ``sb_`` carries the bundle that will wait next, the unit takes it whenever
+       both stalls are low, and the core advances both bundles together.
+     - ``test=scoreboard``
+   * - R21
+     - The front end's install window for a store closes when the store's
+       response reaches the back end, which withdraws the install request from a
+       register a cycle later. In that cycle the INSTALL is granted and writes
+       the line without the store.
+     - high
+     - The front end's window ends no earlier than the first cycle in which the
+       back end's install request reflects the store.
+     - ``make model``, ``test=stores``
+   * - R22
+     - With 4 fill credits, a beat taken at edge t returns its credit in cycle
+       t+3, and an L2 that registers the credit and its next beat sends that beat
+       at edge t+5 at the earliest. Fills then arrive at 4 beats in 5 cycles, 102
+       of the 128 bits per cycle that the link carries.
+     - medium
+     - ``FILL_CREDITS`` is 8, which keeps one beat in every cycle with 3 cycles
+       to spare for the L2's own delay.
+     - ``test=misses`` (back-to-back fills from a prompt L2 model)
