@@ -28,7 +28,7 @@ package ldu_pkg;
   localparam int RMW_WRITE_GAP = 5;
 
   // Link and buffers
-  localparam int FILL_CREDITS = 4;
+  localparam int FILL_CREDITS = 8;
   localparam int STORE_SLOTS  = 8;
   localparam int SEQ_W        = 6;
 
