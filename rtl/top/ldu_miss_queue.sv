@@ -187,7 +187,7 @@ module ldu_miss_queue
       tail       <= '0;
       count      <= '0;
       load_count <= '0;
-      ld_hold    <= 1'b1;
+      ld_hold    <= 1'b0;
     end else begin
       head       <= wrap({1'b0, head} + (PTR_W+1)'(pop_count));
       tail       <= wrap({1'b0, tail} + (PTR_W+1)'(arrival_count));

@@ -184,17 +184,13 @@ module ldu_store_buffer
   // Pending store compare
   // ---------------------------------------------------------------------------
 
-  // A store that has not left the wait queue blocks the install of its word.
-  // The store being written now is compared too, one cycle ahead of its slot.
+  // A store that has not left the wait queue blocks the install of its word
   always_comb begin
     match_word = '0;
     for (int s = 0; s < S; s++) begin
       if (busy[s] && !released[s] && slot_addr[s][24:1] == match_line) begin
         match_word[slot_addr[s][0]] = 1'b1;
       end
-    end
-    if (st_take && st_addr[24:1] == match_line) begin
-      match_word[st_addr[0]] = 1'b1;
     end
   end
 
