@@ -44,7 +44,8 @@ module ldu_scoreboard (
   logic [SPECS-1:0][5:0]  in_reg;
   logic [SPECS-1:0]       chk_valid;
   logic [SPECS-1:0][5:0]  chk_reg;
-  logic [SPECS-1:0]       busy;
+  logic [63:0]            wanted;
+  logic                   busy;
 
   assign issue = !ld_stall && !sb_stall;
   assign set0  = issue && ld0_valid;
@@ -107,21 +108,24 @@ module ldu_scoreboard (
   end
 
   // Check
-  // The loads taken now are compared directly, off the pending-bit path.
+  // Every specifier is decoded and the decodes are ORed before the pending
+  // bits are read, which keeps the path from the sb_ pins short.
   always_comb begin
+    wanted = 64'd0;
     for (int i = 0; i < SPECS; i++) begin
-      busy[i] = chk_valid[i] &&
-                (kept[chk_reg[i]] ||
-                 (set0 && (chk_reg[i] == ld0_dest)) ||
-                 (set1 && (chk_reg[i] == ld1_dest)));
+      if (chk_valid[i]) begin
+        wanted[chk_reg[i]] = 1'b1;
+      end
     end
   end
+
+  assign busy = |(wanted & (kept | set_mask));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sb_stall <= 1'b1;
     end else begin
-      sb_stall <= !init_done || (|busy);
+      sb_stall <= !init_done || busy;
     end
   end
 
