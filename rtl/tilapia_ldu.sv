@@ -187,11 +187,10 @@ module tilapia_ldu
   logic [1:0]          conflict_count;
   logic                sq_write;
   logic [1:0]          sq_tail;
-  logic [1:0]          sq_head;
-  logic [3:0]          wd_load;
-  logic [3:0]          wd_from_store;
-  logic [255:0]        sq_head_data;
-  logic [31:0]         sq_head_be;
+  logic [3:0]          wd_store;
+  logic [1:0]          wd_slot;
+  logic [255:0]        wd_data;
+  logic [31:0]         wd_be;
 
   logic [3:0]          req_valid;
   logic [3:0][2:0]     req_op;
@@ -237,9 +236,8 @@ module tilapia_ldu
     .st_stall       (st_stall),
     .sq_write       (sq_write),
     .sq_tail        (sq_tail),
-    .sq_head        (sq_head),
-    .wd_load        (wd_load),
-    .wd_from_store  (wd_from_store),
+    .wd_store       (wd_store),
+    .wd_slot        (wd_slot),
     .req_valid      (req_valid),
     .req_op         (req_op),
     .req_set        (req_set),
@@ -259,18 +257,15 @@ module tilapia_ldu
     .tail      (sq_tail),
     .data_in   (i0_st_data),
     .be_in     (i0_st_be),
-    .head      (sq_head),
-    .head_data (sq_head_data),
-    .head_be   (sq_head_be)
+    .slot      (wd_slot),
+    .slot_data (wd_data),
+    .slot_be   (wd_be)
   );
 
   ldu_request_data u_request_data (
-    .clk        (clk),
-    .scan_en    (scan_en),
-    .load       (wd_load),
-    .from_store (wd_from_store),
-    .store_data (sq_head_data),
-    .store_be   (sq_head_be),
+    .store      (wd_store),
+    .store_data (wd_data),
+    .store_be   (wd_be),
     .inst_data  (inst_data),
     .req_wdata  (req_wdata),
     .req_be     (req_be)

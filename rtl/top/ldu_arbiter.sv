@@ -42,12 +42,11 @@ module ldu_arbiter
   output logic                ld_stall,
   output logic                st_stall,
 
-  // Store queue payload and write data
+  // Store queue payload and write data select
   output logic                sq_write,
   output logic [1:0]          sq_tail,
-  output logic [1:0]          sq_head,
-  output logic [3:0]          wd_load,
-  output logic [3:0]          wd_from_store,
+  output logic [3:0]          wd_store,
+  output logic [1:0]          wd_slot,
 
   // A1 request registers
   output logic [3:0]          req_valid,
@@ -92,7 +91,7 @@ module ldu_arbiter
   logic [6:0]                      clear_row;
   logic [3:0]                      quiet;
 
-  // Conflict queue, entry 0 oldest
+  // Conflict queue, slots in any order with an age matrix
   logic [CQ_DEPTH-1:0]             cq_valid;
   logic [CQ_DEPTH-1:0][29:0]       cq_addr;
   logic [CQ_DEPTH-1:0][3:0]        cq_bank;
@@ -101,6 +100,7 @@ module ldu_arbiter
   logic [CQ_DEPTH-1:0][5:0]        cq_dest;
   logic [CQ_DEPTH-1:0][SQ_DEPTH-1:0] cq_dep;
   logic [CQ_DEPTH-1:0][SQ_DEPTH-1:0] cq_older;
+  logic [CQ_DEPTH-1:0][CQ_DEPTH-1:0] cq_age;
 
   // Store queue, circular
   logic [SQ_DEPTH-1:0]             sq_valid;
@@ -202,6 +202,22 @@ module ldu_arbiter
     end
   end
 
+  // Age order: slot j against slot k from the matrix, every waiting load
+  // before I0, and I0 slot 0 before slot 1
+  logic [CANDS-1:0][CANDS-1:0]     ahead;
+
+  always_comb begin
+    ahead = '0;
+    for (int j = 0; j < CQ_DEPTH; j++) begin
+      for (int k = 0; k < CQ_DEPTH; k++) begin
+        ahead[j][k] = cq_age[j][k];
+      end
+      ahead[j][CQ_DEPTH]   = 1'b1;
+      ahead[j][CQ_DEPTH+1] = 1'b1;
+    end
+    ahead[CQ_DEPTH][CQ_DEPTH+1] = 1'b1;
+  end
+
   // ---------------------------------------------------------------------------
   // Bank conditions
   // ---------------------------------------------------------------------------
@@ -286,8 +302,8 @@ module ldu_arbiter
     end
     for (int c = 0; c < CANDS; c++) begin
       older_any[c] = 4'b0000;
-      for (int j = 0; j < c; j++) begin
-        older_any[c] = older_any[c] | ({4{elig[j]}} & cand_bank[j]);
+      for (int j = 0; j < CANDS; j++) begin
+        older_any[c] = older_any[c] | ({4{elig[j] && ahead[j][c]}} & cand_bank[j]);
       end
       others[c]  = older_any[c] & ~cand_bank[c];
       crowded[c] = (others[c][0] && others[c][1]) || (others[c][0] && others[c][2]) ||
@@ -350,31 +366,24 @@ module ldu_arbiter
   assign done_next = (wr_gnt & rmw_install) | inst_drop_open | inst_drop_read | inst_gone;
 
   // ---------------------------------------------------------------------------
-  // Sequence numbers: rank of age among the operations granted together
+  // Sequence numbers
   // ---------------------------------------------------------------------------
 
-  logic [1:0]                      n_loads;
-  logic [1:0]                      st_age;
+  // Ages order the misses and the store of one cycle for the wait queue. A
+  // load has {lane, younger than the store queue head}; the store sits just
+  // above the loads older than it, so every age of a cycle is distinct
+  // without an adder. Installs do not enter the wait queue and take 0.
   logic [CANDS-1:0][1:0]           load_age;
-  logic [3:0][1:0]                 inst_age;
+  logic [1:0]                      st_age;
 
   always_comb begin
-    n_loads = 2'd0;
-    st_age  = 2'd0;
+    st_age = 2'd0;
     for (int c = 0; c < CANDS; c++) begin
-      n_loads     = n_loads + {1'b0, grant[c]};
-      st_age      = st_age + {1'b0, grant[c] && cand_before_head[c]};
-      load_age[c] = {1'b0, lane[c]} + {1'b0, st_any && !cand_before_head[c]};
-    end
-  end
-
-  // Installs rank after the loads and the store of their cycle
-  always_comb begin
-    logic [1:0] rank;
-    rank = n_loads + {1'b0, st_any};
-    for (int b = 0; b < 4; b++) begin
-      inst_age[b] = rank;
-      rank        = rank + {1'b0, in_gnt[b]};
+      load_age[c] = {lane[c], !cand_before_head[c]};
+      if (grant[c] && cand_before_head[c]) begin
+        st_age[0] = 1'b1;
+        st_age[1] = st_age[1] | lane[c];
+      end
     end
   end
 
@@ -465,7 +474,6 @@ module ldu_arbiter
         a1_set[b]   = inst_set;
         a1_tag[b]   = inst_tag;
         a1_size[b]  = 3'd5;
-        a1_seq[b]   = {inst_age[b], 3'b000, 1'b0};
       end
     end
   end
@@ -490,81 +498,114 @@ module ldu_arbiter
     req_seq    <= a1_seq;
   end
 
-  assign wd_load       = st_gnt | in_gnt;
-  assign wd_from_store = st_gnt;
+  // Write data is read from the store queue or the install word in the
+  // cycle after the grant; both hold still until then.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wd_store <= 4'b0000;
+      wd_slot  <= 2'd0;
+    end else begin
+      wd_store <= st_gnt;
+      if (st_any) begin
+        wd_slot <= sq_head_q;
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Conflict queue update
   // ---------------------------------------------------------------------------
 
   logic [CANDS-1:0]                survive;
-  logic [CANDS-1:0][2:0]           slot_of;
   logic [2:0]                      cq_count_next;
   logic [SQ_DEPTH-1:0]             sq_freed;
   logic [SQ_DEPTH-1:0]             sq_added;
-  logic [CQ_DEPTH-1:0]             cq_valid_n;
-  logic [CQ_DEPTH-1:0][29:0]       cq_addr_n;
-  logic [CQ_DEPTH-1:0][3:0]        cq_bank_n;
-  logic [CQ_DEPTH-1:0][2:0]        cq_size_n;
-  logic [CQ_DEPTH-1:0]             cq_signed_n;
-  logic [CQ_DEPTH-1:0][5:0]        cq_dest_n;
-  logic [CQ_DEPTH-1:0][SQ_DEPTH-1:0] cq_dep_n;
-  logic [CQ_DEPTH-1:0][SQ_DEPTH-1:0] cq_older_n;
+  logic [CQ_DEPTH-1:0]             slot_free;
+  logic [CQ_DEPTH-1:0]             first_free;
+  logic [CQ_DEPTH-1:0]             second_free;
+  logic [CQ_DEPTH-1:0]             take0;
+  logic [CQ_DEPTH-1:0]             take1;
+  logic [CQ_DEPTH-1:0]             taken;
 
   assign sq_freed = st_any      ? head_onehot : '0;
   assign sq_added = i0_st_valid ? tail_onehot : '0;
 
-  // Loads that lost close up in age order. A store entering the queue on
-  // this edge is younger than every load left waiting.
   always_comb begin
     cq_count_next = 3'd0;
     for (int c = 0; c < CANDS; c++) begin
       survive[c]    = cand_valid[c] && !grant[c];
-      slot_of[c]    = cq_count_next;
       cq_count_next = cq_count_next + {2'b00, survive[c]};
     end
-    for (int p = 0; p < CQ_DEPTH; p++) begin
-      cq_valid_n[p]  = 1'b0;
-      cq_addr_n[p]   = '0;
-      cq_bank_n[p]   = '0;
-      cq_size_n[p]   = '0;
-      cq_signed_n[p] = 1'b0;
-      cq_dest_n[p]   = '0;
-      cq_dep_n[p]    = '0;
-      cq_older_n[p]  = '0;
-      for (int c = 0; c < CANDS; c++) begin
-        if (survive[c] && (slot_of[c] == p[2:0])) begin
-          cq_valid_n[p]  = 1'b1;
-          cq_addr_n[p]   = cq_addr_n[p]   | cand_addr[c];
-          cq_bank_n[p]   = cq_bank_n[p]   | cand_bank[c];
-          cq_size_n[p]   = cq_size_n[p]   | cand_size[c];
-          cq_signed_n[p] = cq_signed_n[p] | cand_signed[c];
-          cq_dest_n[p]   = cq_dest_n[p]   | cand_dest[c];
-          cq_dep_n[p]    = cq_dep_n[p]    | (cand_dep[c] & ~sq_freed);
-          cq_older_n[p]  = cq_older_n[p]  | cand_older[c] | sq_added;
+  end
+
+  // I0 loads that lost take the lowest free slots, slot 0 first. A slot
+  // granted now counts as free; the stall rule keeps enough of them.
+  always_comb begin
+    logic found;
+    slot_free   = ~cq_valid | grant[CQ_DEPTH-1:0];
+    first_free  = '0;
+    second_free = '0;
+    found       = 1'b0;
+    for (int k = 0; k < CQ_DEPTH; k++) begin
+      if (slot_free[k] && !found) begin
+        first_free[k] = 1'b1;
+        found         = 1'b1;
+      end
+    end
+    found = 1'b0;
+    for (int k = 0; k < CQ_DEPTH; k++) begin
+      if (slot_free[k] && !first_free[k] && !found) begin
+        second_free[k] = 1'b1;
+        found          = 1'b1;
+      end
+    end
+    take0 = survive[CQ_DEPTH] ? first_free : '0;
+    take1 = survive[CQ_DEPTH+1] ? (survive[CQ_DEPTH] ? second_free : first_free) : '0;
+    taken = take0 | take1;
+  end
+
+  // A store entering the queue on this edge is younger than every load left
+  // waiting, and a new slot is younger than every slot already waiting.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cq_valid <= '0;
+      cq_dep   <= '0;
+      cq_older <= '0;
+      cq_age   <= '0;
+    end else begin
+      for (int k = 0; k < CQ_DEPTH; k++) begin
+        cq_valid[k] <= (cq_valid[k] && !grant[k]) || taken[k];
+        if (take0[k]) begin
+          cq_dep[k]   <= i0_dep[0] & ~sq_freed;
+          cq_older[k] <= sq_added;
+        end else if (take1[k]) begin
+          cq_dep[k]   <= i0_dep[1] & ~sq_freed;
+          cq_older[k] <= sq_added;
+        end else begin
+          cq_dep[k]   <= cq_dep[k] & ~sq_freed;
+          cq_older[k] <= cq_older[k] | sq_added;
+        end
+        for (int j = 0; j < CQ_DEPTH; j++) begin
+          if (taken[k]) begin
+            cq_age[k][j] <= take0[k] && take1[j];
+          end else if (taken[j]) begin
+            cq_age[k][j] <= 1'b1;
+          end
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cq_valid <= '0;
-      cq_dep   <= '0;
-      cq_older <= '0;
-    end else begin
-      cq_valid <= cq_valid_n;
-      cq_dep   <= cq_dep_n;
-      cq_older <= cq_older_n;
+    for (int k = 0; k < CQ_DEPTH; k++) begin
+      if (taken[k]) begin
+        cq_addr[k]   <= take0[k] ? i0_ld_addr[0]   : i0_ld_addr[1];
+        cq_bank[k]   <= take0[k] ? i0_ld_bank[0]   : i0_ld_bank[1];
+        cq_size[k]   <= take0[k] ? i0_ld_size[0]   : i0_ld_size[1];
+        cq_signed[k] <= take0[k] ? i0_ld_signed[0] : i0_ld_signed[1];
+        cq_dest[k]   <= take0[k] ? i0_ld_dest[0]   : i0_ld_dest[1];
+      end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    cq_addr   <= cq_addr_n;
-    cq_bank   <= cq_bank_n;
-    cq_size   <= cq_size_n;
-    cq_signed <= cq_signed_n;
-    cq_dest   <= cq_dest_n;
   end
 
   assign conflict_count = {1'b0, survive[CQ_DEPTH]} + {1'b0, survive[CQ_DEPTH+1]};
@@ -619,7 +660,6 @@ module ldu_arbiter
 
   assign sq_write = i0_st_valid;
   assign sq_tail  = sq_tail_q;
-  assign sq_head  = sq_head_q;
 
   // ---------------------------------------------------------------------------
   // Bank state update
@@ -760,7 +800,6 @@ module ldu_arbiter
     if (rst_n) begin
       assert (cq_count_next <= 3'(CQ_DEPTH));
       assert (!(i0_st_valid && (|(sq_valid & tail_onehot))));
-      assert (n_loads <= 2'd2);
     end
   end
 

@@ -11,9 +11,9 @@ module ldu_store_queue #(
   input  logic [1:0]                tail,
   input  logic [255:0]              data_in,
   input  logic [31:0]               be_in,
-  input  logic [1:0]                head,
-  output logic [255:0]              head_data,
-  output logic [31:0]               head_be
+  input  logic [1:0]                slot,
+  output logic [255:0]              slot_data,
+  output logic [31:0]               slot_be
 );
 
   logic [DEPTH-1:0][255:0] data;
@@ -41,14 +41,14 @@ module ldu_store_queue #(
     assign be[k]   = entry_be;
   end
 
-  // Head read
+  // Read of the store granted in the last cycle
   always_comb begin
-    head_data = '0;
-    head_be   = '0;
+    slot_data = '0;
+    slot_be   = '0;
     for (int k = 0; k < DEPTH; k++) begin
-      if (head == k[1:0]) begin
-        head_data = data[k];
-        head_be   = be[k];
+      if (slot == k[1:0]) begin
+        slot_data = data[k];
+        slot_be   = be[k];
       end
     end
   end
