@@ -1,0 +1,68 @@
+# =============================================================================
+# config.mk : ldu_bank partition, placement and routing settings
+# =============================================================================
+
+PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LEVEL_BUILD ?= $(PROJECT_DIR)/build/ldu_bank
+PLATFORM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+
+export FLOW_SCRIPTS    = $(PROJECT_DIR)/flow/scripts
+export DESIGN_NAME     = ldu_bank
+export DESIGN_NICKNAME = ldu_bank
+export PLATFORM        = asap7
+
+# -----------------------------------------------------------------------------
+# Netlist and constraints
+# -----------------------------------------------------------------------------
+export SYNTH_NETLIST_FILES ?= $(LEVEL_BUILD)/synth/ldu_bank.v
+export SDC_FILE            ?= $(LEVEL_BUILD)/synth/ldu_bank.sdc
+export ASAP7_USE_VT        ?= LVT RVT SLVT
+export CORNER               = WC
+
+# -----------------------------------------------------------------------------
+# Libraries and macros
+# -----------------------------------------------------------------------------
+BANK_MACROS = fakeram_256x128 fakeram7_256x32 fakeram7_128x64
+
+export ADDITIONAL_LEFS = $(foreach macro,$(BANK_MACROS),$(PLATFORM_LEF)/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(BANK_MACROS),$(PLATFORM_LIB)/$(macro).lib)
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fakeram.*
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+export BANK_UTILIZATION    = 54
+export BANK_CHANNEL_ROWS   = 14
+export BANK_BAND_MIN       = 8
+export BANK_M6_PERIOD      = 9.6
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export TAP_DISTANCE        = 25
+export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/bank_outline.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/bank_macros.tcl
+export TAPCELL_TCL         = $(FLOW_SCRIPTS)/taps.tcl
+export PDN_TCL             = $(FLOW_SCRIPTS)/bank_pdn.tcl
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+export SCAN_CHAIN_BITS     = 0 1 2 3
+export SCAN_BAND           = 5.4
+export PLACE_DENSITY       = 0.60
+export IO_PLACER_H         = M4
+export IO_PLACER_V         = M5
+export PLACE_PINS_ARGS     = -min_distance 1 -min_distance_in_tracks
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_SCRIPTS)/bank_pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER     = M1
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M6
