@@ -1,0 +1,139 @@
+# =============================================================================
+# pnr.mk : placement and routing of both levels with laypnr
+# =============================================================================
+
+PNR_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PNR_BUILD   := $(PNR_PROJECT)/build
+ROUTER      := /usr/local/bin/laypnr
+VIEWER      := openroad
+PNR_CORES   := 6
+PNR_PYTHON  := python3
+
+# Flow invocation
+# Every stage is started through its do- target, so the flow's own time stamps
+# decide nothing; the digests below do. DONT_USE_CELLS goes on the command
+# line because the platform overwrites it, and DFFHQx4 has no scan twin.
+pnr_work    = $(PNR_BUILD)/$(1)/pnr
+pnr_results = $(call pnr_work,$(1))/results/asap7/$(1)/base
+pnr_logs    = $(call pnr_work,$(1))/logs/asap7/$(1)/base
+pnr_reports = $(call pnr_work,$(1))/reports/asap7/$(1)/base
+pnr_stamps  = $(call pnr_work,$(1))/stamps
+pnr_make    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                DESIGN_CONFIG=$(PNR_PROJECT)/flow/$(1)/config.mk \
+                PROJECT_DIR=$(PNR_PROJECT) \
+                WORK_HOME=$(call pnr_work,$(1)) \
+                OPENROAD_EXE=$(2) \
+                NUM_CORES=$(PNR_CORES) \
+                DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*' \
+                $(PNR_ARGS_$(1))
+pnr_flow    = $(call pnr_make,$(1),$(ROUTER))
+
+# Stage digests
+# A stamp holds the digest of its stage's inputs and of the stamp before it,
+# and is rewritten only when that digest changes, so a stage is redone
+# exactly when the content of something it reads has changed.
+define pnr_stamp
+	@mkdir -p $(dir $(1))
+	@{ cat $(3) /dev/null; sha256sum $(2); } > $(1).new
+	@cmp -s $(1).new $(1) && rm -f $(1).new || mv $(1).new $(1)
+endef
+
+.PHONY: pnr_always
+pnr_always:
+
+# -----------------------------------------------------------------------------
+# Inputs of each level
+# -----------------------------------------------------------------------------
+SCRIPTS_PNR := $(PNR_PROJECT)/flow/scripts
+
+BANK_NETLIST ?= $(PNR_BUILD)/ldu_bank/synth/ldu_bank.v
+BANK_SDC     ?= $(PNR_BUILD)/ldu_bank/synth/ldu_bank.sdc
+TOP_NETLIST  ?= $(PNR_BUILD)/tilapia_ldu/synth/tilapia_ldu.v
+TOP_SDC      ?= $(PNR_BUILD)/tilapia_ldu/synth/tilapia_ldu.sdc
+
+PNR_ARGS_ldu_bank    = SYNTH_NETLIST_FILES=$(BANK_NETLIST) SDC_FILE=$(BANK_SDC)
+PNR_ARGS_tilapia_ldu = SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
+                       BANK_VIEWS=$(PNR_BUILD)/ldu_bank/views
+
+FLOORPLAN_ldu_bank    = $(PNR_PROJECT)/flow/ldu_bank/config.mk \
+                        $(addprefix $(SCRIPTS_PNR)/,bank_outline.tcl scan_cells.tcl scan_swap.tcl \
+                        bank_macros.tcl taps.tcl bank_pdn.tcl)
+PLACE_ldu_bank        = $(addprefix $(SCRIPTS_PNR)/,bank_pins.tcl scan_stitch.tcl)
+FLOORPLAN_tilapia_ldu = $(PNR_PROJECT)/flow/tilapia_ldu/config.mk \
+                        $(addprefix $(SCRIPTS_PNR)/,top_outline.tcl scan_cells.tcl scan_swap.tcl \
+                        top_macros.tcl taps.tcl top_pdn.tcl) \
+                        $(PNR_BUILD)/ldu_bank/views/ldu_bank.lef
+PLACE_tilapia_ldu     = $(addprefix $(SCRIPTS_PNR)/,top_pins.tcl scan_stitch.tcl) \
+                        $(addprefix $(PNR_BUILD)/ldu_bank/views/,ldu_bank_slow.lib ldu_bank_fast.lib)
+
+# -----------------------------------------------------------------------------
+# Stages of one level
+# -----------------------------------------------------------------------------
+define pnr_level
+$(call pnr_stamps,$(1))/synth: pnr_always
+	$$(call pnr_stamp,$$@,$(2) $(3))
+
+$(call pnr_stamps,$(1))/floorplan: $(call pnr_stamps,$(1))/synth pnr_always
+	$$(call pnr_stamp,$$@,$(FLOORPLAN_$(1)),$$<)
+
+$(call pnr_stamps,$(1))/place: $(call pnr_stamps,$(1))/floorplan pnr_always
+	$$(call pnr_stamp,$$@,$(PLACE_$(1)),$$<)
+
+# Netlist and constraints, taken as they are
+$(call pnr_results,$(1))/1_synth.odb: $(call pnr_stamps,$(1))/synth
+	mkdir -p $(call pnr_results,$(1))
+	cp $(2) $(call pnr_results,$(1))/1_2_yosys.v
+	cp $(3) $(call pnr_results,$(1))/1_2_yosys.sdc
+	$(call pnr_flow,$(1)) do-1_synth
+
+$(call pnr_results,$(1))/2_floorplan.odb: $(call pnr_results,$(1))/1_synth.odb $(call pnr_stamps,$(1))/floorplan
+	$(call pnr_flow,$(1)) do-floorplan
+
+$(call pnr_results,$(1))/3_3_place_gp.odb: $(call pnr_results,$(1))/2_floorplan.odb $(call pnr_stamps,$(1))/place
+	$(call pnr_flow,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Placement ends with the flow's own timing repair on the legal placement,
+# whose result stands as 3_place for the clock tree.
+$(call pnr_results,$(1))/3_place.odb: $(call pnr_results,$(1))/3_3_place_gp.odb
+	$(call pnr_flow,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
+	  do-3_6_place_repair_timing
+	cp $(call pnr_results,$(1))/3_6_place_repair_timing.odb $$@
+
+# DEFs for sign-off, the checks and the pictures
+$(call pnr_results,$(1))/%.def: $(call pnr_results,$(1))/%.odb
+	$(call pnr_flow,$(1)) run RUN_SCRIPT=$(SCRIPTS_PNR)/write_def.tcl RUN_LOG_NAME_STEM=$$*_def \
+	  DEF_FROM=$$< DEF_TO=$$@
+
+$(call pnr_reports,$(1))/%.png: $(call pnr_results,$(1))/%.def
+	QT_QPA_PLATFORM=offscreen $(call pnr_make,$(1),$(VIEWER)) run RUN_SCRIPT=$(SCRIPTS_PNR)/picture.tcl \
+	  RUN_LOG_NAME_STEM=$$*_picture PICTURE_DEF=$$< PICTURE_PNG=$$@
+
+# Placed timing and its worst paths
+$(call pnr_reports,$(1))/%_timing.txt: $(call pnr_results,$(1))/%.odb
+	$(call pnr_flow,$(1)) run RUN_SCRIPT=$(SCRIPTS_PNR)/place_timing.tcl RUN_LOG_NAME_STEM=$$*_timing \
+	  TIMING_SOURCE=$$* TIMING_REPORT=$$@ CORNERS=slow
+
+$(call pnr_reports,$(1))/%_congestion.rpt: $(call pnr_results,$(1))/%.odb
+	$(call pnr_flow,$(1)) run RUN_SCRIPT=$(SCRIPTS_PNR)/place_congestion.tcl RUN_LOG_NAME_STEM=$$*_congestion \
+	  CONGESTION_SOURCE=$$* CONGESTION_REPORT=$$@ CORNERS=slow
+
+# Abstract and timing views, one corner a session
+$(PNR_BUILD)/$(1)/views/$(1).lef: $(call pnr_results,$(1))/3_place.odb
+	$(call pnr_flow,$(1)) run RUN_SCRIPT=$(SCRIPTS_PNR)/bank_views.tcl RUN_LOG_NAME_STEM=views_fast \
+	  VIEW_SOURCE=3_place VIEW_LEF=0 CORNERS=fast VIEWS_DIR=$(PNR_BUILD)/$(1)/views
+	$(call pnr_flow,$(1)) run RUN_SCRIPT=$(SCRIPTS_PNR)/bank_views.tcl RUN_LOG_NAME_STEM=views_slow \
+	  VIEW_SOURCE=3_place VIEW_LEF=1 CORNERS=slow VIEWS_DIR=$(PNR_BUILD)/$(1)/views
+
+.PHONY: $(1)-floorplan $(1)-gplace $(1)-place $(1)-def $(1)-picture $(1)-early-def $(1)-views $(1)-timing
+$(1)-floorplan: $(call pnr_results,$(1))/2_floorplan.odb
+$(1)-gplace:    $(call pnr_results,$(1))/3_3_place_gp.odb
+$(1)-place:     $(call pnr_results,$(1))/3_place.odb
+$(1)-def:       $(call pnr_results,$(1))/2_floorplan.def $(call pnr_results,$(1))/3_place.def
+$(1)-early-def: $(call pnr_results,$(1))/3_place.def
+$(1)-picture:   $(call pnr_reports,$(1))/3_place.png
+$(1)-views:     $(PNR_BUILD)/$(1)/views/$(1).lef
+$(1)-timing:    $(call pnr_reports,$(1))/3_place_timing.txt $(call pnr_reports,$(1))/3_place_congestion.rpt
+endef
+
+$(eval $(call pnr_level,ldu_bank,$(BANK_NETLIST),$(BANK_SDC)))
+$(eval $(call pnr_level,tilapia_ldu,$(TOP_NETLIST),$(TOP_SDC)))
