@@ -39,12 +39,13 @@ module ldu_miss_queue
   // ---------------------------------------------------------------------------
 
   // Loads that can still arrive when ld_hold rises: two for each of the nine
-  // edges from I0 to the queue write (I0, A1, B2 to B6, capture, and the cycle
+  // edges from I0 to the buffer write (I0, A1, B2 to B6, capture, and the cycle
   // before ld_stall takes effect), plus the loads parked in the conflict queue.
   localparam int LOADS_IN_FLIGHT = 2 * 9 + CONFLICT_LOADS;
   localparam int LOAD_MARGIN     = 2;
   localparam int DEPTH           = LOADS_IN_FLIGHT + STORE_SLOTS + LOAD_MARGIN;
-  localparam int PTR_W           = $clog2(DEPTH);
+  localparam int BUFFER          = DEPTH - 2;
+  localparam int PTR_W           = $clog2(BUFFER);
   localparam int COUNT_W         = $clog2(DEPTH + 1);
 
   typedef struct packed {
@@ -58,7 +59,7 @@ module ldu_miss_queue
   } miss_item_t;
 
   function automatic logic [PTR_W-1:0] wrap(input logic [PTR_W:0] position);
-    wrap = (position >= (PTR_W+1)'(DEPTH)) ? PTR_W'(position - (PTR_W+1)'(DEPTH)) : PTR_W'(position);
+    wrap = (position >= (PTR_W+1)'(BUFFER)) ? PTR_W'(position - (PTR_W+1)'(BUFFER)) : PTR_W'(position);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -134,41 +135,44 @@ module ldu_miss_queue
   // Queue storage
   // ---------------------------------------------------------------------------
 
-  miss_item_t          slots [DEPTH];
-  logic [PTR_W-1:0]    head;
+  // The two oldest items sit in head registers, so that the miss file compares
+  // them straight from flops. Arrivals always enter the buffer behind them.
+  miss_item_t          slots [BUFFER];
+  logic [PTR_W-1:0]    buffer_head;
   logic [PTR_W-1:0]    tail;
-  logic [COUNT_W-1:0]  count;
+  logic [COUNT_W-1:0]  buffer_count;
   logic [COUNT_W-1:0]  load_count;
-  logic [COUNT_W-1:0]  count_next;
   logic [COUNT_W-1:0]  load_count_next;
+  miss_item_t          head_item [2];
+  logic [1:0]          head_live;
+  miss_item_t          buffer_item [2];
+  logic [1:0]          buffer_live;
   logic [2:0]          popped_loads;
-  miss_item_t          item0;
-  miss_item_t          item1;
 
-  assign item0 = slots[head];
-  assign item1 = slots[wrap({1'b0, head} + 1'b1)];
+  assign buffer_item[0] = slots[buffer_head];
+  assign buffer_item[1] = slots[wrap({1'b0, buffer_head} + 1'b1)];
+  assign buffer_live[0] = buffer_count != '0;
+  assign buffer_live[1] = buffer_count > COUNT_W'(1);
 
-  assign head_valid[0] = count != '0;
-  assign head_valid[1] = count > COUNT_W'(1);
-  assign head0         = item0;
-  assign head1         = item1;
-  assign empty         = count == '0;
+  assign head_valid = head_live;
+  assign head0      = head_item[0];
+  assign head1      = head_item[1];
+  assign empty      = head_live == 2'b00;
 
   always_comb begin
     popped_loads = '0;
-    if (pop_count != 2'd0 && !item0.is_store) begin
+    if (pop_count != 2'd0 && !head_item[0].is_store) begin
       popped_loads = popped_loads + 3'd1;
     end
-    if (pop_count == 2'd2 && !item1.is_store) begin
+    if (pop_count == 2'd2 && !head_item[1].is_store) begin
       popped_loads = popped_loads + 3'd1;
     end
   end
 
-  assign count_next      = count + COUNT_W'(arrival_count) - COUNT_W'(pop_count);
   assign load_count_next = load_count + COUNT_W'(arrival_loads) - COUNT_W'(popped_loads);
 
   always_ff @(posedge clk) begin
-    for (int position = 0; position < DEPTH; position++) begin
+    for (int position = 0; position < BUFFER; position++) begin
       for (int b = 0; b < 4; b++) begin
         if (arrival_valid[b] && wrap({1'b0, tail} + (PTR_W+1)'(arrival_rank[b])) == PTR_W'(position)) begin
           slots[position] <= arrival_item[b];
@@ -178,29 +182,73 @@ module ldu_miss_queue
   end
 
   // ---------------------------------------------------------------------------
+  // Head refill
+  // ---------------------------------------------------------------------------
+
+  // The heads left after the pop, then the two oldest buffer items, in order
+  miss_item_t head_next [2];
+  logic [1:0] head_live_next;
+  logic [1:0] moved;
+
+  always_comb begin
+    if (pop_count == 2'd0 && head_live[0]) begin
+      head_next[0]      = head_item[0];
+      head_live_next[0] = 1'b1;
+      if (head_live[1]) begin
+        head_next[1]      = head_item[1];
+        head_live_next[1] = 1'b1;
+        moved             = 2'd0;
+      end else begin
+        head_next[1]      = buffer_item[0];
+        head_live_next[1] = buffer_live[0];
+        moved             = 2'(buffer_live[0]);
+      end
+    end else if (pop_count == 2'd1 && head_live[1]) begin
+      head_next[0]      = head_item[1];
+      head_live_next[0] = 1'b1;
+      head_next[1]      = buffer_item[0];
+      head_live_next[1] = buffer_live[0];
+      moved             = 2'(buffer_live[0]);
+    end else begin
+      head_next[0]      = buffer_item[0];
+      head_live_next[0] = buffer_live[0];
+      head_next[1]      = buffer_item[1];
+      head_live_next[1] = buffer_live[1];
+      moved             = 2'(buffer_live[0]) + 2'(buffer_live[1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_item[0] <= head_next[0];
+    head_item[1] <= head_next[1];
+  end
+
+  // ---------------------------------------------------------------------------
   // Pointers and hold
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head       <= '0;
-      tail       <= '0;
-      count      <= '0;
-      load_count <= '0;
-      ld_hold    <= 1'b0;
+      head_live    <= '0;
+      buffer_head  <= '0;
+      tail         <= '0;
+      buffer_count <= '0;
+      load_count   <= '0;
+      ld_hold      <= 1'b0;
     end else begin
-      head       <= wrap({1'b0, head} + (PTR_W+1)'(pop_count));
-      tail       <= wrap({1'b0, tail} + (PTR_W+1)'(arrival_count));
-      count      <= count_next;
-      load_count <= load_count_next;
-      ld_hold    <= load_count_next > COUNT_W'(DEPTH - STORE_SLOTS - LOADS_IN_FLIGHT);
+      head_live    <= head_live_next;
+      buffer_head  <= wrap({1'b0, buffer_head} + (PTR_W+1)'(moved));
+      tail         <= wrap({1'b0, tail} + (PTR_W+1)'(arrival_count));
+      buffer_count <= buffer_count + COUNT_W'(arrival_count) - COUNT_W'(moved);
+      load_count   <= load_count_next;
+      ld_hold      <= load_count_next > COUNT_W'(DEPTH - STORE_SLOTS - LOADS_IN_FLIGHT);
     end
   end
 
   // Stores never take more than their buffer slots, so the load reserve holds
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (32'(count) + 32'(arrival_count) <= DEPTH + 32'(pop_count));
+      assert (32'(buffer_count) + 32'(arrival_count) <= BUFFER + 32'(moved));
     end
   end
 
