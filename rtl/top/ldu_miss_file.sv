@@ -89,44 +89,54 @@ module ldu_miss_file
   // Drain selection
   // ---------------------------------------------------------------------------
 
-  // Round robin from the entry after the last one drained
+  // The next entry to drain is picked one cycle ahead, round robin from the
+  // entry after the last pick, and takes no more loads from then on. This
+  // keeps the pick out of the merge path.
   logic [E-1:0] ready;
-  logic [E-1:0] drain_onehot;
+  logic [E-1:0] picked;
+  logic [E-1:0] pick_next;
   logic [4:0]   drain_pointer;
-  logic         drain_found;
+  logic         pick_found;
 
   always_comb begin
     for (int e = 0; e < E; e++) begin
-      ready[e] = busy[e] && sent[e] && beats[e] == 4'hF && !draining[e];
+      ready[e] = busy[e] && sent[e] && beats[e] == 4'hF && !draining[e] && !picked[e];
     end
   end
 
   always_comb begin
-    drain_onehot = '0;
-    drain_entry  = '0;
-    drain_found  = 1'b0;
+    pick_next  = '0;
+    pick_found = 1'b0;
     for (int step = 0; step < E; step++) begin
       logic [5:0] candidate;
       candidate = 6'(drain_pointer) + 6'(step);
       if (candidate >= 6'(E)) begin
         candidate = candidate - 6'(E);
       end
-      if (!drain_found && ready[candidate[IDX_W-1:0]]) begin
-        drain_found                        = 1'b1;
-        drain_onehot[candidate[IDX_W-1:0]] = 1'b1;
-        drain_entry                        = candidate[4:0];
+      if (!pick_found && ready[candidate[IDX_W-1:0]]) begin
+        pick_found                      = 1'b1;
+        pick_next[candidate[IDX_W-1:0]] = 1'b1;
       end
     end
   end
 
-  assign drain_start = stage_free && drain_found;
+  assign drain_start = stage_free && |picked;
+
+  always_comb begin
+    drain_entry = '0;
+    for (int e = 0; e < E; e++) begin
+      if (picked[e]) begin
+        drain_entry = drain_entry | 5'(e);
+      end
+    end
+  end
 
   always_comb begin
     drain_line  = '0;
     drain_count = '0;
     drain_loads = '0;
     for (int e = 0; e < E; e++) begin
-      if (drain_onehot[e]) begin
+      if (picked[e]) begin
         drain_line  = drain_line | line[e];
         drain_count = drain_count | load_count[e];
         for (int k = 0; k < 4; k++) begin
@@ -158,8 +168,8 @@ module ldu_miss_file
 
   always_comb begin
     for (int e = 0; e < E; e++) begin
-      takes_loads[e] = busy[e] && !draining[e] && marked[e] == 2'b00
-                       && load_count[e] != 3'd4 && !(drain_start && drain_onehot[e]);
+      takes_loads[e] = busy[e] && !draining[e] && !picked[e] && marked[e] == 2'b00
+                       && load_count[e] != 3'd4;
       match0[e]      = busy[e] && line[e] == item0.line;
       match1[e]      = busy[e] && line[e] == item1.line;
     end
@@ -307,6 +317,7 @@ module ldu_miss_file
       busy          <= '0;
       sent          <= '0;
       draining      <= '0;
+      picked        <= '0;
       drain_pointer <= '0;
       for (int e = 0; e < E; e++) begin
         beats[e]      <= '0;
@@ -339,7 +350,7 @@ module ldu_miss_file
             beats[e][fill_beat] <= 1'b1;
           end
 
-          if (drain_start && drain_onehot[e]) begin
+          if (drain_start && picked[e]) begin
             draining[e] <= 1'b1;
           end
 
@@ -350,8 +361,12 @@ module ldu_miss_file
         end
       end
 
-      if (drain_start) begin
-        drain_pointer <= (int'(drain_entry) == E - 1) ? 5'd0 : drain_entry + 5'd1;
+      // A pick waits in picked until the staging register takes it
+      if (picked == '0 || drain_start) begin
+        picked <= pick_next;
+        if (pick_found) begin
+          drain_pointer <= (int'(encode(pick_next)) == E - 1) ? 5'd0 : encode(pick_next) + 5'd1;
+        end
       end
     end
   end
