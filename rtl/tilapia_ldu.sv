@@ -208,6 +208,7 @@ module tilapia_ldu
   ldu_arbiter u_arbiter (
     .clk            (clk),
     .rst_n          (rst_arbiter_n),
+    .rst_pin_n      (rst_n),
     .i0_ld_valid    (i0_ld_valid),
     .i0_ld_addr     (i0_ld_addr),
     .i0_ld_bank     (i0_ld_bank),
@@ -489,6 +490,7 @@ module tilapia_ldu
   ldu_return_xbar u_return_xbar (
     .clk       (clk),
     .rst_n     (rst_return_n),
+    .rst_pin_n (rst_n),
     .scan_en   (scan_en),
     .rsp_valid (rsp_valid),
     .rsp_op    (rsp_op),
@@ -519,6 +521,7 @@ module tilapia_ldu
   ldu_scoreboard u_scoreboard (
     .clk          (clk),
     .rst_n        (rst_scoreboard_n),
+    .rst_pin_n    (rst_n),
     .init_done    (init_done),
     .ld_stall     (ld_stall),
     .sb_src_valid (sb_src_valid),
@@ -604,6 +607,7 @@ module tilapia_ldu
   ) u_regs (
     .clk                (clk),
     .rst_n              (rst_regs_n),
+    .rst_pin_n          (rst_n),
     .reg_req            (reg_req),
     .reg_we             (reg_we),
     .reg_addr           (reg_addr),

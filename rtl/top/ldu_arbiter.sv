@@ -7,6 +7,7 @@ module ldu_arbiter
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                rst_pin_n,
 
   // Issue register
   input  logic [1:0]          i0_ld_valid,
@@ -782,8 +783,10 @@ module ldu_arbiter
   assign st_stall_next = (phase_next == PH_INIT) || st_hold ||
                          (({1'b0, sq_count_next} + {2'b00, st_take} + 3'd1) > 3'(SQ_DEPTH));
 
+  // The stalls sample the reset pin themselves, so that no load or store is
+  // taken from the cycle after the one in which rst_n first falls.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_pin_n) begin
       ld_stall <= 1'b1;
       st_stall <= 1'b1;
     end else begin

@@ -9,6 +9,7 @@ module ldu_regs
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             rst_pin_n,
 
   // Register port
   input  logic             reg_req,
@@ -293,16 +294,23 @@ module ldu_regs
     endcase
   end
 
+  // The port outputs sample the reset pin themselves
+  always_ff @(posedge clk) begin
+    if (!rst_pin_n) begin
+      reg_ack   <= 1'b0;
+      reg_rdata <= '0;
+      reg_irq   <= 1'b0;
+    end else begin
+      reg_ack   <= take;
+      reg_rdata <= (take && !we_q) ? read_value : 32'd0;
+      reg_irq   <= irq_en && (corr_seen || uncorr_seen);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reg_ack     <= 1'b0;
-      reg_rdata   <= '0;
-      reg_irq     <= 1'b0;
       inval_start <= 1'b0;
     end else begin
-      reg_ack     <= take;
-      reg_rdata   <= (take && !we_q) ? read_value : 32'd0;
-      reg_irq     <= irq_en && (corr_seen || uncorr_seen);
       inval_start <= write && (addr_q == REG_CTRL) && wdata_q[2];
     end
   end

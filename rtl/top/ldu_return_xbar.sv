@@ -7,6 +7,7 @@ module ldu_return_xbar
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                rst_pin_n,
   input  logic                scan_en,
 
   // Bank responses
@@ -82,9 +83,9 @@ module ldu_return_xbar
     end
   end
 
-  // R8 port register
+  // R8 port register, reset from the pin like every port handshake
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_pin_n) begin
       r8_wen  <= 2'b00;
       r8_wreg <= '0;
       r8_werr <= 2'b00;

@@ -5,6 +5,7 @@
 module ldu_scoreboard (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             rst_pin_n,
   input  logic             init_done,
   input  logic             ld_stall,
 
@@ -121,8 +122,9 @@ module ldu_scoreboard (
 
   assign busy = |(wanted & (kept | set_mask));
 
+  // Like the other stalls, sb_stall samples the reset pin itself
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_pin_n) begin
       sb_stall <= 1'b1;
     end else begin
       sb_stall <= !init_done || busy;
