@@ -1,0 +1,69 @@
+# ==============================================================================
+# sim.mk : poppy four-state reset check of the top
+# ==============================================================================
+
+sim_alone      := $(if $(filter-out $(lastword $(MAKEFILE_LIST)),$(firstword $(MAKEFILE_LIST))),,yes)
+sim_saved_goal := $(.DEFAULT_GOAL)
+
+SIM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+include $(SIM_ROOT)/tools/synth.mk
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+POPPY        ?= poppy
+SIM_SEED     ?= 1
+SIM_DIR      := $(BUILD_DIR)/synthesis/sim
+
+# Plusargs of the harness, such as +reset_cycles=N (2 by default, the
+# specification's minimum)
+XCHECK_ARGS  ?=
+
+SIM_MACROS   = $(SIM_ROOT)/macros/fakeram_256x128.sv \
+               $(SIM_ROOT)/macros/fakeram7_256x32.sv \
+               $(SIM_ROOT)/macros/fakeram7_128x64.sv \
+               $(SIM_ROOT)/macros/fakeregfile_128x64.sv
+SIM_HARNESS  = $(SIM_ROOT)/tests/reset_xcheck_tb.sv
+
+# The kit's own model of its RVT sequential cells gives the clock gate, which
+# has no function that the Liberty model can state.
+KIT_SEQ_MODEL = $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# ------------------------------------------------------------------------------
+# Runs
+# ------------------------------------------------------------------------------
+# A run passes on exit 0 with its pass line printed.
+define sim_xcheck
+	@echo "four-state reset check $(1) $(XCHECK_ARGS)"
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' $(2) > $(SIM_DIR)/$(1).f
+	@cd $(SIM_ROOT) && $(POPPY) sim -f $(SIM_DIR)/$(1).f --top reset_xcheck_tb --seed $(SIM_SEED) \
+	    -nospecify $(XCHECK_ARGS) > $(SIM_DIR)/$(1).log 2>&1; \
+	    status=$$?; grep -iE 'XCHECK|error' $(SIM_DIR)/$(1).log | head -12; \
+	    test $$status -eq 0 && grep -q '^XCHECK PASS' $(SIM_DIR)/$(1).log
+endef
+
+# RTL, with the macros' own models
+sim-reset-xcheck: $(TOP_SOURCES) $(SIM_MACROS) $(SIM_HARNESS)
+	$(call sim_xcheck,xcheck_rtl,$(TOP_SOURCES) $(SIM_MACROS) $(KIT_SEQ_MODEL) $(SIM_HARNESS))
+
+# Synthesized netlists of both levels, with cell models written from Liberty.
+# The RVT sequential cells come from the kit's model alone.
+SIM_CELL_LIBS = $(filter-out %SEQ_RVT_SS_nldm_220123.lib,$(CELL_LIBS))
+
+$(SIM_DIR)/cells.v: $(SIM_CELL_LIBS)
+	mkdir -p $(@D)
+	$(GATESYN) models $(foreach lib,$^,--lib $(lib)) -o $@ > $(@D)/cells.log 2>&1 || { cat $(@D)/cells.log; exit 1; }
+
+sim-reset-xcheck-netlist: $(TOP_SYNTH_DIR)/tilapia_ldu.v $(BANK_SYNTH_DIR)/ldu_bank.v $(SIM_DIR)/cells.v \
+                          $(SIM_MACROS) $(SIM_HARNESS)
+	$(call sim_xcheck,xcheck_netlist,$(TOP_SYNTH_DIR)/tilapia_ldu.v $(BANK_SYNTH_DIR)/ldu_bank.v \
+	    $(SIM_DIR)/cells.v $(KIT_SEQ_MODEL) $(SIM_MACROS) $(SIM_HARNESS))
+
+.PHONY: sim-reset-xcheck sim-reset-xcheck-netlist
+
+ifeq ($(sim_alone),yes)
+.DEFAULT_GOAL := sim-reset-xcheck
+else
+.DEFAULT_GOAL := $(sim_saved_goal)
+endif
