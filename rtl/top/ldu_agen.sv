@@ -1,33 +1,32 @@
 // =============================================================================
-// ldu_agen.sv : load effective address and bank decode
+// ldu_agen.sv : load address low part, alignment and bank decode
 // =============================================================================
 
 module ldu_agen (
-  // Bits 31:30 cannot reach the 30-bit address, so they are left unread.
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0] base,
-  input  logic [31:0] offset,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [14:0] base,
+  input  logic [14:0] offset,
   input  logic [2:0]  size,
-  output logic [29:0] addr,
+  output logic [14:0] addr_low,
+  output logic        carry_out,
   output logic [2:0]  size_norm,
   output logic [3:0]  bank
 );
 
-  localparam int W      = 30;
-  localparam int LEVELS = 5;
+  localparam int W      = 15;
+  localparam int LEVELS = 4;
 
-  // The sum has about 600 ps after the input delay, so it is built as a
-  // Sklansky prefix adder of five levels rather than left to a carry chain.
+  // Only bits 14:0 (byte, bank and set) are summed ahead of I0, because they
+  // steer arbitration in cycle 1; the tag bits are added from the carry in
+  // cycle 1, where they feed only the request data. A prefix adder keeps the
+  // path from the west pins short.
   logic [W-1:0]             propagate;
   logic [LEVELS:0][W-1:0]   group_g;
   logic [LEVELS-1:0][W-1:0] group_p;
-  logic [W-1:0]             carry;
   logic [W-1:0]             sum;
   logic [4:0]               keep;
 
-  assign propagate  = base[W-1:0] ^ offset[W-1:0];
-  assign group_g[0] = base[W-1:0] & offset[W-1:0];
+  assign propagate  = base ^ offset;
+  assign group_g[0] = base & offset;
   assign group_p[0] = propagate;
 
   // Prefix levels
@@ -48,8 +47,8 @@ module ldu_agen (
     end
   end
 
-  assign carry = {group_g[LEVELS][W-2:0], 1'b0};
-  assign sum   = propagate ^ carry;
+  assign sum       = propagate ^ {group_g[LEVELS][W-2:0], 1'b0};
+  assign carry_out = group_g[LEVELS][W-1];
 
   // Alignment mask, reserved sizes as 32 bytes
   always_comb begin
@@ -64,7 +63,7 @@ module ldu_agen (
   end
 
   assign size_norm = (size > 3'd5) ? 3'd5 : size;
-  assign addr      = {sum[29:5], sum[4:0] & keep};
+  assign addr_low  = {sum[14:5], sum[4:0] & keep};
   assign bank      = 4'b0001 << sum[6:5];
 
 endmodule

@@ -11,7 +11,10 @@ module ldu_arbiter
 
   // Issue register
   input  logic [1:0]          i0_ld_valid,
-  input  logic [1:0][29:0]    i0_ld_addr,
+  input  logic [1:0][14:0]    i0_ld_low,
+  input  logic [1:0]          i0_ld_carry,
+  input  logic [1:0][14:0]    i0_ld_base_high,
+  input  logic [1:0][14:0]    i0_ld_offset_high,
   input  logic [1:0][3:0]     i0_ld_bank,
   input  logic [1:0][2:0]     i0_ld_size,
   input  logic [1:0]          i0_ld_signed,
@@ -157,6 +160,7 @@ module ldu_arbiter
   // Load candidates: conflict queue, then I0 slot 0, then I0 slot 1
   // ---------------------------------------------------------------------------
 
+  logic [1:0][29:0]                i0_ld_addr;
   logic [1:0][SQ_DEPTH-1:0]        i0_dep;
   logic [CANDS-1:0]                cand_valid;
   logic [CANDS-1:0][29:0]          cand_addr;
@@ -168,11 +172,22 @@ module ldu_arbiter
   logic [CANDS-1:0][SQ_DEPTH-1:0]  cand_older;
   logic [CANDS-1:0]                cand_before_head;
 
-  // Older stores to the same word; every store queue entry is older than I0
+  // Tag of the I0 loads, which only the request data and the queue need
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      i0_ld_addr[s] = {i0_ld_base_high[s] + i0_ld_offset_high[s] + {14'd0, i0_ld_carry[s]},
+                       i0_ld_low[s]};
+    end
+  end
+
+  // Older stores to the same bank and set. Every store queue entry is older
+  // than I0. The tag is left out of the compare to keep it off the grant
+  // path, so a load may also wait for an older store to another line of its
+  // set, which only delays it.
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       for (int k = 0; k < SQ_DEPTH; k++) begin
-        i0_dep[s][k] = sq_valid[k] && (sq_addr[k] == i0_ld_addr[s][29:5]);
+        i0_dep[s][k] = sq_valid[k] && (sq_addr[k][9:0] == i0_ld_low[s][14:5]);
       end
     end
   end

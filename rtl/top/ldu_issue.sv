@@ -7,16 +7,20 @@ module ldu_issue (
   input  logic                rst_n,
   input  logic                scan_en,
 
-  // Load slots
+  // Load slots; bits 31:30 of base and offset cannot reach the 30-bit address
   input  logic                ld0_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]         ld0_base,
   input  logic [31:0]         ld0_offset,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [2:0]          ld0_size,
   input  logic                ld0_signed,
   input  logic [5:0]          ld0_dest,
   input  logic                ld1_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]         ld1_base,
   input  logic [31:0]         ld1_offset,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [2:0]          ld1_size,
   input  logic                ld1_signed,
   input  logic [5:0]          ld1_dest,
@@ -37,9 +41,12 @@ module ldu_issue (
   output logic [1:0]          ld_take_count,
   output logic                st_take,
 
-  // I0 loads
+  // I0 loads; the tag is base_high + offset_high + carry
   output logic [1:0]          i0_ld_valid,
-  output logic [1:0][29:0]    i0_ld_addr,
+  output logic [1:0][14:0]    i0_ld_low,
+  output logic [1:0]          i0_ld_carry,
+  output logic [1:0][14:0]    i0_ld_base_high,
+  output logic [1:0][14:0]    i0_ld_offset_high,
   output logic [1:0][3:0]     i0_ld_bank,
   output logic [1:0][2:0]     i0_ld_size,
   output logic [1:0]          i0_ld_signed,
@@ -57,8 +64,10 @@ module ldu_issue (
   logic        issue;
   logic        take0;
   logic        take1;
-  logic [29:0] addr0;
-  logic [29:0] addr1;
+  logic [14:0] low0;
+  logic [14:0] low1;
+  logic        carry0;
+  logic        carry1;
   logic [2:0]  size0;
   logic [2:0]  size1;
   logic [3:0]  bank0;
@@ -75,19 +84,21 @@ module ldu_issue (
 
   // Address generation
   ldu_agen u_agen0 (
-    .base      (ld0_base),
-    .offset    (ld0_offset),
+    .base      (ld0_base[14:0]),
+    .offset    (ld0_offset[14:0]),
     .size      (ld0_size),
-    .addr      (addr0),
+    .addr_low  (low0),
+    .carry_out (carry0),
     .size_norm (size0),
     .bank      (bank0)
   );
 
   ldu_agen u_agen1 (
-    .base      (ld1_base),
-    .offset    (ld1_offset),
+    .base      (ld1_base[14:0]),
+    .offset    (ld1_offset[14:0]),
     .size      (ld1_size),
-    .addr      (addr1),
+    .addr_low  (low1),
+    .carry_out (carry1),
     .size_norm (size1),
     .bank      (bank1)
   );
@@ -102,7 +113,10 @@ module ldu_issue (
   end
 
   always_ff @(posedge clk) begin
-    i0_ld_addr   <= {addr1, addr0};
+    i0_ld_low         <= {low1, low0};
+    i0_ld_carry       <= {carry1, carry0};
+    i0_ld_base_high   <= {ld1_base[29:15], ld0_base[29:15]};
+    i0_ld_offset_high <= {ld1_offset[29:15], ld0_offset[29:15]};
     i0_ld_bank   <= {bank1, bank0};
     i0_ld_size   <= {size1, size0};
     i0_ld_signed <= {ld1_signed, ld0_signed};
