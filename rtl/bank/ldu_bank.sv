@@ -75,13 +75,13 @@ module ldu_bank
   logic              s3_valid;
   bank_meta_t        s3_meta;
   logic              s3_read_ways;
-  logic              s3_rmw_live;
+  logic              s3_rmw;
   logic [3:0]        s3_hit;
   logic [63:0]       s3_tag_row;
   bank_meta_t        b4_meta;
   logic [3:0]        b4_hit;
   logic              b4_select;
-  logic              b4_rmw_live;
+  logic              b4_rmw;
   logic [3:0][255:0] b4_way_data;
   logic [3:0][31:0]  b4_way_check;
   logic              b5_valid;
@@ -171,11 +171,11 @@ module ldu_bank
     .s3_valid          (s3_valid),
     .s3_meta           (s3_meta),
     .s3_read_ways      (s3_read_ways),
-    .s3_rmw_live       (s3_rmw_live),
+    .s3_rmw            (s3_rmw),
     .b4_meta           (b4_meta),
     .b4_hit            (b4_hit),
     .b4_select         (b4_select),
-    .b4_rmw_live       (b4_rmw_live),
+    .b4_rmw            (b4_rmw),
     .b5_valid          (b5_valid),
     .b5_meta           (b5_meta),
     .b5_check          (b5_check),
@@ -437,9 +437,9 @@ module ldu_bank
     .start_set             (b2_meta.set),
     .start_data            (b2_write_data),
     .start_byte_enable     (b2_byte_enable),
-    .capture_tags          (s3_rmw_live),
+    .capture_tags          (s3_rmw),
     .tag_row               (s3_tag_row),
-    .decide                (b4_rmw_live),
+    .decide                (b4_rmw),
     .decide_hit            (b4_hit),
     .decide_tag            (b4_meta.tag),
     .merge                 (b5_rmw_live),

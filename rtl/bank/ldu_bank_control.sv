@@ -21,12 +21,12 @@ module ldu_bank_control
   output logic       s3_valid,
   output bank_meta_t s3_meta,
   output logic       s3_read_ways,
-  output logic       s3_rmw_live,
+  output logic       s3_rmw,
 
   output bank_meta_t b4_meta,
   output logic [3:0] b4_hit,
   output logic       b4_select,
-  output logic       b4_rmw_live,
+  output logic       b4_rmw,
 
   output logic       b5_valid,
   output bank_meta_t b5_meta,
@@ -38,6 +38,7 @@ module ldu_bank_control
 
   logic       b2_read;
   logic       b2_rmw;
+  logic       b2_write;
   logic       b2_check;
   logic       b4_valid;
   logic [1:0] rmw_id;
@@ -54,9 +55,10 @@ module ldu_bank_control
   // ---------------------------------------------------------------------------
 
   // WRITE and CLEAR end in the SRAM cycle and give no response
-  assign b2_read = b2_valid && (b2_meta.op == OP_LOAD || b2_meta.op == OP_STORE ||
-                                b2_meta.op == OP_INSTALL);
-  assign b2_rmw  = b2_valid && (b2_meta.op == OP_STORE || b2_meta.op == OP_INSTALL);
+  assign b2_read  = b2_valid && (b2_meta.op == OP_LOAD || b2_meta.op == OP_STORE ||
+                                 b2_meta.op == OP_INSTALL);
+  assign b2_rmw   = b2_valid && (b2_meta.op == OP_STORE || b2_meta.op == OP_INSTALL);
+  assign b2_write = b2_valid && b2_meta.op == OP_WRITE;
 
   // A store read always checks and corrects
   assign b2_check = (b2_meta.op == OP_LOAD && b2_check_enable) || b2_meta.op == OP_STORE;
@@ -64,14 +66,16 @@ module ldu_bank_control
   assign rmw_start         = b2_rmw;
   assign rmw_start_install = b2_meta.op == OP_INSTALL;
 
-  // Each read half takes a new identifier, so the buffer only accepts the
-  // steps of the newest one when a cancelled read half is still in flight.
+  // Each read half takes a new identifier, and a WRITE retires it. The
+  // buffer only takes the steps of a read half whose identifier is current,
+  // so neither a cancelled read half nor one whose WRITE came early can
+  // change it later.
   assign rmw_id_next = rmw_id + 2'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rmw_id <= 2'd0;
-    end else if (b2_rmw) begin
+    end else if (b2_rmw || b2_write) begin
       rmw_id <= rmw_id_next;
     end
   end
@@ -127,10 +131,11 @@ module ldu_bank_control
   assign s3_read_ways = s3_valid && (s3_meta.op == OP_LOAD || s3_meta.op == OP_STORE);
   assign b4_select    = b4_valid && (b4_meta.op == OP_LOAD || b4_meta.op == OP_STORE) && (|b4_hit);
 
-  assign s3_rmw_live = s3_valid && (s3_meta.op == OP_STORE || s3_meta.op == OP_INSTALL) &&
-                       s3_rmw_id == rmw_id;
-  assign b4_rmw_live = b4_valid && (b4_meta.op == OP_STORE || b4_meta.op == OP_INSTALL) &&
-                       b4_rmw_id == rmw_id;
+  // Only the last step of a read half sets the buffer ready, so only it needs
+  // the identifier. The earlier steps of a stale read half are always
+  // overwritten by those of the newer one, which follow in pipeline order.
+  assign s3_rmw      = s3_valid && (s3_meta.op == OP_STORE || s3_meta.op == OP_INSTALL);
+  assign b4_rmw      = b4_valid && (b4_meta.op == OP_STORE || b4_meta.op == OP_INSTALL);
   assign b5_rmw_live = b5_valid && (b5_meta.op == OP_STORE || b5_meta.op == OP_INSTALL) &&
                        b5_rmw_id == rmw_id;
 
