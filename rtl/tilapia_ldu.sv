@@ -560,6 +560,7 @@ module tilapia_ldu
   ) u_miss (
     .clk             (clk),
     .rst_n           (rst_miss_n),
+    .rst_pin_n       (rst_n),
     .scan_en         (scan_en),
     .init_done       (init_done),
     .bank_rsp_valid  (rsp_valid),

@@ -7,6 +7,7 @@ module ldu_fill
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              rst_pin_n,
   input  logic              scan_en,
 
   input  logic              fill_write,
@@ -292,7 +293,6 @@ module ldu_fill
       pick_valid   <= 1'b0;
       ann_valid    <= 1'b0;
       ann_reg      <= '0;
-      rff_wen      <= 1'b0;
       rff_wreg     <= '0;
     end else begin
       if (drain_start) begin
@@ -303,8 +303,17 @@ module ldu_fill
       pick_valid <= issue;
       ann_valid  <= issue;
       ann_reg    <= stage_loads[loads_issued[1:0]][5:0];
-      rff_wen    <= pick_valid;
       rff_wreg   <= pick_load[5:0];
+    end
+  end
+
+  // The write port's enable takes the reset pin as well, so the port is quiet
+  // from the first edge of a reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !rst_pin_n) begin
+      rff_wen <= 1'b0;
+    end else begin
+      rff_wen <= pick_valid;
     end
   end
 

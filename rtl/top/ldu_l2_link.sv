@@ -9,6 +9,7 @@ module ldu_l2_link
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              rst_pin_n,
   input  logic              init_done,
 
   // Request queue, push 0 before push 1
@@ -123,7 +124,6 @@ module ldu_l2_link
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      l2_req_valid    <= 1'b0;
       l2_req_write    <= 1'b0;
       l2_req_id       <= '0;
       l2_req_addr     <= '0;
@@ -133,7 +133,6 @@ module ldu_l2_link
       write_sent      <= 1'b0;
       write_sent_slot <= '0;
     end else begin
-      l2_req_valid    <= send;
       read_sent       <= send && !next_request.write;
       read_sent_entry <= next_request.id;
       write_sent      <= send && next_request.write;
@@ -186,11 +185,21 @@ module ldu_l2_link
     if (!rst_n) begin
       credits_given  <= 1'b0;
       credits_owed   <= '0;
-      l2_fill_credit <= 1'b0;
     end else begin
       credits_given  <= credits_given || init_done;
       credits_owed   <= credits_owed + 4'(fill_valid) - 4'(credit_out)
                         + ((init_done && !credits_given) ? 4'(FILL_CREDITS) : 4'd0);
+    end
+  end
+
+  // The port's valid and credit registers take the reset pin as well, so the
+  // link is quiet from the first edge of a reset, as the L2 end is.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !rst_pin_n) begin
+      l2_req_valid   <= 1'b0;
+      l2_fill_credit <= 1'b0;
+    end else begin
+      l2_req_valid   <= send;
       l2_fill_credit <= credit_out;
     end
   end

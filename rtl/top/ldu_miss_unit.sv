@@ -10,6 +10,7 @@ module ldu_miss_unit
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                rst_pin_n,
   input  logic                scan_en,
   input  logic                init_done,
 
@@ -240,6 +241,7 @@ module ldu_miss_unit
   ) u_link (
     .clk             (clk),
     .rst_n           (rst_n),
+    .rst_pin_n       (rst_pin_n),
     .init_done       (init_done),
     .push_valid      (push_valid),
     .push_item0      (push_item0),
@@ -282,6 +284,7 @@ module ldu_miss_unit
   ldu_fill u_fill (
     .clk          (clk),
     .rst_n        (rst_n),
+    .rst_pin_n    (rst_pin_n),
     .scan_en      (scan_en),
     .fill_write   (fill_write),
     .fill_id      (fill_id),
