@@ -868,11 +868,28 @@ The miss-status entries set the top's size most. Each entry holds about 100
 register bits (estimate), and its line compare is repeated for both misses of a
 cycle. The outstanding misses equal the entry count, which may be 8 to 24.
 
-``MISS_ENTRIES`` is 16, the planned value, and the run record of the first synthesis confirms it.
+The first synthesis of the top's own logic (without the banks) gave the counts
+in the next table, with the miss unit synthesized alone at each entry count and
+the front end at 14,327 cells. They are recorded in the run record of the first
+synthesis.
 
-The first synthesis may move the value within 8 to 24 to bring the top nearest
-its cell estimate. ``MISS_ENTRIES`` is a parameter of ``tilapia_ldu`` and is read
-back from the ID register. No parameter of ``ldu_bank`` is overridden, because
+============== ================= ====================
+MISS_ENTRIES   Miss unit cells   Top's own logic
+============== ================= ====================
+8              22,012            about 36,300
+16             26,631            40,886
+24             31,226            about 45,500
+============== ================= ====================
+
+``MISS_ENTRIES`` is 8, the value in the accepted range that comes nearest the
+cell estimate. Even so the top is about twice its estimate, because the miss
+wait queue (32 items), the store write buffer (8 slots of 256 data bits and
+their byte enables) and the 512-bit staging register hold far more state than
+the estimate allowed for. The planned size of the top's own logic is therefore
+corrected to 36,000 cells, and that of a bank to 9,000 cells (8,950 at the
+first synthesis, 14 macros included). No function was added or removed to
+move these counts. ``MISS_ENTRIES`` is a parameter of ``tilapia_ldu`` and is
+read back from the ID register. No parameter of ``ldu_bank`` is overridden, because
 the bank is hardened once.
 
 =====================

@@ -4,7 +4,7 @@
 
 module tilapia_ldu
 #(
-  parameter int MISS_ENTRIES = 16
+  parameter int MISS_ENTRIES = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
