@@ -1,5 +1,5 @@
 // =============================================================================
-// ldu_ecc_inject.sv : error injection masks for one word codeword
+// ldu_ecc_inject.sv : error injection masks for the four granules
 // =============================================================================
 
 module ldu_ecc_inject (
