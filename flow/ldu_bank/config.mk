@@ -18,19 +18,20 @@ export PLATFORM        = asap7
 export SYNTH_NETLIST_FILES ?= $(LEVEL_BUILD)/synth/ldu_bank.v
 export SDC_FILE            ?= $(LEVEL_BUILD)/synth/ldu_bank.sdc
 export ASAP7_USE_VT        ?= LVT RVT SLVT
-export CORNER               = WC
+export CORNER              = WC
 
 # -----------------------------------------------------------------------------
 # Libraries and macros
 # -----------------------------------------------------------------------------
 BANK_MACROS = fakeram_256x128 fakeram7_256x32 fakeram7_128x64
 
-export ADDITIONAL_LEFS = $(foreach macro,$(BANK_MACROS),$(PLATFORM_LEF)/$(macro).lef)
-export ADDITIONAL_LIBS = $(foreach macro,$(BANK_MACROS),$(PLATFORM_LIB)/$(macro).lib)
-export CORNERS         = slow fast
-export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export GDS_ALLOW_EMPTY = fakeram.*
+export ADDITIONAL_LEFS   = $(foreach macro,$(BANK_MACROS),$(PLATFORM_LEF)/$(macro).lef)
+export ADDITIONAL_LIBS   = $(foreach macro,$(BANK_MACROS),$(PLATFORM_LIB)/$(macro).lib)
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY   = fakeram.*
 
 # -----------------------------------------------------------------------------
 # Floorplan
@@ -51,12 +52,12 @@ export PDN_TCL             = $(FLOW_SCRIPTS)/bank_pdn.tcl
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
-export SCAN_CHAIN_BITS     = 0 1 2 3
-export SCAN_BAND           = 5.4
-export PLACE_DENSITY       = 0.60
-export IO_PLACER_H         = M4
-export IO_PLACER_V         = M5
-export PLACE_PINS_ARGS     = -min_distance 1 -min_distance_in_tracks
+export SCAN_CHAIN_BITS               = 0 1 2 3
+export SCAN_BAND                     = 5.4
+export PLACE_DENSITY                 = 0.60
+export IO_PLACER_H                   = M4
+export IO_PLACER_V                   = M5
+export PLACE_PINS_ARGS               = -min_distance 1 -min_distance_in_tracks
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_SCRIPTS)/bank_pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 

@@ -9,8 +9,9 @@ read_def $::env(PICTURE_DEF)
 
 # Placement view
 # Supply straps are left out so that cells, macros, pins and the M6 stripes
-# kept for the top stay readable.
-save_image -width 900 \
+# kept for the top stay readable; cells are drawn however small they are.
+save_image -width 720 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
+  -display_option {{Misc/Detailed view} true} \
   $::env(PICTURE_PNG)

@@ -40,3 +40,37 @@ report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -uniqu
   -format end >> $report
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} \
   -digits 1 >> $report
+
+# Where the worst paths run
+# Start, end, slack, stages and the length of the path's hops between cells,
+# which tells wire from logic.
+set out [open $report a]
+puts $out "\nWorst paths by place (um): slack, stages, hops, start (x y), end (x y)"
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set places {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if { [catch { set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] }] || $inst == "NULL" } {
+      set term [[ord::get_db_block] findBTerm [get_full_name $pin]]
+      set box [$term getBBox]
+    } else {
+      set box [$inst getBBox]
+    }
+    lappend places [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+  }
+  set hops 0.0
+  for { set i 1 } { $i < [llength $places] } { incr i } {
+    lassign [lindex $places [expr { $i - 1 }]] x0 y0
+    lassign [lindex $places $i] x1 y1
+    set hops [expr { $hops + abs($x1 - $x0) + abs($y1 - $y0) }]
+  }
+  lassign [lindex $places 0] sx sy
+  lassign [lindex $places end] ex ey
+  puts $out [format "%7.1f ps %3d %7.1f  %-40s (%6.1f %6.1f)  %-40s (%6.1f %6.1f)" \
+    [get_property $path_end slack] [expr { [llength $places] / 2 }] $hops \
+    [get_full_name [get_property $path_end startpoint]] $sx $sy \
+    [get_full_name [get_property $path_end endpoint]] $ex $ey]
+}
+close $out
