@@ -1,0 +1,71 @@
+# =============================================================================
+# config.mk : tilapia_ldu top, placement and routing settings
+# =============================================================================
+
+PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LEVEL_BUILD ?= $(PROJECT_DIR)/build/tilapia_ldu
+BANK_VIEWS  ?= $(PROJECT_DIR)/build/ldu_bank/views
+PLATFORM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+
+export FLOW_SCRIPTS    = $(PROJECT_DIR)/flow/scripts
+export DESIGN_NAME     = tilapia_ldu
+export DESIGN_NICKNAME = tilapia_ldu
+export PLATFORM        = asap7
+
+# -----------------------------------------------------------------------------
+# Netlist and constraints
+# -----------------------------------------------------------------------------
+export SYNTH_NETLIST_FILES ?= $(LEVEL_BUILD)/synth/tilapia_ldu.v
+export SDC_FILE            ?= $(LEVEL_BUILD)/synth/tilapia_ldu.sdc
+export ASAP7_USE_VT        ?= LVT RVT SLVT
+export CORNER              = WC
+
+# -----------------------------------------------------------------------------
+# Libraries, macros and the bank
+# -----------------------------------------------------------------------------
+export ADDITIONAL_LEFS = $(PLATFORM_LEF)/fakeregfile_128x64.lef $(BANK_VIEWS)/ldu_bank.lef
+export ADDITIONAL_LIBS = $(PLATFORM_LIB)/fakeregfile_128x64.lib $(BANK_VIEWS)/ldu_bank_slow.lib
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(PLATFORM_LIB)/fakeregfile_128x64.lib $(BANK_VIEWS)/ldu_bank_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PLATFORM_LIB)/fakeregfile_128x64.lib $(BANK_VIEWS)/ldu_bank_fast.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+export TOP_CHANNEL         = 12
+export TOP_SPINE           = 80
+export TOP_FILL_EAST       = 20
+export TOP_BUMP_PITCH      = 50
+export TOP_BUMP_SIZE       = 16
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export TAP_DISTANCE        = 25
+export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/top_outline.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
+export TAPCELL_TCL         = $(FLOW_SCRIPTS)/taps.tcl
+export PDN_TCL             = $(FLOW_SCRIPTS)/top_pdn.tcl
+export POST_PDN_TCL        = $(FLOW_SCRIPTS)/top_bumps.tcl
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+export SCAN_CHAIN_BITS                   = 16 17 18 19
+export SCAN_BAND                         = 5.4
+export PLACE_DENSITY                     = 0.60
+export IO_PLACER_H                       = M4 M6
+export IO_PLACER_V                       = M5 M7
+export PLACE_PINS_ARGS                   = -min_distance 1 -min_distance_in_tracks
+export PRE_IO_PLACEMENT_TCL              = $(FLOW_SCRIPTS)/top_pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL     = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL             = $(FLOW_SCRIPTS)/top_channel.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/top_channel.tcl
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER     = M1
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
