@@ -61,9 +61,9 @@ FLOORPLAN_ldu_bank    = $(PNR_PROJECT)/flow/ldu_bank/config.mk \
 PLACE_ldu_bank        = $(addprefix $(SCRIPTS_PNR)/,bank_pins.tcl scan_stitch.tcl)
 FLOORPLAN_tilapia_ldu = $(PNR_PROJECT)/flow/tilapia_ldu/config.mk \
                         $(addprefix $(SCRIPTS_PNR)/,top_outline.tcl scan_cells.tcl scan_swap.tcl \
-                        top_macros.tcl taps.tcl top_pdn.tcl) \
+                        top_macros.tcl taps.tcl top_pdn.tcl top_bumps.tcl) \
                         $(PNR_BUILD)/ldu_bank/views/ldu_bank.lef
-PLACE_tilapia_ldu     = $(addprefix $(SCRIPTS_PNR)/,top_pins.tcl scan_stitch.tcl) \
+PLACE_tilapia_ldu     = $(addprefix $(SCRIPTS_PNR)/,top_pins.tcl scan_stitch.tcl top_channel.tcl) \
                         $(addprefix $(PNR_BUILD)/ldu_bank/views/,ldu_bank_slow.lib ldu_bank_fast.lib)
 
 # -----------------------------------------------------------------------------
@@ -117,23 +117,66 @@ $(call pnr_reports,$(1))/%_congestion.rpt: $(call pnr_results,$(1))/%.odb
 	$(call pnr_flow,$(1)) run RUN_SCRIPT=$(SCRIPTS_PNR)/place_congestion.tcl RUN_LOG_NAME_STEM=$$*_congestion \
 	  CONGESTION_SOURCE=$$* CONGESTION_REPORT=$$@ CORNERS=slow
 
+# DEF of the placed level for the early sign-off run, at a fixed path
+$(PNR_BUILD)/$(1)/early/$(1).def: $(call pnr_results,$(1))/3_place.def
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+# Floorplan and scan targets held on the placed level
+$(call pnr_reports,$(1))/check_floorplan.txt: $(call pnr_results,$(1))/2_floorplan.def $(call pnr_results,$(1))/3_place.def \
+                                              $(PNR_PROJECT)/scripts/check_floorplan.py
+	$(PNR_PYTHON) $(PNR_PROJECT)/scripts/check_floorplan.py --level $(1) \
+	  --config $(PNR_PROJECT)/flow/$(1)/config.mk \
+	  --floorplan $(call pnr_results,$(1))/2_floorplan.def --placed $(call pnr_results,$(1))/3_place.def \
+	  $$(addprefix --lef ,$$(shell $(call pnr_flow,$(1)) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS \
+	    | sed 's/^[A-Z_]*: //')) > $$@.part || { cat $$@.part; exit 1; }
+	mv $$@.part $$@
+	cat $$@
+
 # Abstract and timing views, one corner a session
 $(PNR_BUILD)/$(1)/views/$(1).lef: $(call pnr_results,$(1))/3_place.odb
 	$(call pnr_flow,$(1)) run RUN_SCRIPT=$(SCRIPTS_PNR)/bank_views.tcl RUN_LOG_NAME_STEM=views_fast \
 	  VIEW_SOURCE=3_place VIEW_LEF=0 CORNERS=fast VIEWS_DIR=$(PNR_BUILD)/$(1)/views
+	$(call pnr_flow,$(1)) run RUN_SCRIPT=$(SCRIPTS_PNR)/bank_views.tcl RUN_LOG_NAME_STEM=views_typical \
+	  VIEW_SOURCE=3_place VIEW_LEF=0 CORNERS=typical VIEWS_DIR=$(PNR_BUILD)/$(1)/views
 	$(call pnr_flow,$(1)) run RUN_SCRIPT=$(SCRIPTS_PNR)/bank_views.tcl RUN_LOG_NAME_STEM=views_slow \
 	  VIEW_SOURCE=3_place VIEW_LEF=1 CORNERS=slow VIEWS_DIR=$(PNR_BUILD)/$(1)/views
 
-.PHONY: $(1)-floorplan $(1)-gplace $(1)-place $(1)-def $(1)-picture $(1)-early-def $(1)-views $(1)-timing
+.PHONY: $(1)-floorplan $(1)-gplace $(1)-place $(1)-def $(1)-picture $(1)-early-def $(1)-views $(1)-timing $(1)-check
 $(1)-floorplan: $(call pnr_results,$(1))/2_floorplan.odb
 $(1)-gplace:    $(call pnr_results,$(1))/3_3_place_gp.odb
 $(1)-place:     $(call pnr_results,$(1))/3_place.odb
 $(1)-def:       $(call pnr_results,$(1))/2_floorplan.def $(call pnr_results,$(1))/3_place.def
-$(1)-early-def: $(call pnr_results,$(1))/3_place.def
+$(1)-early-def: $(PNR_BUILD)/$(1)/early/$(1).def
 $(1)-picture:   $(call pnr_reports,$(1))/3_place.png
 $(1)-views:     $(PNR_BUILD)/$(1)/views/$(1).lef
+$(1)-check:     $(call pnr_reports,$(1))/check_floorplan.txt
 $(1)-timing:    $(call pnr_reports,$(1))/3_place_timing.txt $(call pnr_reports,$(1))/3_place_congestion.rpt
 endef
 
 $(eval $(call pnr_level,ldu_bank,$(BANK_NETLIST),$(BANK_SDC)))
 $(eval $(call pnr_level,tilapia_ldu,$(TOP_NETLIST),$(TOP_SDC)))
+
+# -----------------------------------------------------------------------------
+# The floorplan check on a layout that breaks its targets
+# -----------------------------------------------------------------------------
+# It must fail: a pass here means the check no longer sees those faults.
+BAD_FLOORPLAN := $(PNR_PROJECT)/tests/cases/bad_floorplan
+PLATFORM_LEFS := $(FLOW_HOME)/platforms/asap7/lef
+
+.PHONY: check-floorplan-bad
+check-floorplan-bad:
+	@$(PNR_PYTHON) $(PNR_PROJECT)/scripts/check_floorplan.py --level ldu_bank \
+	    --config $(BAD_FLOORPLAN)/config.mk \
+	    --floorplan $(BAD_FLOORPLAN)/bank.def --placed $(BAD_FLOORPLAN)/bank.def \
+	    --lef $(PLATFORM_LEFS)/asap7_tech_1x_201209.lef \
+	    --lef $(PLATFORM_LEFS)/asap7sc7p5t_28_L_1x_220121a.lef \
+	    --lef $(PLATFORM_LEFS)/fakeram_256x128.lef > $(PNR_BUILD)/check_floorplan_bad.txt; \
+	  status=$$?; cat $(PNR_BUILD)/check_floorplan_bad.txt; \
+	  for item in "routing layers" "utilization" "macro halos" "row taps" "macro orientation" \
+	              "pin sides" "scan flops" "scan chains"; do \
+	    grep -q "^FAIL   $$item" $(PNR_BUILD)/check_floorplan_bad.txt \
+	      || { echo "check_floorplan.py missed the bad layout's $$item"; exit 1; }; \
+	  done; \
+	  test $$status -eq 1 || { echo "check_floorplan.py ended with $$status"; exit 1; }; \
+	  echo "check_floorplan.py failed the bad layout on every planted fault"
