@@ -32,6 +32,11 @@ model = ["macros/fakeram7_256x32.sv"]
 name  = "fakeram7_128x64"
 model = ["macros/fakeram7_128x64.sv"]
 
+# The top's fill macro, for the bench that tests the bank in place
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
 # Scan chains
 [[inserted]]
 hold   = { scan_en = 0 }
