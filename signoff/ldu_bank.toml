@@ -43,3 +43,21 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# Port budgets of the partition. Every bank port is registered on both sides,
+# and the top keeps 60% of the period (640 ps) for its own register and wire.
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.640]
+output_ns = [0.0, 0.640]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 3.0
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 3.0

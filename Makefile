@@ -1,0 +1,72 @@
+# ==============================================================================
+# Makefile : build, checks and sign-off of Tilapia-LDU
+# ==============================================================================
+
+.DEFAULT_GOAL := help
+
+ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD     := $(ROOT)/build
+PYTHON    ?= python3
+SIGNOFF   ?= signoff
+JOBS      ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+LEVELS    := ldu_bank tilapia_ldu
+
+include tools/synth.mk
+include tools/eqcheck.mk
+include tools/sim.mk
+include tools/pnr.mk
+-include protocol/model.mk
+
+# ------------------------------------------------------------------------------
+# Help
+# ------------------------------------------------------------------------------
+.PHONY: help
+help:
+	@echo "make check      the landing checks (function, placement of the bank, proofs, early sign-off)"
+	@echo "make bench      the testbench on the RTL of both levels"
+	@echo "make synth-all  synthesis of both levels"
+	@echo "make place      both levels through placement, with pictures"
+	@echo "make signoff    every level from a clean checkout, and the own checks"
+	@echo "make model      the protocol models (outside CI)"
+
+# ------------------------------------------------------------------------------
+# Function
+# ------------------------------------------------------------------------------
+# Each sign-off run gets its own folder, since a run empties the one it uses.
+.PHONY: bench function
+bench:
+	$(SIGNOFF) run signoff/tilapia_ldu.toml --only lock,design,bench -j $(JOBS) --out $(BUILD)/signoff/bench-tilapia_ldu
+
+function:
+	$(SIGNOFF) run signoff/tilapia_ldu.toml --only lock,design,bench,mutants -j $(JOBS) --out $(BUILD)/signoff/function-tilapia_ldu
+	$(SIGNOFF) run signoff/ldu_bank.toml --only lock,design,bench,mutants -j $(JOBS) --out $(BUILD)/signoff/function-ldu_bank
+
+# ------------------------------------------------------------------------------
+# Layout through placement
+# ------------------------------------------------------------------------------
+.PHONY: place
+place: ldu_bank-place ldu_bank-picture ldu_bank-views tilapia_ldu-place tilapia_ldu-picture
+
+# ------------------------------------------------------------------------------
+# Landing checks
+# ------------------------------------------------------------------------------
+.PHONY: check check-function check-bank-place check-proofs check-early check-own
+
+check: check-function check-bank-place check-proofs check-early check-own
+	@echo "landing checks: all passed"
+
+check-function: function
+
+check-bank-place: ldu_bank-place ldu_bank-check check-floorplan-bad
+
+check-proofs: ldu_bank-place
+	$(MAKE) --no-print-directory eqcheck-placed-ldu_bank
+
+check-early: ldu_bank-early-def synth-tilapia_ldu
+	$(SIGNOFF) run signoff/ldu_bank.toml --early $(BUILD)/ldu_bank/early/ldu_bank.def -j $(JOBS) --out $(BUILD)/signoff/early-ldu_bank
+	$(SIGNOFF) run signoff/tilapia_ldu.toml --early $(BUILD)/tilapia_ldu/synth/tilapia_ldu.v -j $(JOBS) --out $(BUILD)/signoff/early-tilapia_ldu
+
+check-own: sim-reset-xcheck slvt-ldu_bank slvt-tilapia_ldu
