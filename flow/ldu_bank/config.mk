@@ -54,7 +54,7 @@ export PDN_TCL             = $(FLOW_SCRIPTS)/bank_pdn.tcl
 # -----------------------------------------------------------------------------
 export SCAN_CHAIN_BITS               = 0 1 2 3
 export SCAN_BAND                     = 5.4
-export PLACE_DENSITY                 = 0.60
+export PLACE_DENSITY                 = 0.45
 export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M5
 export PLACE_PINS_ARGS               = -min_distance 1 -min_distance_in_tracks
