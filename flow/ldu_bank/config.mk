@@ -42,6 +42,7 @@ export BANK_BAND_MIN       = 8
 export BANK_M6_PERIOD      = 9.6
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
+export MACRO_PLACE_HALO    = 2 2
 export TAP_DISTANCE        = 25
 export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/bank_outline.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl

@@ -2,16 +2,16 @@
 # top_channel.tcl : channel between the banks kept to buffers
 # =============================================================================
 
-# The soft blockages over the channel keep the global placer out, but timing
-# repair and legalization can still put logic there. Such cells move to the
-# nearer spine edge. Legalization then runs with the channel closed by a hard
+# The soft blockages over the channel (those of no macro) keep the global
+# placer out, but timing repair and legalization can still put logic there.
+# Such cells move to the nearer spine edge. Legalization then runs with the channel closed by a hard
 # blockage and its buffers held in place, and the channel opens again.
 set block [ord::get_db_block]
 set moved {}
 set held  {}
 set closed {}
 foreach blockage [$block getBlockages] {
-  if { ![$blockage isSoft] } { continue }
+  if { ![$blockage isSoft] || [$blockage getInstance] != "NULL" } { continue }
   set box [$blockage getBBox]
   set from_south [expr { [$box yMin] == [[$block getDieArea] yMin] }]
   foreach inst [$block getInsts] {

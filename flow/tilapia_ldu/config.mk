@@ -41,6 +41,7 @@ export TOP_BUMP_PITCH      = 50
 export TOP_BUMP_SIZE       = 16
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
+export MACRO_PLACE_HALO    = 2 2
 export TAP_DISTANCE        = 25
 export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/top_outline.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
