@@ -34,7 +34,8 @@ foreach net_name {VDD VSS} {
 set sources [open $::env(RESULTS_DIR)/power_sources.toml w]
 puts $sources "# Bump sources of tilapia_ldu for sign-off's IR-drop check, written by"
 puts $sources "# flow/scripts/top_bumps.tcl after the power grid: M9 points under each"
-puts $sources "# [format %g $pad] um pad, pads on a [format %g $pitch] um pitch for each rail."
+puts $sources "# [format %g $pad] um pad, pads on a [format %g $pitch] um pitch for each rail, on the"
+puts $sources "# [format {%.3f x %.3f} $width $height] um outline."
 puts $sources "\[power\]"
 foreach net_name {VDD VSS} start [list [expr { $pitch / 2.0 }] $pitch] {
   set points {}
