@@ -158,6 +158,15 @@ $(eval $(call pnr_level,ldu_bank,$(BANK_NETLIST),$(BANK_SDC)))
 $(eval $(call pnr_level,tilapia_ldu,$(TOP_NETLIST),$(TOP_SDC)))
 
 # -----------------------------------------------------------------------------
+# Bump sources of the top for sign-off
+# -----------------------------------------------------------------------------
+# The committed list follows the top's outline; this target refreshes it
+# from the last power grid.
+.PHONY: tilapia_ldu-power-sources
+tilapia_ldu-power-sources: $(call pnr_results,tilapia_ldu)/2_floorplan.odb
+	cp $(call pnr_results,tilapia_ldu)/power_sources.toml $(PNR_PROJECT)/flow/tilapia_ldu/power_sources.toml
+
+# -----------------------------------------------------------------------------
 # The floorplan check on a layout that breaks its targets
 # -----------------------------------------------------------------------------
 # It must fail: a pass here means the check no longer sees those faults.
