@@ -1,0 +1,7 @@
+run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+bank_01_macro_tracks,05659f6,ldu_bank,3_place,5.1,0.0,20.1,not routable: 6% of die over capacity,not run,n/r,macros moved onto M4 tracks (2712 macro pins had no access point); slack with scan_en free; working tree before the commit
+bank_02_way_channels,05659f6,ldu_bank,3_place,-192.8,-2447.0,20.1,not routable: 10% of die over capacity,not run,n/r,B4 registers held to their channels and check-bit macros flush east at density 0.35 (working tree before the commit)
+bank_03_place_repair,05659f6,ldu_bank,3_place,112.7,0.0,21.1,not routable: 7% of die over capacity,not run,n/r,density 0.60 and the flow's timing repair after detailed placement
+bank_04_spread_pins,0421534,ldu_bank,3_place,86.2,0.0,19.2,0,not run,1981,wide buses spread along the west half and density 0.45; new netlist of the bank
+top_01_first,1c1712a,tilapia_ldu,3_place,22.5,0.0,29.1,0,not run,n/r,first top placement; floorplan check found 7 logic cells in the bank channel (working tree before the commit)
+top_02_halos,f94c866,tilapia_ldu,3_place,25.9,0.0,32.4,0,not run,7258,channel hook and 2 um macro halos; new netlists of both levels
