@@ -70,13 +70,15 @@ PLACE_tilapia_ldu     = $(addprefix $(SCRIPTS_PNR)/,top_pins.tcl scan_stitch.tcl
 # Stages of one level
 # -----------------------------------------------------------------------------
 define pnr_level
-$(call pnr_stamps,$(1))/synth: pnr_always
+# The netlist's own rule (synthesis) runs first where it is known; the files
+# each stage reads are its prerequisites, so a missing one stops the stage.
+$(call pnr_stamps,$(1))/synth: $(2) pnr_always
 	$$(call pnr_stamp,$$@,$(2) $(3))
 
-$(call pnr_stamps,$(1))/floorplan: $(call pnr_stamps,$(1))/synth pnr_always
+$(call pnr_stamps,$(1))/floorplan: $(call pnr_stamps,$(1))/synth $(FLOORPLAN_$(1)) pnr_always
 	$$(call pnr_stamp,$$@,$(FLOORPLAN_$(1)),$$<)
 
-$(call pnr_stamps,$(1))/place: $(call pnr_stamps,$(1))/floorplan pnr_always
+$(call pnr_stamps,$(1))/place: $(call pnr_stamps,$(1))/floorplan $(PLACE_$(1)) pnr_always
 	$$(call pnr_stamp,$$@,$(PLACE_$(1)),$$<)
 
 # Netlist and constraints, taken as they are
@@ -134,6 +136,8 @@ $(call pnr_reports,$(1))/check_floorplan.txt: $(call pnr_results,$(1))/2_floorpl
 	cat $$@
 
 # Abstract and timing views, one corner a session
+$(PNR_BUILD)/$(1)/views/$(1)_slow.lib $(PNR_BUILD)/$(1)/views/$(1)_fast.lib: $(PNR_BUILD)/$(1)/views/$(1).lef
+
 $(PNR_BUILD)/$(1)/views/$(1).lef: $(call pnr_results,$(1))/3_place.odb
 	$(call pnr_flow,$(1)) run RUN_SCRIPT=$(SCRIPTS_PNR)/bank_views.tcl RUN_LOG_NAME_STEM=views_fast \
 	  VIEW_SOURCE=3_place VIEW_LEF=0 CORNERS=fast VIEWS_DIR=$(PNR_BUILD)/$(1)/views
