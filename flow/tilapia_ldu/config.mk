@@ -70,3 +70,8 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/top_channel.tcl
 export MIN_ROUTING_LAYER     = M1
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_layer_rc.tcl
