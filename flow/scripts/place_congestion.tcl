@@ -9,6 +9,5 @@ read_sdc $::env(RESULTS_DIR)/$::env(CONGESTION_SOURCE).sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
 
-# The routed copy is thrown away; only its crowded places are kept.
-set clean [check_routability -allow_congestion -report_file $::env(CONGESTION_REPORT)]
-puts "Routable without overflow: $clean"
+# The routed result is thrown away; only the congestion report is kept.
+global_route -allow_congestion -congestion_report_file $::env(CONGESTION_REPORT)
