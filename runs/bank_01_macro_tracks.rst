@@ -3,14 +3,10 @@ Bank run 01: macros on M4 tracks
 ================================
 
 The first placement of the bank's synthesized netlist put every macro at
-the position its floorplan script computed, without snapping. The trial
-global route then refused the layout:
-
-.. code-block:: text
-
-   The design will not route: DRT-0073 No access point for
-   u_check_w0.u_macro/rd_out[0] (fakeram7_256x32). 2712 pins have none
-   ... 2712 pins of blocks lie on no track of their layer
+the position its floorplan script computed, without snapping. The router's
+trial global route then refused the layout: 2712 macro pins, on every one of
+the 14 macros, had no access point, since they lay on no M4 track (the
+router's lines are kept in tools/logs/pnr_placement.txt).
 
 The SRAM pins are M4 bars whose centres sit 0.060 um above the macro's edge
 on a 0.288 um pitch, and the M4 tracks lie at 0.012 um plus multiples of

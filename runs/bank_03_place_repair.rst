@@ -11,14 +11,9 @@ tree.
 
 Placement now ends with the flow's own repair step on the legal placement
 (3_6_place_repair_timing), whose result stands as 3_place for the clock
-tree. It found 90 failing endpoints and closed all of them:
-
-.. code-block:: text
-
-   [INFO RSZ-0094] Found 90 endpoints with setup violations.
-   [INFO RSZ-0059] Removed 339 buffers.
-   [INFO RSZ-0040] Inserted 396 buffers.
-   [INFO RSZ-0051] Resized 8824 instances: 2716 up, 0 up match, 1975 down, 4133 VT
+tree. It found 90 failing endpoints and closed all of them, removing 339
+buffers, inserting 396 and resizing 8824 instances, 4133 of them by a change
+of threshold (tools/logs/pnr_placement.txt holds the router's lines).
 
 The following table gives the run before and after the repair step (slow
 corner, ideal clock).

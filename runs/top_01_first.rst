@@ -6,12 +6,9 @@ The first placement of the top used the bank's abstract and timing views
 from bank run 03, the 2 x 2 floorplan around a 79.92 um spine and an
 11.976 um channel, and the top's power mesh. It met timing at the slow
 corner (22.5 ps of slack, scan_en at 0) and routed globally without
-overflow. The floorplan check failed one item:
-
-.. code-block:: text
-
-   FAIL   channel cells          7 cells other than buffers in the channel:
-          _43278_ (AND4x1_ASAP7_75t_R), remap14785 (NAND3xp33_ASAP7_75t_R), ...
+overflow. The floorplan check failed one item, "channel cells": seven
+logic cells stood in the channel between the west and east banks, among
+them _43278_ (AND4x1_ASAP7_75t_R) and remap14785 (NAND3xp33_ASAP7_75t_R).
 
 The soft blockages over the channel keep the global placer out, but the
 timing repair and the legalizer may still put logic there. A hook after

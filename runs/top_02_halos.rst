@@ -3,7 +3,7 @@ Top run 02: macro halos of 2 um
 =================================
 
 The macro placer still ran with all macros fixed and put soft blockages of
-10 um around each bank and fill macro (MPL-0076, MPL-0106), so the global
+10 um around each bank and fill macro, so the global
 placer lost 20 um of the 80 um spine. The channel hook also treated those
 blockages as channels and moved cells caught in them (23 and 14 in the two
 passes). Both levels now set the macro halo to the rows' 2 um, and the hook
