@@ -5,3 +5,4 @@ bank_03_place_repair,05659f6,ldu_bank,3_place,112.7,0.0,21.1,not routable: 7% of
 bank_04_spread_pins,0421534,ldu_bank,3_place,86.2,0.0,19.2,0,not run,1981,wide buses spread along the west half and density 0.45; new netlist of the bank
 top_01_first,1c1712a,tilapia_ldu,3_place,22.5,0.0,29.1,0,not run,n/r,first top placement; floorplan check found 7 logic cells in the bank channel (working tree before the commit)
 top_02_halos,f94c866,tilapia_ldu,3_place,25.9,0.0,32.4,0,not run,7258,channel hook and 2 um macro halos; new netlists of both levels
+s01_first_synthesis,fac4cb2,both,synthesis,n/r,n/r,n/r,n/r,not run,n/r,cell counts at 8 16 and 24 miss entries; MISS_ENTRIES set to 8
