@@ -106,6 +106,11 @@ $(call pnr_results,$(1))/%.def: $(call pnr_results,$(1))/%.odb
 	$(call pnr_flow,$(1)) run RUN_SCRIPT=$(SCRIPTS_PNR)/write_def.tcl RUN_LOG_NAME_STEM=$$*_def \
 	  DEF_FROM=$$< DEF_TO=$$@
 
+# Netlists for the equivalence proof
+$(call pnr_results,$(1))/%.v: $(call pnr_results,$(1))/%.odb $(SCRIPTS_PNR)/write_netlist.tcl
+	$(call pnr_flow,$(1)) run RUN_SCRIPT=$(SCRIPTS_PNR)/write_netlist.tcl RUN_LOG_NAME_STEM=$$*_netlist \
+	  NETLIST_FROM=$$< NETLIST_TO=$$@
+
 $(call pnr_reports,$(1))/%.png: $(call pnr_results,$(1))/%.def
 	QT_QPA_PLATFORM=offscreen $(call pnr_make,$(1),$(VIEWER)) run RUN_SCRIPT=$(SCRIPTS_PNR)/picture.tcl \
 	  RUN_LOG_NAME_STEM=$$*_picture PICTURE_DEF=$$< PICTURE_PNG=$$@
@@ -146,7 +151,9 @@ $(PNR_BUILD)/$(1)/views/$(1).lef: $(call pnr_results,$(1))/3_place.odb
 	$(call pnr_flow,$(1)) run RUN_SCRIPT=$(SCRIPTS_PNR)/bank_views.tcl RUN_LOG_NAME_STEM=views_slow \
 	  VIEW_SOURCE=3_place VIEW_LEF=1 CORNERS=slow VIEWS_DIR=$(PNR_BUILD)/$(1)/views
 
-.PHONY: $(1)-floorplan $(1)-gplace $(1)-place $(1)-def $(1)-picture $(1)-early-def $(1)-views $(1)-timing $(1)-check
+.PHONY: $(1)-floorplan $(1)-gplace $(1)-place $(1)-def $(1)-picture $(1)-early-def $(1)-views $(1)-timing $(1)-check \
+        $(1)-placed-netlist
+$(1)-placed-netlist: $(call pnr_results,$(1))/3_place.v
 $(1)-floorplan: $(call pnr_results,$(1))/2_floorplan.odb
 $(1)-gplace:    $(call pnr_results,$(1))/3_3_place_gp.odb
 $(1)-place:     $(call pnr_results,$(1))/3_place.odb
