@@ -63,6 +63,26 @@ export PRE_IO_PLACEMENT_TCL          = $(FLOW_SCRIPTS)/bank_pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# The SRAM clock pins are taken off before the tree and hung on an early
+# branch after it, which must lead the registers that drive the macros by
+# SRAM_CLOCK_LEAD ps at the fast corner.
+export LAYER_PARASITICS_FILE  = $(FLOW_SCRIPTS)/layer_rc.tcl
+export CTS_ARGS               = -max_skew 25
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/sram_clock_pre.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/sram_clock_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LEVEL_SDC             := $(SDC_FILE)
+export SRAM_CLOCK_ROOT_CELL   = BUFx12f_ASAP7_75t_L
+export SRAM_CTS_ARGS          = -max_skew 25 -max_slew 40
+export SRAM_CLOCK_LEAD        = 60
+export SRAM_CLOCK_LEAD_MARGIN = 10
+export SRAM_CLOCK_DELAY_CELL  = BUFx4_ASAP7_75t_L
+export SRAM_CLOCK_DELAY_MAX   = 12
+export HOLD_SLACK_MARGIN      = 10
+
+# -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER     = M1
