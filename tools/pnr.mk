@@ -65,6 +65,10 @@ FLOORPLAN_tilapia_ldu = $(PNR_PROJECT)/flow/tilapia_ldu/config.mk \
                         $(PNR_BUILD)/ldu_bank/views/ldu_bank.lef
 PLACE_tilapia_ldu     = $(addprefix $(SCRIPTS_PNR)/,top_pins.tcl scan_stitch.tcl top_channel.tcl) \
                         $(addprefix $(PNR_BUILD)/ldu_bank/views/,ldu_bank_slow.lib ldu_bank_fast.lib)
+CTS_ldu_bank          = $(addprefix $(SCRIPTS_PNR)/,layer_rc.tcl sram_clock_pre.tcl sram_clock_post.tcl)
+CTS_tilapia_ldu       = $(addprefix $(SCRIPTS_PNR)/,layer_rc.tcl sram_clock_pre.tcl sram_clock_post.tcl)
+ROUTE_ldu_bank        =
+ROUTE_tilapia_ldu     =
 
 # -----------------------------------------------------------------------------
 # Stages of one level
@@ -80,6 +84,12 @@ $(call pnr_stamps,$(1))/floorplan: $(call pnr_stamps,$(1))/synth $(FLOORPLAN_$(1
 
 $(call pnr_stamps,$(1))/place: $(call pnr_stamps,$(1))/floorplan $(PLACE_$(1)) pnr_always
 	$$(call pnr_stamp,$$@,$(PLACE_$(1)),$$<)
+
+$(call pnr_stamps,$(1))/cts: $(call pnr_stamps,$(1))/place $(CTS_$(1)) pnr_always
+	$$(call pnr_stamp,$$@,$(CTS_$(1)),$$<)
+
+$(call pnr_stamps,$(1))/route: $(call pnr_stamps,$(1))/cts $(ROUTE_$(1)) pnr_always
+	$$(call pnr_stamp,$$@,$(ROUTE_$(1)) /dev/null,$$<)
 
 # Netlist and constraints, taken as they are
 $(call pnr_results,$(1))/1_synth.odb: $(call pnr_stamps,$(1))/synth
@@ -100,6 +110,29 @@ $(call pnr_results,$(1))/3_place.odb: $(call pnr_results,$(1))/3_3_place_gp.odb
 	$(call pnr_flow,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
 	  do-3_6_place_repair_timing
 	cp $(call pnr_results,$(1))/3_6_place_repair_timing.odb $$@
+
+# Clock tree, with the SRAM branch and timing repair in the hooks
+$(call pnr_results,$(1))/4_cts.odb: $(call pnr_results,$(1))/3_place.odb $(call pnr_stamps,$(1))/cts
+	$(call pnr_flow,$(1)) do-cts
+
+# Global route, judged apart before the long detailed route
+$(call pnr_results,$(1))/5_1_grt.odb: $(call pnr_results,$(1))/4_cts.odb $(call pnr_stamps,$(1))/route
+	$(call pnr_flow,$(1)) do-5_1_grt
+
+$(call pnr_results,$(1))/5_route.odb: $(call pnr_results,$(1))/5_1_grt.odb
+	$(call pnr_flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, reports and the merged GDS
+$(call pnr_results,$(1))/6_final.odb: $(call pnr_results,$(1))/5_route.odb
+	$(call pnr_flow,$(1)) do-finish
+
+$(call pnr_results,$(1))/6_final.gds: $(call pnr_results,$(1))/6_final.odb
+	$(call pnr_flow,$(1)) do-gds
+
+# Files that sign-off reads, at fixed paths
+$(PNR_BUILD)/$(1)/final/6_final.gds: $(call pnr_results,$(1))/6_final.gds
+	mkdir -p $$(@D)
+	cp $(addprefix $(call pnr_results,$(1))/6_final.,def v sdc gds) $$(@D)/
 
 # DEFs for sign-off, the checks and the pictures
 $(call pnr_results,$(1))/%.def: $(call pnr_results,$(1))/%.odb
@@ -152,8 +185,12 @@ $(PNR_BUILD)/$(1)/views/$(1).lef: $(call pnr_results,$(1))/3_place.odb
 	  VIEW_SOURCE=3_place VIEW_LEF=1 CORNERS=slow VIEWS_DIR=$(PNR_BUILD)/$(1)/views
 
 .PHONY: $(1)-floorplan $(1)-gplace $(1)-place $(1)-def $(1)-picture $(1)-early-def $(1)-views $(1)-timing $(1)-check \
-        $(1)-placed-netlist
+        $(1)-placed-netlist $(1)-cts $(1)-grt $(1)-route $(1)-final
 $(1)-placed-netlist: $(call pnr_results,$(1))/3_place.v
+$(1)-cts:        $(call pnr_results,$(1))/4_cts.odb
+$(1)-grt:        $(call pnr_results,$(1))/5_1_grt.odb
+$(1)-route:      $(call pnr_results,$(1))/5_route.odb
+$(1)-final:      $(PNR_BUILD)/$(1)/final/6_final.gds
 $(1)-floorplan: $(call pnr_results,$(1))/2_floorplan.odb
 $(1)-gplace:    $(call pnr_results,$(1))/3_3_place_gp.odb
 $(1)-place:     $(call pnr_results,$(1))/3_place.odb
