@@ -21,14 +21,30 @@ foreach line [split [read $source] "\n"] {
 close $source
 close $kept
 read_sdc $::env(OBJECTS_DIR)/views_$corner.sdc
+set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Parasitics
+# A routed bank is extracted, and its SPEF goes with the views; a placed one
+# is estimated.
+if { [env_var_equals VIEW_EXTRACT 1] } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $views/$::env(DESIGN_NAME)_$corner.spef
+  read_spef $views/$::env(DESIGN_NAME)_$corner.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Timing view
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -corner $corner $views/$::env(DESIGN_NAME)_$corner.lib
 
 if { [env_var_equals VIEW_LEF 1] } {
+  # Netlist and constraints
+  write_verilog $views/$::env(DESIGN_NAME).v
+  write_sdc -no_timestamp $views/$::env(DESIGN_NAME).sdc
+
   # Abstract
   # Every layer that the bank uses is closed, but for the M6 stripes kept for
   # the top: their routing blockages become gaps in the M6 obstruction.

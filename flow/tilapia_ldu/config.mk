@@ -65,6 +65,25 @@ export POST_DETAIL_PLACE_TCL             = $(FLOW_SCRIPTS)/top_channel.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/top_channel.tcl
 
 # -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# The tree builder balances each bank's clock pin by the insertion delay of
+# the bank's timing view. The fill macros get an early branch as in the bank.
+export LAYER_PARASITICS_FILE  = $(FLOW_SCRIPTS)/layer_rc.tcl
+export CTS_ARGS               = -max_skew 25
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/sram_clock_pre.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/sram_clock_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LEVEL_SDC             := $(SDC_FILE)
+export SRAM_CLOCK_ROOT_CELL   = BUFx12f_ASAP7_75t_L
+export SRAM_CTS_ARGS          = -max_skew 25 -max_slew 40
+export SRAM_CLOCK_LEAD        = 60
+export SRAM_CLOCK_LEAD_MARGIN = 10
+export SRAM_CLOCK_DELAY_CELL  = BUFx4_ASAP7_75t_L
+export SRAM_CLOCK_DELAY_MAX   = 12
+export HOLD_SLACK_MARGIN      = 10
+
+# -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER     = M1
