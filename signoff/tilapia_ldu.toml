@@ -2,7 +2,9 @@
 # tilapia_ldu.toml : sign-off configuration of the top level
 # ==============================================================================
 
-include = "signoff/tilapia_ldu.limits.toml"
+# The bump sources of the power mesh come with the layout, one point under
+# each pad of either rail.
+include = ["signoff/tilapia_ldu.limits.toml", "flow/tilapia_ldu/power_sources.toml"]
 design  = "designs/tilapia_ldu.json"
 
 [files]
