@@ -173,16 +173,18 @@ $(call pnr_reports,$(1))/check_floorplan.txt: $(call pnr_results,$(1))/2_floorpl
 	mv $$@.part $$@
 	cat $$@
 
-# Abstract and timing views, one corner a session
+# Abstract and timing views, one corner a session, from the routed level
 $(PNR_BUILD)/$(1)/views/$(1)_slow.lib $(PNR_BUILD)/$(1)/views/$(1)_fast.lib: $(PNR_BUILD)/$(1)/views/$(1).lef
 
-$(PNR_BUILD)/$(1)/views/$(1).lef: $(call pnr_results,$(1))/3_place.odb
+$(PNR_BUILD)/$(1)/views/$(1).lef: $(call pnr_results,$(1))/6_final.odb $(SCRIPTS_PNR)/bank_views.tcl
 	$(call pnr_flow,$(1)) run RUN_SCRIPT=$(SCRIPTS_PNR)/bank_views.tcl RUN_LOG_NAME_STEM=views_fast \
-	  VIEW_SOURCE=3_place VIEW_LEF=0 CORNERS=fast VIEWS_DIR=$(PNR_BUILD)/$(1)/views
+	  VIEW_SOURCE=6_final VIEW_LEF=0 VIEW_EXTRACT=1 CORNERS=fast VIEWS_DIR=$(PNR_BUILD)/$(1)/views
 	$(call pnr_flow,$(1)) run RUN_SCRIPT=$(SCRIPTS_PNR)/bank_views.tcl RUN_LOG_NAME_STEM=views_typical \
-	  VIEW_SOURCE=3_place VIEW_LEF=0 CORNERS=typical VIEWS_DIR=$(PNR_BUILD)/$(1)/views
+	  VIEW_SOURCE=6_final VIEW_LEF=0 VIEW_EXTRACT=1 CORNERS=typical VIEWS_DIR=$(PNR_BUILD)/$(1)/views
 	$(call pnr_flow,$(1)) run RUN_SCRIPT=$(SCRIPTS_PNR)/bank_views.tcl RUN_LOG_NAME_STEM=views_slow \
-	  VIEW_SOURCE=3_place VIEW_LEF=1 CORNERS=slow VIEWS_DIR=$(PNR_BUILD)/$(1)/views
+	  VIEW_SOURCE=6_final VIEW_LEF=1 VIEW_EXTRACT=1 CORNERS=slow VIEWS_DIR=$(PNR_BUILD)/$(1)/views
+	mkdir -p $(PNR_BUILD)/$(1)/final
+	cp $(PNR_BUILD)/$(1)/views/* $(PNR_BUILD)/$(1)/final/
 
 .PHONY: $(1)-floorplan $(1)-gplace $(1)-place $(1)-def $(1)-picture $(1)-early-def $(1)-views $(1)-timing $(1)-check \
         $(1)-placed-netlist $(1)-cts $(1)-grt $(1)-route $(1)-final
