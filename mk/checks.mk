@@ -1,0 +1,145 @@
+# ==============================================================================
+# checks.mk : project checks beside the sign-off command
+# ==============================================================================
+
+ifndef CHECKS_MK
+CHECKS_MK := 1
+
+CHECKS_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+CHECKS_BUILD    ?= $(CHECKS_ROOT)/build/checks
+CHECKS_PYTHON   ?= python3
+CHECKS_STA      ?= sta
+CHECKS_OPENROAD ?= openroad
+FLOW_HOME       ?= /opt/orfs/flow
+CHECK_PLATFORM  := $(FLOW_HOME)/platforms/asap7
+
+# ------------------------------------------------------------------------------
+# Layout stage
+# ------------------------------------------------------------------------------
+# The checks read the final layout of both levels. CHECK_STAGE=placed takes the
+# placed DEFs instead, without parasitics or clock tree. That serves only while
+# the routed views are missing, and flat timing then never passes.
+CHECK_STAGE ?= final
+CHECK_DIR   := $(CHECKS_BUILD)/$(CHECK_STAGE)
+
+check_pnr        = $(CHECKS_ROOT)/build/$(1)/pnr
+check_def_final  = $(CHECKS_ROOT)/build/$(1)/final/6_final.def
+check_def_placed = $(call check_pnr,$(1))/results/asap7/$(1)/base/3_place.def
+check_def        = $(call check_def_$(CHECK_STAGE),$(1))
+check_floorplan  = $(call check_pnr,$(1))/results/asap7/$(1)/base/2_floorplan.def
+check_stitch_log = $(call check_pnr,$(1))/logs/asap7/$(1)/base/3_1_place_gp_skip_io.log
+
+# Parasitics of the final layout, one file a corner
+CHECK_SPEF_ldu_bank_slow    ?= $(CHECKS_ROOT)/build/ldu_bank/final/6_final_slow.spef
+CHECK_SPEF_ldu_bank_fast    ?= $(CHECKS_ROOT)/build/ldu_bank/final/6_final_fast.spef
+CHECK_SPEF_tilapia_ldu_slow ?= $(CHECKS_ROOT)/build/tilapia_ldu/final/6_final_slow.spef
+CHECK_SPEF_tilapia_ldu_fast ?= $(CHECKS_ROOT)/build/tilapia_ldu/final/6_final_fast.spef
+check_spef = $(if $(filter final,$(CHECK_STAGE)),$(CHECK_SPEF_$(1)_$(2)))
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+CHECK_TECH_LEF  := $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef
+CHECK_CELL_LEFS := $(foreach vt,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHECK_BANK_MACROS := fakeram_256x128 fakeram7_256x32 fakeram7_128x64
+CHECK_TOP_MACROS  := fakeregfile_128x64
+CHECK_MACRO_LEFS  := $(foreach macro,$(CHECK_BANK_MACROS) $(CHECK_TOP_MACROS),$(CHECK_PLATFORM)/lef/$(macro).lef)
+CHECK_BANK_LEF  ?= $(CHECKS_ROOT)/build/ldu_bank/views/ldu_bank.lef
+
+# Liberty of one corner (SS or FF), every threshold flavour and the macros
+check_libs = $(foreach vt,LVT RVT SLVT,\
+               $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+               $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+               $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+               $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+               $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+             $(foreach macro,$(CHECK_BANK_MACROS) $(CHECK_TOP_MACROS),$(CHECK_PLATFORM)/lib/NLDM/$(macro).lib)
+CHECK_LIBS_slow := $(call check_libs,SS)
+CHECK_LIBS_fast := $(call check_libs,FF)
+
+# ------------------------------------------------------------------------------
+# Netlists of the layout
+# ------------------------------------------------------------------------------
+# Both levels are read back from their DEFs, so that the checks see the
+# connections that the layout holds.
+define check_netlist
+	@mkdir -p $(@D)
+	NETLIST_LEFS="$(1)" NETLIST_DEF=$< NETLIST_OUT=$@.part \
+	  $(CHECKS_OPENROAD) -exit -no_init $(CHECKS_ROOT)/scripts/def_netlist.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+	mv $@.part $@
+endef
+
+$(CHECK_DIR)/ldu_bank.v: $(call check_def,ldu_bank) $(CHECKS_ROOT)/scripts/def_netlist.tcl
+	$(call check_netlist,$(CHECK_TECH_LEF) $(CHECK_CELL_LEFS) $(CHECK_MACRO_LEFS))
+
+$(CHECK_DIR)/tilapia_ldu.v: $(call check_def,tilapia_ldu) $(CHECK_BANK_LEF) $(CHECKS_ROOT)/scripts/def_netlist.tcl
+	$(call check_netlist,$(CHECK_TECH_LEF) $(CHECK_CELL_LEFS) $(CHECK_MACRO_LEFS) $(CHECK_BANK_LEF))
+
+check-netlists: $(CHECK_DIR)/ldu_bank.v $(CHECK_DIR)/tilapia_ldu.v
+
+# ------------------------------------------------------------------------------
+# Flat timing
+# ------------------------------------------------------------------------------
+# One timer session for each mode and corner, with the four banks' netlists and
+# parasitics under the top's. The verdict reads the four summaries together.
+# A failed session leaves no summary.
+define flat_session
+$(CHECK_DIR)/flat_$(1)_$(2).summary: $(CHECK_DIR)/ldu_bank.v $(CHECK_DIR)/tilapia_ldu.v \
+                                     $(CHECKS_ROOT)/constraints/tilapia_ldu.$(1).sdc \
+                                     $(CHECKS_ROOT)/scripts/flat_timing.tcl \
+                                     $(call check_spef,ldu_bank,$(2)) $(call check_spef,tilapia_ldu,$(2))
+	@rm -f $$@
+	@echo "flat timing of the $(CHECK_STAGE) layout, $(1) mode, $(2) corner"
+	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(CHECK_DIR)/flat_$(1)_$(2) \
+	  FLAT_LIBS="$(CHECK_LIBS_$(2))" FLAT_SDC=$(CHECKS_ROOT)/constraints/tilapia_ldu.$(1).sdc \
+	  FLAT_TOP_NETLIST=$(CHECK_DIR)/tilapia_ldu.v FLAT_BANK_NETLIST=$(CHECK_DIR)/ldu_bank.v \
+	  FLAT_TOP_SPEF=$(call check_spef,tilapia_ldu,$(2)) FLAT_BANK_SPEF=$(call check_spef,ldu_bank,$(2)) \
+	  $(CHECKS_STA) -no_splash -threads 1 -exit $(CHECKS_ROOT)/scripts/flat_timing.tcl \
+	  > $(CHECK_DIR)/flat_$(1)_$(2).log 2>&1 \
+	  || { grep -v '^Warning' $(CHECK_DIR)/flat_$(1)_$(2).log | tail -20; rm -f $$@; exit 1; }
+endef
+
+$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call flat_session,$(mode),$(corner)))))
+
+FLAT_SUMMARIES := $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECK_DIR)/flat_$(mode)_$(corner).summary))
+
+flat-timing: $(FLAT_SUMMARIES) $(CHECKS_ROOT)/scripts/flat_timing_verdict.py
+	@$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/flat_timing_verdict.py --prefix $(CHECK_DIR)/flat \
+	  > $(CHECK_DIR)/flat_timing.txt; status=$$?; cat $(CHECK_DIR)/flat_timing.txt; exit $$status
+
+# Short hit path around four banks, as laid out and with one fault each. The
+# first must pass and each other must fail on its fault.
+FLAT_CASES    := $(CHECKS_ROOT)/tests/cases/flat_timing
+FLAT_CASE_DIR := $(CHECKS_BUILD)/cases/flat_timing
+
+define flat_case
+	@mkdir -p $(FLAT_CASE_DIR)
+	@for session in func:slow func:fast shift:slow shift:fast; do \
+	  mode=$${session%:*}; corner=$${session#*:}; \
+	  sdc=$(FLAT_CASES)/shift.sdc; test $$mode = func && sdc=$(FLAT_CASES)/$(3); \
+	  libs="$(CHECK_LIBS_slow)"; test $$corner = fast && libs="$(CHECK_LIBS_fast)"; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_CASE_DIR)/$(1)_$${mode}_$${corner} \
+	    FLAT_LIBS="$$libs" FLAT_SDC=$$sdc \
+	    FLAT_TOP_NETLIST=$(FLAT_CASES)/$(2) FLAT_BANK_NETLIST=$(FLAT_CASES)/ldu_bank.v \
+	    FLAT_TOP_SPEF=$(FLAT_CASES)/tilapia_ldu.spef FLAT_BANK_SPEF=$(FLAT_CASES)/ldu_bank.spef \
+	    $(CHECKS_STA) -no_splash -threads 1 -exit $(CHECKS_ROOT)/scripts/flat_timing.tcl \
+	    > $(FLAT_CASE_DIR)/$(1)_$${mode}_$${corner}.log 2>&1 & \
+	done; wait
+	@$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/flat_timing_verdict.py --prefix $(FLAT_CASE_DIR)/$(1) \
+	  > $(FLAT_CASE_DIR)/$(1).txt; status=$$?; \
+	  grep -E '^(FAIL|FLAT)' $(FLAT_CASE_DIR)/$(1).txt | sed 's/^/$(1): /'; \
+	  test $$status -eq $(4) && grep -q "$(5)" $(FLAT_CASE_DIR)/$(1).txt \
+	  || { echo "flat timing did not judge the case $(1) as expected"; exit 1; }
+endef
+
+flat-timing-cases:
+	$(call flat_case,good,tilapia_ldu.v,func.sdc,0,^FLAT TIMING PASS)
+	$(call flat_case,tight,tilapia_ldu.v,func_tight.sdc,1,func slow: setup slack -)
+	$(call flat_case,extra_stage,tilapia_ldu_extra_stage.v,func.sdc,1,u_bank3 hit path has 7 of 8)
+	$(call flat_case,skewed,tilapia_ldu_skewed.v,func.sdc,1,port register u_arbiter.req_valid)
+	@echo "flat timing passed the good case and failed each fault"
+
+.PHONY: check-netlists flat-timing flat-timing-cases
+
+endif

@@ -1,0 +1,7 @@
+# ==============================================================================
+# shift.sdc : clock of the short hit path, scan shift mode
+# ==============================================================================
+
+create_clock -name scan_clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 32 [get_clocks scan_clk]
+set_clock_uncertainty -hold  8  [get_clocks scan_clk]
