@@ -140,6 +140,74 @@ flat-timing-cases:
 	$(call flat_case,skewed,tilapia_ldu_skewed.v,func.sdc,1,port register u_arbiter.req_valid)
 	@echo "flat timing passed the good case and failed each fault"
 
-.PHONY: check-netlists flat-timing flat-timing-cases
+# ------------------------------------------------------------------------------
+# Outlines and bank channels
+# ------------------------------------------------------------------------------
+# Both outlines are rectangles and stay those of the floorplan, and both
+# channels between the west and east banks are at most 12 um. The floorplan
+# check holds utilization, pin sides, layers and taps.
+check-outline: $(call check_def,ldu_bank) $(call check_def,tilapia_ldu) $(CHECK_BANK_LEF)
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_outline.py --level ldu_bank \
+	  --floorplan $(call check_floorplan,ldu_bank) --layout $(call check_def,ldu_bank)
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_outline.py --level tilapia_ldu \
+	  --floorplan $(call check_floorplan,tilapia_ldu) --layout $(call check_def,tilapia_ldu) --lef $(CHECK_BANK_LEF)
+
+# A command that must end with 1 and print the line given
+define expect_failure
+	@out=$$($(1)); status=$$?; echo "$$out"; \
+	  test $$status -eq 1 && echo "$$out" | grep -q "$(2)" \
+	  || { echo "expected a failure with: $(2)"; exit 1; }
+endef
+
+# A notched bank and a top whose south banks stand 14 um apart must fail.
+OUTLINE_CASES := $(CHECKS_ROOT)/tests/cases/outline
+
+check-outline-cases:
+	$(call expect_failure,$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_outline.py --level ldu_bank \
+	  --floorplan $(OUTLINE_CASES)/bank_floorplan.def --layout $(OUTLINE_CASES)/bank_notched.def,^FAIL   outline )
+	$(call expect_failure,$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_outline.py --level tilapia_ldu \
+	  --floorplan $(OUTLINE_CASES)/top_wide.def --layout $(OUTLINE_CASES)/top_wide.def \
+	  --lef $(OUTLINE_CASES)/ldu_bank.lef,^FAIL   south channel)
+	@echo "the outline check failed the notched bank and the wide south channel"
+
+# ------------------------------------------------------------------------------
+# Static drop of both levels
+# ------------------------------------------------------------------------------
+# The levels' drops add, so each rail's sum must stay within 3%. The figures
+# come from each level's whole sign-off run, and a missing report fails.
+CHECK_IR_REPORT_ldu_bank    ?= $(CHECKS_ROOT)/build/signoff/ldu_bank/report.json
+CHECK_IR_REPORT_tilapia_ldu ?= $(CHECKS_ROOT)/build/signoff/tilapia_ldu/report.json
+
+ir-drop-sum:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/ir_drop_sum.py \
+	  --bank $(CHECK_IR_REPORT_ldu_bank) --top $(CHECK_IR_REPORT_tilapia_ldu)
+
+# The first pair passes; a top at 2.31% on VDD and a missing report fail.
+IR_CASES := $(CHECKS_ROOT)/tests/cases/ir_drop
+
+ir-drop-sum-cases:
+	@$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/ir_drop_sum.py --bank $(IR_CASES)/ldu_bank.json \
+	  --top $(IR_CASES)/tilapia_ldu.json
+	$(call expect_failure,$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/ir_drop_sum.py --bank $(IR_CASES)/ldu_bank.json \
+	  --top $(IR_CASES)/tilapia_ldu_over.json,^FAIL   VDD)
+	$(call expect_failure,$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/ir_drop_sum.py --bank $(IR_CASES)/ldu_bank.json \
+	  --top $(IR_CASES)/missing.json,No such file)
+	@echo "the drop sum passed the pair within 3% and failed the one over it and the missing report"
+
+# ------------------------------------------------------------------------------
+# Clock-path slew
+# ------------------------------------------------------------------------------
+# The constraints set no clock-path slew limit, so nothing is measured. A limit
+# added to them fails here until a measurement is written.
+clock-slew:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_clock_slew.py $(wildcard $(CHECKS_ROOT)/constraints/*.sdc)
+
+clock-slew-cases:
+	$(call expect_failure,$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_clock_slew.py \
+	  $(CHECKS_ROOT)/tests/cases/clock_slew/limited.sdc,no measurement of it)
+	@echo "the clock-slew check failed the constraints with a clock-path limit"
+
+.PHONY: check-netlists flat-timing flat-timing-cases check-outline check-outline-cases \
+        ir-drop-sum ir-drop-sum-cases clock-slew clock-slew-cases
 
 endif

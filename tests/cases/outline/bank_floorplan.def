@@ -1,0 +1,9 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN ldu_bank ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 205848 135000 ) ;
+COMPONENTS 0 ;
+END COMPONENTS
+END DESIGN
