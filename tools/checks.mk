@@ -80,3 +80,12 @@ scan-flush-rewired: $(CHECKS_BUILD)/cells.v
 	$(call scan_flush,rewired,ldu_bank,$(SCAN_CASES)/ldu_bank_rewired.v,,$(SCAN_CASES)/stitch.log,,$(SCAN_CASE_DIR))
 
 .PHONY: scan-flush scan-flush-ldu_bank scan-flush-tilapia_ldu scan-flush-cases scan-flush-rewired
+
+# ------------------------------------------------------------------------------
+# All project checks of the layout, and their failing inputs
+# ------------------------------------------------------------------------------
+signoff-own: scan-flush flat-timing check-outline ir-drop-sum clock-slew
+
+signoff-own-cases: scan-flush-cases flat-timing-cases check-outline-cases ir-drop-sum-cases clock-slew-cases
+
+.PHONY: signoff-own signoff-own-cases
