@@ -30,10 +30,10 @@ check_floorplan  = $(call check_pnr,$(1))/results/asap7/$(1)/base/2_floorplan.de
 check_stitch_log = $(call check_pnr,$(1))/logs/asap7/$(1)/base/3_1_place_gp_skip_io.log
 
 # Parasitics of the final layout, one file a corner
-CHECK_SPEF_ldu_bank_slow    ?= $(CHECKS_ROOT)/build/ldu_bank/final/6_final_slow.spef
-CHECK_SPEF_ldu_bank_fast    ?= $(CHECKS_ROOT)/build/ldu_bank/final/6_final_fast.spef
-CHECK_SPEF_tilapia_ldu_slow ?= $(CHECKS_ROOT)/build/tilapia_ldu/final/6_final_slow.spef
-CHECK_SPEF_tilapia_ldu_fast ?= $(CHECKS_ROOT)/build/tilapia_ldu/final/6_final_fast.spef
+CHECK_SPEF_ldu_bank_slow    ?= $(CHECKS_ROOT)/build/ldu_bank/final/ldu_bank_slow.spef
+CHECK_SPEF_ldu_bank_fast    ?= $(CHECKS_ROOT)/build/ldu_bank/final/ldu_bank_fast.spef
+CHECK_SPEF_tilapia_ldu_slow ?= $(CHECKS_ROOT)/build/tilapia_ldu/final/tilapia_ldu_slow.spef
+CHECK_SPEF_tilapia_ldu_fast ?= $(CHECKS_ROOT)/build/tilapia_ldu/final/tilapia_ldu_fast.spef
 check_spef = $(if $(filter final,$(CHECK_STAGE)),$(CHECK_SPEF_$(1)_$(2)))
 
 # ------------------------------------------------------------------------------
@@ -108,13 +108,19 @@ flat-timing: $(FLAT_SUMMARIES) $(CHECKS_ROOT)/scripts/flat_timing_verdict.py
 	@$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/flat_timing_verdict.py --prefix $(CHECK_DIR)/flat \
 	  > $(CHECK_DIR)/flat_timing.txt; status=$$?; cat $(CHECK_DIR)/flat_timing.txt; exit $$status
 
-# Short hit path around four banks, as laid out and with one fault each. The
-# first must pass and each other must fail on its fault.
+# Short hit path around four banks, as laid out and with one fault each, with
+# parasitics written for every net. The first must pass and each other must
+# fail on its fault.
 FLAT_CASES    := $(CHECKS_ROOT)/tests/cases/flat_timing
 FLAT_CASE_DIR := $(CHECKS_BUILD)/cases/flat_timing
 
 define flat_case
 	@mkdir -p $(FLAT_CASE_DIR)
+	@$(CHECKS_PYTHON) $(FLAT_CASES)/write_spef.py --netlist $(FLAT_CASES)/ldu_bank.v --module ldu_bank \
+	  $(foreach lef,$(CHECK_CELL_LEFS) $(CHECK_MACRO_LEFS),--lef $(lef)) --out $(FLAT_CASE_DIR)/ldu_bank.spef
+	@$(CHECKS_PYTHON) $(FLAT_CASES)/write_spef.py --netlist $(FLAT_CASES)/$(2) --netlist $(FLAT_CASES)/ldu_bank.v \
+	  --module tilapia_ldu $(foreach lef,$(CHECK_CELL_LEFS) $(CHECK_MACRO_LEFS),--lef $(lef)) \
+	  --out $(FLAT_CASE_DIR)/$(1).spef
 	@for session in func:slow func:fast shift:slow shift:fast; do \
 	  mode=$${session%:*}; corner=$${session#*:}; \
 	  sdc=$(FLAT_CASES)/shift.sdc; test $$mode = func && sdc=$(FLAT_CASES)/$(3); \
@@ -122,7 +128,7 @@ define flat_case
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_CASE_DIR)/$(1)_$${mode}_$${corner} \
 	    FLAT_LIBS="$$libs" FLAT_SDC=$$sdc \
 	    FLAT_TOP_NETLIST=$(FLAT_CASES)/$(2) FLAT_BANK_NETLIST=$(FLAT_CASES)/ldu_bank.v \
-	    FLAT_TOP_SPEF=$(FLAT_CASES)/tilapia_ldu.spef FLAT_BANK_SPEF=$(FLAT_CASES)/ldu_bank.spef \
+	    FLAT_TOP_SPEF=$(FLAT_CASE_DIR)/$(1).spef FLAT_BANK_SPEF=$(FLAT_CASE_DIR)/ldu_bank.spef \
 	    $(CHECKS_STA) -no_splash -threads 1 -exit $(CHECKS_ROOT)/scripts/flat_timing.tcl \
 	    > $(FLAT_CASE_DIR)/$(1)_$${mode}_$${corner}.log 2>&1 & \
 	done; wait

@@ -39,6 +39,29 @@ if { $extracted } {
 }
 figure parasitics [expr { $extracted ? "extracted" : "none" }]
 
+# Drivers without parasitics count only where their net has a load, since
+# unused adder outputs and tie cells carry no wire in the extraction.
+if { $extracted } {
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  set bare 0
+  foreach line [split $text "\n"] {
+    set name [string trim $line]
+    if { $name eq "" || [string match "Found *" $name] } {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } {
+      incr bare
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0 } {
+      incr bare
+    }
+  }
+  figure unannotated_loaded_drivers $bare
+}
+
 # Constraints
 # The port budgets count from the mean arrival of the tree that the SPEF
 # describes, so the constraints are read after the parasitics.

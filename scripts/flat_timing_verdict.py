@@ -71,6 +71,9 @@ def main():
             figures["hold_wns_ps"], figures["hold_tns_ps"], figures["hold_violators"]))
         if figures["parasitics"] != "extracted" or figures["clocks"] != "propagated":
             failures.append("%s %s: timed without extracted parasitics and a clock tree" % (mode, corner))
+        elif figures.get("unannotated_loaded_drivers") != "0":
+            failures.append("%s %s: %s loaded drivers without parasitics" % (
+                mode, corner, figures.get("unannotated_loaded_drivers", "unknown")))
         for check in ("setup", "hold"):
             try:
                 slack = float(figures["%s_wns_ps" % check])

@@ -152,8 +152,8 @@ def parse_statement(tokens, module, modules, path):
         for name in (plain(n) for n in names if n != ","):
             if tokens[0] != "wire":
                 module.ports[name] = tokens[0]
-                if width:
-                    module.ranges[name] = width
+            if width:
+                module.ranges[name] = width
         return
     if tokens[0] == "assign":
         raise NetlistError("%s: assign statements are not traced: %s" % (path, " ".join(tokens[:8])))
