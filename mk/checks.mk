@@ -213,7 +213,16 @@ clock-slew-cases:
 	  $(CHECKS_ROOT)/tests/cases/clock_slew/limited.sdc,no measurement of it)
 	@echo "the clock-slew check failed the constraints with a clock-path limit"
 
-.PHONY: check-netlists flat-timing flat-timing-cases check-outline check-outline-cases \
+# ------------------------------------------------------------------------------
+# SLVT share of the layout
+# ------------------------------------------------------------------------------
+# Synthesis is held to the 25% limit by the same script; repair and the clock
+# tree add cells after it, so the final layout is counted too.
+slvt-layout: $(call check_def,ldu_bank) $(call check_def,tilapia_ldu)
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/slvt_share.py $(call check_def,ldu_bank)
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/slvt_share.py $(call check_def,tilapia_ldu)
+
+.PHONY: slvt-layout check-netlists flat-timing flat-timing-cases check-outline check-outline-cases \
         ir-drop-sum ir-drop-sum-cases clock-slew clock-slew-cases
 
 endif
