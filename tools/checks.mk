@@ -84,7 +84,7 @@ scan-flush-rewired: $(CHECKS_BUILD)/cells.v
 # ------------------------------------------------------------------------------
 # All project checks of the layout, and their failing inputs
 # ------------------------------------------------------------------------------
-signoff-own: scan-flush flat-timing check-outline ir-drop-sum clock-slew
+signoff-own: scan-flush flat-timing check-outline ir-drop-sum clock-slew slvt-layout
 
 signoff-own-cases: scan-flush-cases flat-timing-cases check-outline-cases ir-drop-sum-cases clock-slew-cases
 
