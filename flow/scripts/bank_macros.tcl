@@ -71,10 +71,13 @@ for { set way 0 } { $way < 4 } { incr way } {
 # channel, so its pins face the channel below the data macros. The pocket left
 # to the west keeps a row gap between neighbouring second-row macros, through
 # which the ways' buses cross the bank to the way select.
+# The second row keeps a gap under the data macros. Abutted, the end pins of
+# the two rows lie closer to the other macro than M4 spacing allows a wire.
+set row_gap $::env(BANK_MACRO_ROW_GAP)
 for { set way 0 } { $way < 4 } { incr way } {
   set check [bank_macro "u_check_w${way}\[./\]"]
   lassign [macro_size $check] check_w check_h
-  put_macro $check [expr { $way * $column + $data_w - $check_w }] [on_track $check [expr { $y - $check_h }]] MY
+  put_macro $check [expr { $way * $column + $data_w - $check_w }] [on_track $check [expr { $y - $row_gap - $check_h }]] MY
 }
 
 # Tag macros
@@ -83,7 +86,20 @@ for { set way 0 } { $way < 4 } { incr way } {
 foreach half {0 1} way {1 2} {
   set tag [bank_macro "u_tag_${half}\[./\]"]
   lassign [macro_size $tag] tag_w tag_h
-  put_macro $tag [expr { ($way + 1) * $column - $data_w }] [on_track $tag [expr { $y - $tag_h }]] R0
+  put_macro $tag [expr { ($way + 1) * $column - $data_w }] [on_track $tag [expr { $y - $row_gap - $tag_h }]] R0
+}
+
+# The gap is for pin access alone: M1 to M4 are blocked across it, short of
+# the macros' pin edges, so no route is led through the sliver.
+set tech [[ord::get_db] getTech]
+set inset [expr { round(0.3 * $dbu) }]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] != "BLOCK" || [regexp {^u_data_} [$inst getName]] } { continue }
+  set box [$inst getBBox]
+  foreach layer {M1 M2 M3 M4} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [expr { [$box xMin] + $inset }] [$box yMax] \
+      [expr { [$box xMax] - $inset }] [expr { round($y * $dbu) }]
+  }
 }
 
 foreach inst [$block getInsts] {

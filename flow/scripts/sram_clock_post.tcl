@@ -21,10 +21,12 @@ proc clock_arrival { pin scene bound } {
 
 # Registers that launch into each SRAM
 set ::sram_launch [dict create]
-foreach name $::sram_clock_pins {
+foreach clock_pin $::sram_clock_pins {
+  set name [file dirname $clock_pin]
+  if { [dict exists $::sram_launch $name] } { continue }
   set inputs {}
   foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
-    if { [get_full_name $pin] != "$name/clk" } { lappend inputs $pin }
+    if { [lsearch -exact $::sram_clock_pins [get_full_name $pin]] < 0 } { lappend inputs $pin }
   }
   set launch {}
   foreach start [get_fanin -to $inputs -startpoints_only] {
@@ -36,14 +38,18 @@ foreach name $::sram_clock_pins {
 # Lead of each SRAM clock pin over its earliest launching register
 proc sram_leads { scene } {
   set leads {}
-  foreach name $::sram_clock_pins {
+  dict for {name launch} $::sram_launch {
     set earliest 1e9
-    foreach pin [dict get $::sram_launch $name] {
+    foreach pin $launch {
       set earliest [expr { min($earliest, [clock_arrival $pin $scene early]) }]
     }
-    set sram [clock_arrival [get_pins $name/clk] $scene late]
-    lappend leads [list $name [llength [dict get $::sram_launch $name]] $earliest $sram \
-      [expr { $earliest - $sram }]]
+    set sram -1e9
+    foreach clock_pin $::sram_clock_pins {
+      if { [file dirname $clock_pin] == $name } {
+        set sram [expr { max($sram, [clock_arrival [get_pins $clock_pin] $scene late]) }]
+      }
+    }
+    lappend leads [list $name [llength $launch] $earliest $sram [expr { $earliest - $sram }]]
   }
   return $leads
 }
@@ -84,41 +90,153 @@ $root setPlacementStatus PLACED
 set branch [odb::dbNet_create $block sram_clock]
 $branch setSigType CLOCK
 [$root findITerm Y] connect $branch
-foreach name $::sram_clock_pins {
-  [[$block findInst $name] findITerm clk] connect $branch
+foreach clock_pin $::sram_clock_pins {
+  [[$block findInst [file dirname $clock_pin]] findITerm [file tail $clock_pin]] connect $branch
 }
 clock_tree_synthesis -clk_nets sram_clock {*}$::env(SRAM_CTS_ARGS)
-set_dont_touch [get_cells sram_clock_root]
 estimate_parasitics -placement
 
-# Delayed leaves for the launching registers
-# Where the branch alone leads by too little at the fast corner, the clock
-# pins of the registers that drive the SRAMs get a buffer ahead of them on
-# their own leaf net, one stage at a time. The registers that capture the
-# SRAMs' outputs stay on the plain tree, so their hold margin is kept.
-set launch_pins {}
-foreach name $::sram_clock_pins {
-  foreach pin [dict get $::sram_launch $name] { dict set launch_pins [get_full_name $pin] 1 }
+# Delay ahead of the branch
+# Where the register tree is long, as at a level that balances a block's
+# insertion delay, the branch leads by far more than it needs, which costs
+# setup on the macros' inputs. Buffers then go in ahead of the branch root.
+set lead_max [expr { $lead_aim + $::env(SRAM_CLOCK_LEAD_SPAN) }]
+set early  0
+set chain  {}
+while { [worst_lead fast] > $lead_max && $early < $::env(SRAM_CLOCK_DELAY_MAX) } {
+  set delay [insert_buffer -buffer_cell $::env(SRAM_CLOCK_DELAY_CELL) -load_pins [get_pins sram_clock_root/A] \
+    -buffer_name sram_delay -net_name sram_clock_delay]
+  lappend chain [get_full_name $delay]
+  incr early
+  estimate_parasitics -placement
 }
-set launch_pins [dict keys $launch_pins]
-set stages  0
-set delays  {}
+set_dont_touch [get_cells [concat sram_clock_root $chain]]
+
+# Clock gates of the SRAM capture registers
+# Registers that take the SRAMs' read data straight from their pins would
+# miss hold at the slow corner by the whole lead, which grows faster there
+# than on the wire-heavy SRAM branch. Their clock gate is fed from part way
+# along the delay below.
+proc clock_driver { iterm } {
+  set net [$iterm getNet]
+  if { $net == "NULL" } { return "NULL" }
+  foreach driver [$net getITerms] {
+    if { [$driver isOutputSignal] } { return [$driver getInst] }
+  }
+  return "NULL"
+}
+
+proc clock_sinks { inst } {
+  set sinks {}
+  set queue [list $inst]
+  while { $queue != {} } {
+    set queue [lassign $queue node]
+    foreach output [$node getITerms] {
+      if { ![$output isOutputSignal] || [$output getNet] == "NULL" } { continue }
+      foreach load [[$output getNet] getITerms] {
+        if { [$load isOutputSignal] } { continue }
+        set cell [$load getInst]
+        if { [[$load getMTerm] getSigType] == "CLOCK" || [$load isClocked] } {
+          lappend sinks [string map {\\ {}} [$cell getName]]
+        } elseif { [regexp {^(BUF|INV|CKINV|HB)} [[$cell getMaster] getName]] } {
+          lappend queue $cell
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+set outputs {}
+foreach clock_pin $::sram_clock_pins {
+  foreach pin [get_pins -of_objects [get_cells [file dirname $clock_pin]] -filter "direction == output"] {
+    lappend outputs $pin
+  }
+}
+set capture [dict create]
+foreach end [get_fanout -from $outputs -endpoints_only -levels 2] {
+  dict set capture [string map {\\ {}} [get_full_name [get_cells -of_objects $end]]] 1
+}
+set gates [dict create]
+set by_name [dict create]
+foreach inst [$block getInsts] { dict set by_name [string map {\\ {}} [$inst getName]] $inst }
+foreach name [dict keys $capture] {
+  if { ![dict exists $by_name $name] } { continue }
+  set inst [dict get $by_name $name]
+  if { [[$inst getMaster] isBlock] } { continue }
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isClocked] } { continue }
+    set node [clock_driver $iterm]
+    while { $node != "NULL" && ![string match ICG* [[$node getMaster] getName]] } {
+      set input ""
+      foreach candidate [$node getITerms] { if { [$candidate isInputSignal] } { set input $candidate } }
+      if { $input == "" } { set node "NULL"; break }
+      set node [clock_driver $input]
+    }
+    if { $node != "NULL" } { dict incr gates [$node getName] }
+  }
+}
+set exempt {}
+dict for {gate count} $gates {
+  set sinks [clock_sinks [$block findInst $gate]]
+  set caught 0
+  foreach sink $sinks { if { [dict exists $capture $sink] } { incr caught } }
+  if { [llength $sinks] > 0 && $caught >= 0.9 * [llength $sinks] } { lappend exempt $gate }
+  puts [format "Clock gate %s: %d of %d registers take SRAM read data" $gate $caught [llength $sinks]]
+}
+
+# Delay ahead of the register tree
+# Where the branch leads by too little at the fast corner, buffers go in
+# between the clock net and the register tree's root, one at a time, so the
+# port registers stay together.
+set stages 0
+set tail   $root_net
+set delays {}
 while { [worst_lead fast] < $lead_aim && $stages < $::env(SRAM_CLOCK_DELAY_MAX) } {
-  set by_net [dict create]
-  foreach name $launch_pins {
-    dict lappend by_net [get_full_name [get_nets -of_objects [get_pins $name]]] $name
+  set loads {}
+  foreach iterm [$tail getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isOutputSignal] || [$inst getName] in {sram_clock_root capture_clock_root} } { continue }
+    if { [string match sram_delay* [$inst getName]] } { continue }
+    lappend loads [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
   }
-  dict for {net pins} $by_net {
-    set delay [insert_buffer -buffer_cell $::env(SRAM_CLOCK_DELAY_CELL) -load_pins [get_pins $pins] \
-      -buffer_name launch_delay -net_name launch_clock]
-    lappend delays [get_full_name $delay]
-  }
+  set delay [insert_buffer -buffer_cell $::env(SRAM_CLOCK_DELAY_CELL) -load_pins $loads \
+    -location [list [expr { $anchor_x / double($dbu) }] [expr { $anchor_y / double($dbu) }]] \
+    -buffer_name clock_delay -net_name clock_delay]
+  set delay [$block findInst [get_full_name $delay]]
+  set tail  [[$delay findITerm Y] getNet]
+  lappend delays [$delay getName]
   incr stages
   estimate_parasitics -placement
 }
+# The capture gates take their clock from within the delay, a few stages
+# short of its end, through a buffer of their own. Taken ahead of the whole
+# delay they would pull the mean clock arrival away from the port registers.
+if { $exempt != {} && $stages > 0 } {
+  set tap [expr { max(0, $stages - $::env(SRAM_CAPTURE_EARLY)) }]
+  if { $tap == 0 } {
+    set tap_net $root_net
+  } else {
+    set tap_net [[[$block findInst [lindex $delays [expr { $tap - 1 }]]] findITerm Y] getNet]
+  }
+  set capture_root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_CLOCK_ROOT_CELL)] capture_clock_root]
+  $capture_root setLocation $anchor_x $anchor_y
+  $capture_root setPlacementStatus PLACED
+  [$capture_root findITerm A] connect $tap_net
+  set capture_net [odb::dbNet_create $block capture_clock]
+  $capture_net setSigType CLOCK
+  [$capture_root findITerm Y] connect $capture_net
+  foreach gate $exempt {
+    set iterm [[$block findInst $gate] findITerm CLK]
+    $iterm disconnect
+    $iterm connect $capture_net
+  }
+  lappend delays capture_clock_root
+  estimate_parasitics -placement
+}
 if { $delays != {} } { set_dont_touch [get_cells $delays] }
-puts [format "SRAM clock branch: %d delay stages (%d buffers) ahead of %d launching registers, lead %.1f ps at fast" \
-  $stages [llength $delays] [llength $launch_pins] [worst_lead fast]]
+puts [format "SRAM clock branch: %d delay stages ahead of the register tree, %d capture clock gates, lead %.1f ps at fast" \
+  $stages [llength $exempt] [worst_lead fast]]
 
 # Constraints again
 # Port delays count from the tree's mean arrival once it is built.
@@ -129,7 +247,8 @@ estimate_parasitics -placement
 
 set report [open $::env(REPORTS_DIR)/4_sram_clock_lead.rpt w]
 puts $report "SRAM clock lead over launching registers (required $lead_min ps at fast, aim $lead_aim)"
-puts $report "Delay stages ahead of [llength $launch_pins] launching registers: $stages, [llength $delays] cells of $::env(SRAM_CLOCK_DELAY_CELL)"
+puts $report "Delay stages ahead of the register tree: $stages ($::env(SRAM_CLOCK_DELAY_CELL)), capture clock gates, $::env(SRAM_CAPTURE_EARLY) stages short of its end: $exempt"
+puts $report "Delay stages ahead of the SRAM branch: $early"
 report_leads $report "Before timing repair"
 flush $report
 

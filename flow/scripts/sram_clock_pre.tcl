@@ -11,10 +11,11 @@ set ::sram_clock_net  ""
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { ![$master isBlock] || ![string match fake* [$master getName]] } { continue }
-  set iterm [$inst findITerm clk]
-  if { $iterm == "NULL" || [$iterm getNet] == "NULL" } { continue }
-  set ::sram_clock_net [[$iterm getNet] getName]
-  lappend ::sram_clock_pins [$inst getName]
-  $iterm disconnect
+  foreach iterm [$inst getITerms] {
+    if { ![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]] || [$iterm getNet] == "NULL" } { continue }
+    set ::sram_clock_net [[$iterm getNet] getName]
+    lappend ::sram_clock_pins [$inst getName]/[[$iterm getMTerm] getName]
+    $iterm disconnect
+  }
 }
 puts "SRAM clock pins taken off $::sram_clock_net: [llength $::sram_clock_pins]"

@@ -79,13 +79,19 @@ export SRAM_CLOCK_ROOT_CELL   = BUFx12f_ASAP7_75t_L
 export SRAM_CTS_ARGS          = -max_skew 25 -max_slew 40
 export SRAM_CLOCK_LEAD        = 60
 export SRAM_CLOCK_LEAD_MARGIN = 10
+export SRAM_CLOCK_LEAD_SPAN   = 40
 export SRAM_CLOCK_DELAY_CELL  = BUFx4_ASAP7_75t_L
 export SRAM_CLOCK_DELAY_MAX   = 12
+export SRAM_CAPTURE_EARLY     = 3
 export HOLD_SLACK_MARGIN      = 10
 
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
+# Extracted slews came out up to 80% over the estimates on long nets, past
+# the libraries' 320 ps limit, so repair keeps 20% in hand.
+export SLEW_MARGIN           = 20
+export CAP_MARGIN            = 20
 export MIN_ROUTING_LAYER     = M1
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
@@ -94,3 +100,9 @@ export MAX_ROUTING_LAYER     = M7
 # Reports
 # -----------------------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_layer_rc.tcl
+
+# -----------------------------------------------------------------------------
+# Routed repair
+# -----------------------------------------------------------------------------
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN  = 5

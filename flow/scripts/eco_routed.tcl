@@ -1,0 +1,28 @@
+# =============================================================================
+# eco_routed.tcl : timing and slew repair on the routed level
+# =============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+set_propagated_clock [all_clocks]
+
+# Functional paths only
+# The flow's constraints leave scan_en free; sign-off holds it at 0 in the
+# functional mode and at 1 in shift, so its own paths are left out here.
+set_case_analysis 0 [get_ports scan_en]
+
+# Repair on extracted parasitics
+remove_fillers
+repair_routed_timing \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+  -setup_margin $::env(ECO_SETUP_MARGIN) \
+  -hold_margin  $::env(ECO_HOLD_MARGIN)
+
+# Fillers and supplies again
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+unset_case_analysis [get_ports scan_en]
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
