@@ -122,9 +122,11 @@ $(call pnr_results,$(1))/5_1_grt.odb: $(call pnr_results,$(1))/4_cts.odb $(call 
 $(call pnr_results,$(1))/5_route.odb: $(call pnr_results,$(1))/5_1_grt.odb
 	$(call pnr_flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Final database, reports and the merged GDS
-$(call pnr_results,$(1))/6_final.odb: $(call pnr_results,$(1))/5_route.odb
-	$(call pnr_flow,$(1)) do-finish
+# Final database: the ECO on the routed level, reports and the merged GDS
+$(call pnr_results,$(1))/6_final.odb: $(call pnr_results,$(1))/5_route.odb $(SCRIPTS_PNR)/eco_routed.tcl
+	$(call pnr_flow,$(1)) do-6_1_fill do-6_1_fill.sdc
+	$(call pnr_flow,$(1)) run RUN_SCRIPT=$(SCRIPTS_PNR)/eco_routed.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(call pnr_flow,$(1)) do-6_final.sdc do-6_report elapsed
 
 $(call pnr_results,$(1))/6_final.gds: $(call pnr_results,$(1))/6_final.odb
 	$(call pnr_flow,$(1)) do-gds
@@ -187,11 +189,12 @@ $(PNR_BUILD)/$(1)/views/$(1).lef: $(call pnr_results,$(1))/6_final.odb $(SCRIPTS
 	cp $(PNR_BUILD)/$(1)/views/* $(PNR_BUILD)/$(1)/final/
 
 .PHONY: $(1)-floorplan $(1)-gplace $(1)-place $(1)-def $(1)-picture $(1)-early-def $(1)-views $(1)-timing $(1)-check \
-        $(1)-placed-netlist $(1)-cts $(1)-grt $(1)-route $(1)-final
+        $(1)-placed-netlist $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final
 $(1)-placed-netlist: $(call pnr_results,$(1))/3_place.v
 $(1)-cts:        $(call pnr_results,$(1))/4_cts.odb
 $(1)-grt:        $(call pnr_results,$(1))/5_1_grt.odb
 $(1)-route:      $(call pnr_results,$(1))/5_route.odb
+$(1)-eco:        $(call pnr_results,$(1))/6_final.odb
 $(1)-final:      $(PNR_BUILD)/$(1)/final/6_final.gds
 $(1)-floorplan: $(call pnr_results,$(1))/2_floorplan.odb
 $(1)-gplace:    $(call pnr_results,$(1))/3_3_place_gp.odb
