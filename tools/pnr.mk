@@ -136,6 +136,11 @@ $(PNR_BUILD)/$(1)/final/6_final.gds: $(call pnr_results,$(1))/6_final.gds
 	mkdir -p $$(@D)
 	cp $(addprefix $(call pnr_results,$(1))/6_final.,def v sdc gds) $$(@D)/
 
+# SRAM clock lead on the routed level, both corners
+$(call pnr_reports,$(1))/6_sram_clock_lead.rpt: $(call pnr_results,$(1))/6_final.odb $(SCRIPTS_PNR)/sram_clock_report.tcl
+	$(call pnr_flow,$(1)) run RUN_SCRIPT=$(SCRIPTS_PNR)/sram_clock_report.tcl RUN_LOG_NAME_STEM=6_sram_clock_lead
+	cat $$@
+
 # DEFs for sign-off, the checks and the pictures
 $(call pnr_results,$(1))/%.def: $(call pnr_results,$(1))/%.odb
 	$(call pnr_flow,$(1)) run RUN_SCRIPT=$(SCRIPTS_PNR)/write_def.tcl RUN_LOG_NAME_STEM=$$*_def \
@@ -189,13 +194,14 @@ $(PNR_BUILD)/$(1)/views/$(1).lef: $(call pnr_results,$(1))/6_final.odb $(SCRIPTS
 	cp $(PNR_BUILD)/$(1)/views/* $(PNR_BUILD)/$(1)/final/
 
 .PHONY: $(1)-floorplan $(1)-gplace $(1)-place $(1)-def $(1)-picture $(1)-early-def $(1)-views $(1)-timing $(1)-check \
-        $(1)-placed-netlist $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final
+        $(1)-placed-netlist $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-clock-lead
 $(1)-placed-netlist: $(call pnr_results,$(1))/3_place.v
 $(1)-cts:        $(call pnr_results,$(1))/4_cts.odb
 $(1)-grt:        $(call pnr_results,$(1))/5_1_grt.odb
 $(1)-route:      $(call pnr_results,$(1))/5_route.odb
 $(1)-eco:        $(call pnr_results,$(1))/6_final.odb
 $(1)-final:      $(PNR_BUILD)/$(1)/final/6_final.gds
+$(1)-clock-lead: $(call pnr_reports,$(1))/6_sram_clock_lead.rpt
 $(1)-floorplan: $(call pnr_results,$(1))/2_floorplan.odb
 $(1)-gplace:    $(call pnr_results,$(1))/3_3_place_gp.odb
 $(1)-place:     $(call pnr_results,$(1))/3_place.odb
