@@ -46,12 +46,15 @@ if { [env_var_equals VIEW_LEF 1] } {
   write_sdc -no_timestamp $views/$::env(DESIGN_NAME).sdc
 
   # Abstract
-  # Every layer that the bank uses is closed, but for the M6 stripes kept for
-  # the top: their routing blockages become gaps in the M6 obstruction.
+  # The M6 stripes kept for the top are open: their routing blockages become
+  # gaps in the M6 obstruction.
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set die   [$block getDieArea]
-  write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME)_closed.lef
+  # Shapes within a micron of the edge stay as they are and the rest is
+  # closed, so that the top's router reaches the pins there; layers closed
+  # over the whole die hid them (DRT-0073).
+  write_abstract_lef -edge_detail 1 $views/$::env(DESIGN_NAME)_closed.lef
 
   set stripes {}
   foreach obstruction [$block getObstructions] {

@@ -10,7 +10,8 @@ read_def $::env(PICTURE_DEF)
 # Placement view
 # Supply straps are left out so that cells, macros, pins and the M6 stripes
 # kept for the top stay readable; cells are drawn however small they are.
-save_image -width 720 \
+set width [expr { [info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 720 }]
+save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {{Misc/Detailed view} true} \
