@@ -268,8 +268,9 @@ Its read always checks and corrects all four granules, whatever the control
 register says, so a single-bit error is never written back with valid check
 bits. The store's enabled bytes are merged into the corrected word. A granule
 that cannot be corrected is written back with the poisoned code of section 2.3,
-so it still reads as uncorrectable, and every error that the read finds is
-reported. A store with no enabled byte is taken and performs nothing.
+so it still reads as uncorrectable, unless the store enables all eight of its
+bytes. Such a granule holds only new data and is written back with fresh check
+bits. Every error that the read finds is reported. A store with no enabled byte is taken and performs nothing.
 
 Every store taken is also written through to the L2, hit or miss, as one write
 flit for each 16-byte half that has an enabled byte. The store's data waits in
@@ -908,9 +909,6 @@ The design has the following known limitations.
 * An uncorrectable error is reported and not recovered, although the L2 holds
   good data because every store is written through. Software can invalidate the
   cache and load again.
-* A granule that is uncorrectable stays poisoned when a store overwrites all its
-  bytes. The next load of it reports an uncorrectable error until the line is
-  refilled.
 * A load that keeps wanting a set that an INSTALL blocks cancels that INSTALL
   each time, so such a line may never be cached. Its loads still complete.
 * The victim counter is one per bank, not one per set.
