@@ -51,10 +51,7 @@ if { [env_var_equals VIEW_LEF 1] } {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set die   [$block getDieArea]
-  # Shapes within a micron of the edge stay as they are and the rest is
-  # closed, so that the top's router reaches the pins there; layers closed
-  # over the whole die hid them (DRT-0073).
-  write_abstract_lef -edge_detail 1 $views/$::env(DESIGN_NAME)_closed.lef
+  write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME)_closed.lef
 
   set stripes {}
   foreach obstruction [$block getObstructions] {
@@ -72,26 +69,96 @@ if { [env_var_equals VIEW_LEF 1] } {
   }
   if { $low < [$die yMax] } { lappend bands [list $low [$die yMax]] }
 
-  set closed [open $views/$::env(DESIGN_NAME)_closed.lef]
-  set lef    [open $views/$::env(DESIGN_NAME).lef w]
+  # Pin corridors
+  # The closed layers cover the pins too. Each signal pin gets a corridor
+  # cut from its layer's obstruction, from the pin out to the nearest edge,
+  # widened by a spacing on each side.
+  set width_um  [expr { [$die dx] / double($dbu) }]
+  set height_um [expr { [$die dy] / double($dbu) }]
+  set spacing   0.06
+  set text      [split [read [set closed [open $views/$::env(DESIGN_NAME)_closed.lef]]] "\n"]
+  close $closed
+  set corridors [dict create]
+  set pin ""
+  set power 0
+  foreach line $text {
+    if { [regexp {^\s*PIN\s+(\S+)} $line -> pin] } { set power 0; set layer "" }
+    if { $pin != "" && [regexp {USE\s+(POWER|GROUND)} $line] } { set power 1 }
+    if { $pin != "" && [regexp {^\s*END\s+(\S+)} $line -> name] && $name == $pin } { set pin "" }
+    if { $pin != "" && [regexp {^\s*LAYER\s+(\S+)} $line -> layer] } { continue }
+    if { $pin != "" && !$power && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2] } {
+      set edge [lindex [lsort -real -index 1 [list [list west $x1] [list east [expr { $width_um - $x2 }]] \
+        [list south $y1] [list north [expr { $height_um - $y2 }]]]] 0 0]
+      set box [list [expr { $x1 - $spacing }] [expr { $y1 - $spacing }] [expr { $x2 + $spacing }] [expr { $y2 + $spacing }]]
+      switch $edge {
+        west  { lset box 0 -1.0 }
+        east  { lset box 2 [expr { $width_um + 1.0 }] }
+        south { lset box 1 -1.0 }
+        north { lset box 3 [expr { $height_um + 1.0 }] }
+      }
+      dict lappend corridors $layer $box
+    }
+  }
+
+  proc carve { rects box } {
+    lassign $box bx1 by1 bx2 by2
+    set pieces {}
+    foreach rect $rects {
+      lassign $rect x1 y1 x2 y2
+      if { $bx1 >= $x2 || $bx2 <= $x1 || $by1 >= $y2 || $by2 <= $y1 } {
+        lappend pieces $rect
+        continue
+      }
+      if { $x1 < $bx1 } { lappend pieces [list $x1 $y1 $bx1 $y2] }
+      if { $bx2 < $x2 } { lappend pieces [list $bx2 $y1 $x2 $y2] }
+      set cx1 [expr { max($x1, $bx1) }]
+      set cx2 [expr { min($x2, $bx2) }]
+      if { $y1 < $by1 } { lappend pieces [list $cx1 $y1 $cx2 $by1] }
+      if { $by2 < $y2 } { lappend pieces [list $cx1 $by2 $cx2 $y2] }
+    }
+    return $pieces
+  }
+
+  # Obstructions, layer by layer
+  set order {}
+  set shapes [dict create]
   set in_obs 0
-  set layer  ""
-  foreach line [split [read $closed] "\n"] {
-    if { [regexp {^\s*OBS\s*$} $line] } { set in_obs 1 }
-    if { $in_obs && [regexp {^\s*END\s*$} $line] } { set in_obs 0 }
-    if { $in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer] && $layer == "M6" } {
-      puts $lef $line
-      foreach band $bands {
-        lassign $band bottom top
-        puts $lef [format "      RECT %.3f %.3f %.3f %.3f ;" [expr { [$die xMin] / double($dbu) }] \
-          [expr { $bottom / double($dbu) }] [expr { [$die xMax] / double($dbu) }] [expr { $top / double($dbu) }]]
+  set head {}
+  set tail {}
+  foreach line $text {
+    if { [regexp {^\s*OBS\s*$} $line] } { set in_obs 1; lappend head $line; continue }
+    if { $in_obs && [regexp {^\s*END\s*$} $line] } { set in_obs 2 }
+    if { $in_obs == 1 } {
+      if { [regexp {^\s*LAYER\s+(\S+)} $line -> layer] } {
+        if { [lsearch -exact $order $layer] < 0 } { lappend order $layer }
+      } elseif { [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2] } {
+        dict lappend shapes $layer [list $x1 $y1 $x2 $y2]
       }
       continue
     }
-    if { $in_obs && $layer == "M6" && [regexp {^\s*RECT} $line] } { continue }
-    puts $lef $line
+    if { $in_obs == 2 } { lappend tail $line } else { lappend head $line }
   }
-  close $closed
+
+  set lef [open $views/$::env(DESIGN_NAME).lef w]
+  puts $lef [join $head "\n"]
+  foreach layer $order {
+    puts $lef "    LAYER $layer ;"
+    if { $layer == "M6" } {
+      set rects {}
+      foreach band $bands {
+        lassign $band bottom top
+        lappend rects [list [expr { [$die xMin] / double($dbu) }] [expr { $bottom / double($dbu) }] \
+          [expr { [$die xMax] / double($dbu) }] [expr { $top / double($dbu) }]]
+      }
+    } else {
+      set rects [dict get $shapes $layer]
+      if { [dict exists $corridors $layer] } {
+        foreach box [dict get $corridors $layer] { set rects [carve $rects $box] }
+      }
+    }
+    foreach rect $rects { puts $lef [format "      RECT %.3f %.3f %.3f %.3f ;" {*}$rect] }
+  }
+  puts $lef [join $tail "\n"]
   close $lef
   puts "Abstract with [llength $stripes] open M6 stripes: $views/$::env(DESIGN_NAME).lef"
 }
