@@ -65,6 +65,9 @@ FLOORPLAN_tilapia_ldu = $(PNR_PROJECT)/flow/tilapia_ldu/config.mk \
                         $(PNR_BUILD)/ldu_bank/views/ldu_bank.lef
 PLACE_tilapia_ldu     = $(addprefix $(SCRIPTS_PNR)/,top_pins.tcl scan_stitch.tcl top_channel.tcl) \
                         $(addprefix $(PNR_BUILD)/ldu_bank/views/,ldu_bank_slow.lib ldu_bank_fast.lib)
+# The database of the first stage holds the bank's abstract.
+SYNTH_ldu_bank        =
+SYNTH_tilapia_ldu     = $(PNR_BUILD)/ldu_bank/views/ldu_bank.lef
 CTS_ldu_bank          = $(addprefix $(SCRIPTS_PNR)/,layer_rc.tcl sram_clock_pre.tcl sram_clock_post.tcl)
 CTS_tilapia_ldu       = $(addprefix $(SCRIPTS_PNR)/,layer_rc.tcl sram_clock_pre.tcl sram_clock_post.tcl)
 ROUTE_ldu_bank        =
@@ -76,8 +79,8 @@ ROUTE_tilapia_ldu     =
 define pnr_level
 # The netlist's own rule (synthesis) runs first where it is known; the files
 # each stage reads are its prerequisites, so a missing one stops the stage.
-$(call pnr_stamps,$(1))/synth: $(2) pnr_always
-	$$(call pnr_stamp,$$@,$(2) $(3))
+$(call pnr_stamps,$(1))/synth: $(2) $(SYNTH_$(1)) pnr_always
+	$$(call pnr_stamp,$$@,$(2) $(3) $(SYNTH_$(1)))
 
 $(call pnr_stamps,$(1))/floorplan: $(call pnr_stamps,$(1))/synth $(FLOORPLAN_$(1)) pnr_always
 	$$(call pnr_stamp,$$@,$(FLOORPLAN_$(1)),$$<)
