@@ -102,7 +102,7 @@ Target                                              Measured by
 Core clock 937.5 MHz, scan shift 100 MHz            sign-off: sdc and slack (``timing.clock`` period_ns)
 No asynchronous clocks                              sign-off: crossings and constrained
 Uncertainty 32 ps setup, 8 ps hold                  sign-off: sdc (``uncertainty_ns``)
-Functional and scan shift modes                     sign-off: every timing check, in both modes          
+Functional and scan shift modes                     sign-off: every timing check, in both modes
 Full scan                                           ``scan-flush`` (every flop on a chain, all chains shift);
                                                     the floorplan check (no flop without scan)
 Clock gating                                        the RTL's clock gate wrapper; ``scan-flush`` shows the

@@ -40,7 +40,8 @@ if { $extracted } {
 figure parasitics [expr { $extracted ? "extracted" : "none" }]
 
 # Drivers without parasitics count only where their net has a load, since
-# unused adder outputs and tie cells carry no wire in the extraction.
+# unused adder outputs, tie cells and unread input ports carry no wire in
+# the extraction.
 if { $extracted } {
   with_output_to_variable text {report_parasitic_annotation -report_unannotated}
   set bare 0
@@ -50,11 +51,14 @@ if { $extracted } {
       continue
     }
     set pin [get_pins -quiet $name]
-    if { $pin eq "" } {
+    if { $pin ne "" } {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif { [get_ports -quiet $name] ne "" } {
+      set net [get_nets -quiet $name]
+    } else {
       incr bare
       continue
     }
-    set net [get_nets -quiet -of_objects $pin]
     if { $net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0 } {
       incr bare
     }
@@ -193,7 +197,12 @@ foreach bank $banks {
 # -----------------------------------------------------------------------------
 # The top's registers at each bank's ports against the bank's own port
 # registers. Clock, reset and scan pins are left out, since the reset is the
-# top's register output and reaches every bank register.
+# top's register output and reaches every bank register. Clock gates are
+# roots of their branches, not sinks of the tree, so only flip-flops count.
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set ::flop_clocks [get_full_name $pin] $pin
+}
+
 proc clock_pins { pins } {
   set found {}
   foreach pin $pins {
@@ -202,8 +211,9 @@ proc clock_pins { pins } {
       continue
     }
     foreach clock [get_pins -of_objects $cell -filter "direction == input"] {
-      if { [get_property $clock lib_pin_name] in {CLK clk} } {
-        dict set found [get_full_name $clock] $clock
+      set name [get_full_name $clock]
+      if { [dict exists $::flop_clocks $name] } {
+        dict set found $name $clock
       }
     }
   }
