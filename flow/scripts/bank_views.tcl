@@ -72,10 +72,11 @@ if { [env_var_equals VIEW_LEF 1] } {
   # Pin corridors
   # The closed layers cover the pins too. Each signal pin gets a corridor
   # cut from its layer's obstruction, from the pin out to the nearest edge,
-  # widened by a spacing on each side.
+  # widened on each side. With 0.06 um, pins at the end of a row still had no
+  # access from the top (DRT-0073).
   set width_um  [expr { [$die dx] / double($dbu) }]
   set height_um [expr { [$die dy] / double($dbu) }]
-  set spacing   0.06
+  set spacing   0.12
   set text      [split [read [set closed [open $views/$::env(DESIGN_NAME)_closed.lef]]] "\n"]
   close $closed
   set corridors [dict create]
@@ -98,6 +99,22 @@ if { [env_var_equals VIEW_LEF 1] } {
       }
       dict lappend corridors $layer $box
     }
+  }
+
+  # Supply straps stay closed inside the corridors.
+  set supply_shapes [dict create]
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] } { continue }
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if { [$wire isVia] } { continue }
+        dict lappend supply_shapes [[$wire getTechLayer] getName] [list [expr { [$wire xMin] / double($dbu) }] \
+          [expr { [$wire yMin] / double($dbu) }] [expr { [$wire xMax] / double($dbu) }] [expr { [$wire yMax] / double($dbu) }]]
+      }
+    }
+  }
+  foreach layer [dict keys $corridors] {
+    if { ![dict exists $supply_shapes $layer] } { dict set supply_shapes $layer {} }
   }
 
   proc carve { rects box } {
@@ -154,6 +171,16 @@ if { [env_var_equals VIEW_LEF 1] } {
       set rects [dict get $shapes $layer]
       if { [dict exists $corridors $layer] } {
         foreach box [dict get $corridors $layer] { set rects [carve $rects $box] }
+        foreach box [dict get $corridors $layer] {
+          foreach strap [dict get $supply_shapes $layer] {
+            lassign $box bx1 by1 bx2 by2
+            lassign $strap sx1 sy1 sx2 sy2
+            if { $sx1 < $bx2 && $sx2 > $bx1 && $sy1 < $by2 && $sy2 > $by1 } {
+              lappend rects [list [expr { max($sx1, $bx1) }] [expr { max($sy1, $by1) }] \
+                [expr { min($sx2, $bx2) }] [expr { min($sy2, $by2) }]]
+            }
+          }
+        }
       }
     }
     foreach rect $rects { puts $lef [format "      RECT %.3f %.3f %.3f %.3f ;" {*}$rect] }
