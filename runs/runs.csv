@@ -6,3 +6,6 @@ bank_04_spread_pins,0421534,ldu_bank,3_place,86.2,0.0,19.2,0,not run,1981,wide b
 top_01_first,1c1712a,tilapia_ldu,3_place,22.5,0.0,29.1,0,not run,n/r,first top placement; floorplan check found 7 logic cells in the bank channel (working tree before the commit)
 top_02_halos,f94c866,tilapia_ldu,3_place,25.9,0.0,32.4,0,not run,7258,channel hook and 2 um macro halos; new netlists of both levels
 s01_first_synthesis,fac4cb2,both,synthesis,n/r,n/r,n/r,n/r,not run,n/r,cell counts at 8 16 and 24 miss entries; MISS_ENTRIES set to 8
+bank_05_clock_tree,b0665a3,ldu_bank,sign-off,19.9,0.0,8.9,0 edges short at global route,6 router markers; deck clean,2257,SRAM lead by delayed launching leaves; port skew 110 ps and 13 slew misses (working tree before the commit)
+bank_06_macro_row_gap,c20cbef,ldu_bank,sign-off (slack clocks electrical routing),-52.9,-209.6,9.5,GRT-0116 with the gap open; 0 edges short once blocked,0 router markers,n/r,macro rows 0.24 um apart; capture gate ahead of the tree delay; port skew 126 ps (working tree before the commit)
+bank_07_routed_repair,c20cbef,ldu_bank,sign-off,12.9,0.0,4.5,1 edge short at global route,0 router markers; deck clean,2509,capture gate one stage short of the delay end; routed repair; all layout and timing checks pass
