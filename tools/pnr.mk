@@ -251,3 +251,27 @@ check-floorplan-bad:
 	  done; \
 	  test $$status -eq 1 || { echo "check_floorplan.py ended with $$status"; exit 1; }; \
 	  echo "check_floorplan.py failed the bad layout on every planted fault"
+
+# -----------------------------------------------------------------------------
+# Sign-off of both levels
+# -----------------------------------------------------------------------------
+# Each level is built to GDS from its netlist first; the bank's run comes
+# before the top's, whose levels check reads it. layout-signoff runs both and
+# fails at the end if either failed.
+PNR_SIGNOFF  := signoff
+PNR_SO_JOBS  := 8
+SIGNOFF_BANK := $(PNR_BUILD)/ldu_bank/final/6_final.gds $(PNR_BUILD)/ldu_bank/views/ldu_bank.lef
+SIGNOFF_TOP  := $(PNR_BUILD)/tilapia_ldu/final/6_final.gds
+
+.PHONY: ldu_bank-signoff tilapia_ldu-signoff layout-signoff
+ldu_bank-signoff: $(SIGNOFF_BANK)
+	cd $(PNR_PROJECT) && $(PNR_SIGNOFF) run signoff/ldu_bank.toml -j $(PNR_SO_JOBS) --out build/signoff/ldu_bank
+
+tilapia_ldu-signoff: $(SIGNOFF_BANK) $(SIGNOFF_TOP)
+	cd $(PNR_PROJECT) && $(PNR_SIGNOFF) run signoff/tilapia_ldu.toml -j $(PNR_SO_JOBS) --out build/signoff/tilapia_ldu
+
+layout-signoff: $(SIGNOFF_BANK) $(SIGNOFF_TOP)
+	cd $(PNR_PROJECT) && status=0; \
+	  $(PNR_SIGNOFF) run signoff/ldu_bank.toml -j $(PNR_SO_JOBS) --out build/signoff/ldu_bank || status=1; \
+	  $(PNR_SIGNOFF) run signoff/tilapia_ldu.toml -j $(PNR_SO_JOBS) --out build/signoff/tilapia_ldu || status=1; \
+	  exit $$status
