@@ -22,9 +22,12 @@ name = "shift"
 sdc  = ["constraints/tilapia_ldu.shift.sdc"]
 
 # Macros
+# The layout reads a copy of the kit's LEF whose M4 obstruction also covers
+# the pin edge; size and pins are the kit's.
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
+lef   = "build/tilapia_ldu/lef/fakeregfile_128x64.lef"
 
 [[macro]]
 name  = "fakeram_256x128"

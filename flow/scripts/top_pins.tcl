@@ -45,5 +45,17 @@ set_io_pin_constraint -pin_names [port_names {l2_*}] \
   -region [format "right:%.3f-%.3f" $spine_low $spine_high]
 
 # South: register port and scan, through the channel
-set_io_pin_constraint -pin_names [port_names {reg_* scan_*}] \
-  -region [format "bottom:%.3f-%.3f" [expr { $channel_low + 0.5 }] [expr { $channel_high - 0.5 }]]
+# The pin placer packed these at the channel's east end, one on every track
+# of M5 and M7, and the router could not lead them out. They are spread
+# evenly over the channel instead, alternately on M5 and M7.
+set south [lsort -dictionary [port_names {reg_* scan_*}]]
+set span_low  [expr { $channel_low + 0.5 }]
+set span_high [expr { $channel_high - 0.5 }]
+set step      [expr { ($span_high - $span_low) / [llength $south] }]
+set index     0
+foreach name $south {
+  set layer [expr { $index % 2 ? "M7" : "M5" }]
+  place_pin -pin_name $name -layer $layer -location [list [expr { $span_low + ($index + 0.5) * $step }] 0.0] \
+    -force_to_die_boundary
+  incr index
+}

@@ -24,7 +24,11 @@ export CORNER              = WC
 # -----------------------------------------------------------------------------
 # Libraries, macros and the bank
 # -----------------------------------------------------------------------------
-export ADDITIONAL_LEFS = $(PLATFORM_LEF)/fakeregfile_128x64.lef $(BANK_VIEWS)/ldu_bank.lef
+# The fill macro's own M4 obstruction leaves a strip beside its pins, into
+# which the router ran wire ends next to the macro's supply bars; the flow
+# reads a copy closed over the pins, as the kit's other SRAMs are.
+export FILL_LEF        = $(LEVEL_BUILD)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LEFS = $(FILL_LEF) $(BANK_VIEWS)/ldu_bank.lef
 export ADDITIONAL_LIBS = $(PLATFORM_LIB)/fakeregfile_128x64.lib $(BANK_VIEWS)/ldu_bank_slow.lib
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(PLATFORM_LIB)/fakeregfile_128x64.lib $(BANK_VIEWS)/ldu_bank_slow.lib
