@@ -65,9 +65,11 @@ FLOORPLAN_tilapia_ldu = $(PNR_PROJECT)/flow/tilapia_ldu/config.mk \
                         $(PNR_BUILD)/ldu_bank/views/ldu_bank.lef
 PLACE_tilapia_ldu     = $(addprefix $(SCRIPTS_PNR)/,top_pins.tcl scan_stitch.tcl top_channel.tcl) \
                         $(addprefix $(PNR_BUILD)/ldu_bank/views/,ldu_bank_slow.lib ldu_bank_fast.lib)
-# The database of the first stage holds the bank's abstract.
+# The database of the first stage holds the bank's abstract and the fill
+# macro's closed copy.
+FILL_LEF              := $(PNR_BUILD)/tilapia_ldu/lef/fakeregfile_128x64.lef
 SYNTH_ldu_bank        =
-SYNTH_tilapia_ldu     = $(PNR_BUILD)/ldu_bank/views/ldu_bank.lef
+SYNTH_tilapia_ldu     = $(PNR_BUILD)/ldu_bank/views/ldu_bank.lef $(FILL_LEF)
 CTS_ldu_bank          = $(addprefix $(SCRIPTS_PNR)/,layer_rc.tcl sram_clock_pre.tcl sram_clock_post.tcl)
 CTS_tilapia_ldu       = $(addprefix $(SCRIPTS_PNR)/,layer_rc.tcl sram_clock_pre.tcl sram_clock_post.tcl)
 ROUTE_ldu_bank        =
@@ -218,6 +220,15 @@ endef
 
 $(eval $(call pnr_level,ldu_bank,$(BANK_NETLIST),$(BANK_SDC)))
 $(eval $(call pnr_level,tilapia_ldu,$(TOP_NETLIST),$(TOP_SDC)))
+
+# -----------------------------------------------------------------------------
+# Fill macro abstract of the top
+# -----------------------------------------------------------------------------
+# A run-time copy of the kit's LEF whose M4 obstruction covers the pin edge.
+$(FILL_LEF): $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+	mkdir -p $(@D)
+	sed 's/^\( *RECT\) 0\.1 0 8\.260 33\.600 ;/\1 0 0 8.360 33.600 ;/' $< > $@
+	grep -q 'RECT 0 0 8.360 33.600' $@
 
 # -----------------------------------------------------------------------------
 # Bump sources of the top for sign-off
