@@ -29,11 +29,13 @@ check_def        = $(call check_def_$(CHECK_STAGE),$(1))
 check_floorplan  = $(call check_pnr,$(1))/results/asap7/$(1)/base/2_floorplan.def
 check_stitch_log = $(call check_pnr,$(1))/logs/asap7/$(1)/base/3_1_place_gp_skip_io.log
 
-# Parasitics of the final layout, one file a corner
+# Parasitics of the final layout for each corner. The bank's come with its
+# views; the top has one extraction, which serves both corners because the
+# kit has one set of extraction rules.
 CHECK_SPEF_ldu_bank_slow    ?= $(CHECKS_ROOT)/build/ldu_bank/final/ldu_bank_slow.spef
 CHECK_SPEF_ldu_bank_fast    ?= $(CHECKS_ROOT)/build/ldu_bank/final/ldu_bank_fast.spef
-CHECK_SPEF_tilapia_ldu_slow ?= $(CHECKS_ROOT)/build/tilapia_ldu/final/tilapia_ldu_slow.spef
-CHECK_SPEF_tilapia_ldu_fast ?= $(CHECKS_ROOT)/build/tilapia_ldu/final/tilapia_ldu_fast.spef
+CHECK_SPEF_tilapia_ldu_slow ?= $(call check_pnr,tilapia_ldu)/results/asap7/tilapia_ldu/base/6_final.spef
+CHECK_SPEF_tilapia_ldu_fast ?= $(CHECK_SPEF_tilapia_ldu_slow)
 check_spef = $(if $(filter final,$(CHECK_STAGE)),$(CHECK_SPEF_$(1)_$(2)))
 
 # ------------------------------------------------------------------------------
