@@ -117,7 +117,7 @@ def read_verilog(path):
     module = None
     statement = []
     for token in TOKEN.findall(text) + [";"]:
-        if token == ";" or (token == "endmodule"):
+        if token in (";", "endmodule"):
             if statement:
                 parse_statement(statement, module, modules, path)
             statement = []
