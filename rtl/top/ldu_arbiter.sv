@@ -814,8 +814,10 @@ module ldu_arbiter
   // Checks
   // ---------------------------------------------------------------------------
 
+  // The reset pin guards the first edge, at which the reset rank still holds
+  // its power-up value.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && rst_pin_n) begin
       assert (cq_count_next <= 3'(CQ_DEPTH));
       assert (!(i0_st_valid && (|(sq_valid & tail_onehot))));
     end

@@ -10,6 +10,7 @@ module ldu_miss_queue
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                rst_pin_n,
 
   input  logic [3:0]          bank_rsp_valid,
   input  logic [4*3-1:0]      bank_rsp_op,
@@ -245,9 +246,11 @@ module ldu_miss_queue
     end
   end
 
-  // Stores never take more than their buffer slots, so the load reserve holds
+  // Stores never take more than their buffer slots, so the load reserve holds.
+  // The reset pin guards the first edge, at which the reset rank still holds
+  // its power-up value.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && rst_pin_n) begin
       assert (32'(buffer_count) + 32'(arrival_count) <= BUFFER + 32'(moved));
     end
   end

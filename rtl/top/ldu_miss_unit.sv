@@ -90,6 +90,7 @@ module ldu_miss_unit
   ) u_queue (
     .clk             (clk),
     .rst_n           (rst_n),
+    .rst_pin_n       (rst_pin_n),
     .bank_rsp_valid  (bank_rsp_valid),
     .bank_rsp_op     (bank_rsp_op),
     .bank_rsp_hit    (bank_rsp_hit),
