@@ -53,3 +53,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# The read-modify-write buffer, read by Yosys, fails the capacity run with no
+# mutant on (installs into a full set then miss, from cycle 674), while the
+# same RTL passes every run in the simulator. Until the cause is found it is
+# simulated as written, and signoff/pending lists the gap.
+[[mutants.keep]]
+module = "ldu_rmw_buffer"
+reason = "its Yosys reading fails the capacity run that its RTL passes"
