@@ -64,9 +64,19 @@ set fill_h [expr { [$fill getHeight] / double($dbu) }]
 set m4_pitch [expr { [[$tech findLayer M4] getPitchY] / double($dbu) }]
 set fill_x [expr { $width - $::env(TOP_FILL_EAST) - $fill_w }]
 set fill_y [expr { floor(($bank_h + ($height - 2 * $bank_h) / 2.0 - $fill_h) / $m4_pitch) * $m4_pitch }]
+# The two stand a few M4 tracks apart: abutted, the end pins of one lie
+# closer to the other than M4 spacing allows a wire. M1 to M4 are blocked
+# across the gap, short of the pin edge, so no route runs through it.
+set fill_gap [expr { 6 * $m4_pitch }]
 foreach inst $fills {
   put_macro $inst $fill_x $fill_y R0
-  set fill_y [expr { $fill_y + $fill_h }]
+  set fill_y [expr { $fill_y + $fill_h + $fill_gap }]
+}
+set gap_low  [expr { round(($fill_y - $fill_gap - $fill_h - $fill_gap) * $dbu) }]
+set gap_high [expr { $gap_low + round($fill_gap * $dbu) }]
+foreach layer {M1 M2 M3 M4} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] [expr { round(($fill_x + 0.3) * $dbu) }] $gap_low \
+    [expr { round(($fill_x + $fill_w - 0.3) * $dbu) }] $gap_high
 }
 
 # Channels between the west and east banks
