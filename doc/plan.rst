@@ -41,8 +41,9 @@ cache bank (x4)        2 x 2 around     tags, data, check bits, way select, corr
                        the spine        subword extract, read-modify-write
 =====================  ===============  ===============================================
 
-A load is taken in a cycle in which the issue stage can issue its bundle. Its
-address is formed and decoded in cycle 1, and the arbiter grants it its bank.
+A load is taken in a cycle in which the issue stage can issue its bundle. The
+low 15 bits of its address are added and its bank decoded on the way into I0,
+and in cycle 1 the tag bits are added and the arbiter grants it its bank.
 The bank reads all four ways of data, check bits and tags, selects the way that
 hits, corrects a single-bit error and extracts the addressed bytes. The result
 returns through the crossbar to one of the two hit write ports ``rf0`` and
@@ -165,10 +166,10 @@ in the following table, each ending in the register named.
 =====  ================  ===================================================  ===================================
 Cycle  Place             Work                                                 Register at its end
 =====  ================  ===================================================  ===================================
-0      top, west edge    capture                                              I0, issue input
-1      top, spine west   address generation, bank decode, arbitration         A1, one request register per bank
+0      top, west edge    sum of address bits 14:0, alignment, bank decode     I0, issue input
+1      top, spine west   sum of the tag bits, arbitration                     A1, one request register per bank
 2      top to bank       wire to the bank port                                B2, bank input
-3      bank              fan-out of set and controls to the 14 macros         macro inputs (B3)
+3      bank              fan-out of set and controls to the 14 macros         the macros' own input registers (B3)
 4      bank              SRAM read, tag compare                               B4, four ways of data and check
                                                                               bits, hit vector
 5      bank              way select, syndrome                                 B5
@@ -183,6 +184,12 @@ therefore on ``rf0`` or ``rf1`` during cycle n+9, and the register file samples
 it at edge n+9. A request on the bank's ``req_`` ports during cycle m gives its
 response on ``rsp_`` during cycle m+5 for every operation (``BANK_LATENCY`` = 5).
 
+The bank has no flip-flop rank of its own in cycle 3. The macros register
+their enables, addresses and write data at the end of that cycle, and every
+one of these pins is driven from the B2 registers or from the registers of the
+read-modify-write buffer. Those are the registers that the SRAM clock lead of
+section 8.3 is measured against.
+
 The ways are registered before way select, so the tag compare does not gate
 the 288-bit data path in the SRAM cycle. The arbiter grants at most one
 operation per bank and at most two loads per cycle, and gives each granted load
@@ -191,6 +198,27 @@ one cycle reach R7 together, and the crossbar never has more than two results.
 A load that loses arbitration waits in the conflict queue, which holds four
 loads, and completes later than eight cycles. ``ld_stall`` is driven from a
 register and rises early enough that no taken load is ever dropped.
+
+The stalls are computed in cycle n and seen by the core in cycle n+1. The
+conditions are given in the following table.
+
+================  ==============================================================
+Stall             High in cycle n+1 when
+================  ==============================================================
+``ld_stall``      the loads left in the conflict queue after edge n and the
+                  loads taken at edge n are more than 2, or ``ld_hold`` is high
+                  in cycle n (section 5.2), or tag initialisation or
+                  invalidate-all runs in cycle n+1
+``st_stall``      the stores left in the store queue after edge n and the store
+                  taken at edge n are more than 2, or ``st_hold`` is high in
+                  cycle n (section 4.4), or tag initialisation runs in cycle
+                  n+1
+``sb_stall``      a specifier checked in cycle n names a pending register
+                  (section 6), or tag initialisation has not ended
+================  ==============================================================
+
+During reset all three are high (section 7.4). ``st_stall`` does not rise for
+invalidate-all.
 
 The middle of the spine carries repeated buses only. No register stage is placed
 on the hit path between A1 and R7 outside the banks.
@@ -207,11 +235,15 @@ one cycle the loads come before the store. The arbiter keeps that order for each
 bank by the following rules.
 
 * No store is granted ahead of an older load to the same bank.
-* No load is granted ahead of an older store to the same 32-byte word.
+* No load is granted ahead of an older store to the same bank and set.
 * Stores are granted in the order in which they were taken. The store queue at
   A1 holds three stores in taking order.
 
-Loads, stores and fills to other words may pass one another. The order of the
+The load rule compares bank and set only, without the tag, to keep the tag off
+the grant path. It is stricter than a same-word rule, so a load also waits for
+an older store to another line of its set in that bank. Such a load loses
+arbitration in its first cycle and counts in CNT_CONFLICTS. Loads, stores and
+fills to other sets may pass one another. The order of the
 operations granted in one cycle is carried to the miss file in the sequence
 field of the bank request (``req_seq``).
 
@@ -227,13 +259,15 @@ Operation    Reads                                         Writes
 LOAD         tags, four ways of data and check bits        nothing
 STORE        as LOAD, always checked and corrected         nothing (read half of a read-modify-write)
 INSTALL      tags                                          nothing (read half of a read-modify-write)
-WRITE        nothing                                       the open read-modify-write of the bank
+WRITE        nothing                                       the open read-modify-write of the bank, then closes it
 CLEAR        nothing                                       zeros into row set[6:0] of both tag macros
 ===========  ============================================  =====================================================
 
 STORE and INSTALL are read-modify-writes, each granted as a read half and later
 as a WRITE. The bank holds the merged word, its check bits and, for an INSTALL,
-the new tag row in its one read-modify-write buffer.
+the new tag row in its one read-modify-write buffer. A WRITE always closes the
+buffer, so a second WRITE after one read half writes nothing, and a new read
+half replaces a buffer whose WRITE never came.
 
 4.3 Read-modify-write rules
 ---------------------------
@@ -250,15 +284,23 @@ as far as possible.
   for a blocked set does not want the cycle.
 * Read halves and WRITEs are granted only in a bank cycle that no load wants.
   At peak two banks are idle in every cycle, so they normally find one at once.
-* A STORE half that has been ready for 16 cycles is granted in the next cycle of
-  its bank, ahead of loads. A STORE WRITE is also granted ahead of loads when a
-  load waits for its blocked set.
+* A STORE read half that has waited 16 cycles at the head of the store queue
+  is granted in the next cycle in which its bank is free of an open
+  read-modify-write and of older loads, ahead of loads. A STORE WRITE is granted
+  ahead of loads 21 cycles after its read half (16 cycles after it became
+  ready), or as soon as it is ready when a load waits for its blocked set.
+* A STORE read half goes before a waiting INSTALL read half of the same bank,
+  unless the INSTALL request has waited 8 cycles.
 * An INSTALL is never forced, because a forced install would stall bundles that
-  depend on no miss. It is cancelled instead when one of its halves has been
-  ready for 16 cycles, when a load wants its blocked set, or when a store to its
-  word is between its A1 grant and the miss file (section 5.3). A cancelled
-  INSTALL leaves its word uncached, and the loads of its entry still complete
-  through ``rff``.
+  depend on no miss. It is cancelled instead when its request has waited 16
+  cycles without a read half, when its WRITE has not been granted 21 cycles
+  after its read half, when a load wants its blocked set, or when a store to
+  its word is on its way to the miss file (section 5.3). A cancelled INSTALL
+  leaves its word uncached, and the loads of its entry still complete through
+  ``rff``.
+* A STORE whose byte enables are all zero is granted as a read half and never
+  gets a WRITE. It opens no read-modify-write and blocks no set, and loads wait
+  for it only while it is in the store queue.
 
 4.4 Stores
 ----------
@@ -270,12 +312,20 @@ bits. The store's enabled bytes are merged into the corrected word. A granule
 that cannot be corrected is written back with the poisoned code of section 2.3,
 so it still reads as uncorrectable, unless the store enables all eight of its
 bytes. Such a granule holds only new data and is written back with fresh check
-bits. Every error that the read finds is reported. A store with no enabled byte is taken and performs nothing.
+bits. Every error that the read finds is reported.
+
+A store with no enabled byte is taken and sent to its bank as a STORE read
+half. It writes nothing, but its read is checked like any STORE read, so an
+error in that word is reported. It sends no flit.
 
 Every store taken is also written through to the L2, hit or miss, as one write
 flit for each 16-byte half that has an enabled byte. The store's data waits in
-the store write buffer at the east end, which has 8 slots (``STORE_SLOTS``),
-until the store reaches the miss-file stage.
+the store write buffer at the east end, which has 8 slots (``STORE_SLOTS``).
+A slot is taken at the edge after the store enters I0 and is freed when the
+last write flit of the store has been sent, or when the store passes the wait
+queue if it has no flit. The buffer offers one free slot to the front end.
+``st_hold`` is registered and is high unless two free slots remain besides the
+one offered, and the front end ORs it into ``st_stall``.
 
 4.5 Installs
 ------------
@@ -284,8 +334,9 @@ An INSTALL writes one 32-byte word, its check bits and its tag into one bank. It
 reads the set's tag row first. If the line is already present in that bank, it
 writes nothing, because that copy already holds every later store. Otherwise
 its WRITE takes the lowest invalid way, or else the way of the bank's 2-bit
-round-robin victim counter, which then advances. The counter advances only on
-a WRITE that uses it. A line can therefore never be present twice in one bank.
+round-robin victim counter. The counter is 0 after reset and advances only when
+an INSTALL WRITE that takes the counter's way, because all four ways were
+valid, is performed. A line can never be present twice in one bank.
 
 4.6 Clears
 ----------
@@ -303,14 +354,31 @@ during invalidate-all (section 7.3).
 -------------
 
 A load that misses leaves the bank with its line address and load details.
-Loads and stores reach the miss-file stage at cycle 8 in the order in which A1
-granted them, because every bank has the same pipeline. The miss file has
+Loads and stores reach the miss-file stage in the order in which A1 granted
+them, because every bank has the same pipeline. The steps of a load taken in
+cycle 0 that misses are given in the following table.
+
+=====  ==========================================================================
+Edge   Step
+=====  ==========================================================================
+7      the bank response, on the bus in cycle 7, is captured at the east end
+8      the captures of one cycle are ranked by age and written into the wait
+       queue's buffer
+9      the two oldest items are in the head registers
+10     miss-file stage: merge or allocate, store release and marks
+11     the read request leaves the link queue, on ``l2_req_valid`` in cycle 12
+=====  ==========================================================================
+
+The miss-file stage is therefore cycle 10. A store granted at A1 at edge g
+reaches it at edge g+9, as a load does. The miss file has
 ``MISS_ENTRIES`` entries (section 12), and each entry sends one L2 read with its
 index as ``l2_req_id``. An entry holds its line, up to four loads (destination,
 word, byte, size and sign), the beats received and a mark for each word.
 
-A miss merges into a busy entry of its line that takes loads. An entry takes
-loads while it has fewer than four, is not draining and has no word marked. A
+The two head items are handled in one cycle. A store goes alone, and a second
+load goes only with a first one. A miss merges into a busy entry of its line
+that takes loads. An entry takes loads while it has fewer than four, has not
+been picked to drain and has no word marked. A
 miss that finds no such entry allocates a free entry. Two misses to one line
 that reach the stage in one cycle share one entry, the younger merging into the
 entry that the older allocated. A fifth load to a line, or a load to a line whose
@@ -338,14 +406,11 @@ conflict queue                                                     4
 That is 22 loads. The queue also holds up to ``STORE_SLOTS`` = 8 stores, since a
 store holds its buffer slot from the cycle in which it is taken until its write
 flits leave. Two more places are kept as margin, so the depth is
-22 + 8 + 2 = 32 operations. ``ld_hold`` is registered and is high in the cycle
-after one in which more than 2 loads would be left in the queue. The front end
-ORs it into the ``ld_stall`` register. The RTL is held to the following
-statements.
-
-* The wait queue never overflows.
-* ``ld_hold`` is low in every cycle that follows a cycle in which a miss entry
-  is free and no load waits in the queue.
+22 + 8 + 2 = 32 operations, two head registers and a buffer of 30. ``ld_hold``
+is registered and is high in cycle n+1 when more than 2 loads are in the queue
+after edge n. The front end ORs it into the ``ld_stall`` register. The RTL
+asserts that the buffer never overflows. ``ld_hold`` depends on the load count
+alone, so it is low whenever no more than 2 loads wait.
 
 5.3 Stores at the miss-file stage
 ---------------------------------
@@ -360,38 +425,55 @@ fill data, which is the data that they must see.
 An INSTALL of a word must not be performed when a store to that word was
 granted at A1 after the load that allocated the entry, because the fill then
 lacks the store. Holding the INSTALL could deadlock a store that waits in the
-queue for the entry, so the INSTALL is cancelled instead. Three windows cover a
-store from A1 onwards without a gap.
+queue for the entry, so the INSTALL is cancelled instead. For a store taken at
+edge s and granted at A1 at edge g (g is at least s+2), three windows cover
+the store without a gap.
 
-* While a store is between its A1 grant and the back end, the front end grants
-  no INSTALL read half for the same bank, set and tag, and cancels the INSTALL.
-  This window ends no earlier than the first cycle in which the back end's
-  install request reflects the store, so the two windows overlap.
-* While a store waits in the wait queue, the back end withdraws, or never
-  raises, an install request for its word, and counts the install as done on
+* The back end compares every store in its write buffer that has not yet left
+  the wait queue with the staged line, from cycle s+2 until the store leaves
+  the queue at edge g+9. On a match it withdraws, or never raises, the install
+  request for the word from the next edge, and counts the install as done on
   the front end's cancellation pulse.
-* From the cycle in which the store leaves the queue, its mark keeps the entry
-  from installing the word.
+* The front end refuses an INSTALL read half for the store's bank, set and tag
+  in cycles g+1 to g+8 and cancels the INSTALL. This window lies inside the
+  back end's, so the two overlap.
+* From edge g+9 the store's mark keeps the entry from installing the word.
 
 An INSTALL whose read half was granted before the store's A1 grant cannot be
-overtaken, because the store needs the bank's read-modify-write buffer. The
-store then finds the installed line and updates it. The property that the
-models and the bench check is that no INSTALL WRITE writes a word absent from
-its bank when a STORE to that word was granted at A1 after the A1 grant of the
-load that allocated the entry.
+overtaken, because the store needs the bank's read-modify-write buffer. If its
+WRITE was granted before the back end withdrew the request, the store then
+finds the installed line and updates it. Otherwise the INSTALL is cancelled
+and the word is not installed. The property that the bench checks is that no
+INSTALL WRITE writes a word absent from its bank when a STORE to that word was
+granted at A1 after the A1 grant of the load that allocated the entry.
 
 5.4 Fills
 ---------
 
 Fill beats carry their entry and beat number and may arrive in any order and
-interleaving. Each beat is written into the fill macros in the cycle after it
-is taken, and its credit is returned (section 5.5). When an entry has all four
-beats, its line is read out into the 512-bit staging register, four rows in
-four cycles. Two INSTALL requests then go to the line's banks, and each merged
-load is extracted, extended and written through ``rff``, one per cycle. The
-entry is freed when both installs are done or cancelled and every load is
-written. The pending bit of each ``rff`` write is announced one cycle ahead from
-a register beside the scoreboard.
+interleaving. Each beat is written into the fill macros at the edge after it is
+taken, and its credit is returned (section 5.5). When an entry has all four
+beats, it is picked to drain, round robin among the complete entries, and its
+line is read out into the 512-bit staging register, four rows in four cycles.
+Two INSTALL requests then go to the line's banks, and each merged load is
+extracted, extended and written through ``rff``, one per cycle. The entry is
+freed when both installs are done or cancelled and every load is written. The
+pending bit of each ``rff`` write is announced one cycle ahead from a register
+beside the scoreboard.
+
+The earliest timing of a fill whose last beat is on the port in cycle f, with
+the staging register free, is given in the following table.
+
+=====  ===================================================================
+Cycle  Event
+=====  ===================================================================
+f      last beat on ``l2_fill_valid``, taken at edge f
+f+1    the beat is written into the fill macros at edge f+1
+f+3    the beat's fill credit on ``l2_fill_credit``
+f+9    ``inst_valid`` for both words of the line
+f+10   ``ann_valid`` for the first load of the entry
+f+11   ``rff_wen`` for the first load, then one load in each cycle
+=====  ===================================================================
 
 5.5 L2 link
 -----------
@@ -404,11 +486,13 @@ unit's request-credit counter starts at zero after reset, and the L2 may give
 up to 16 credits.
 
 After tag initialisation the unit returns ``FILL_CREDITS`` = 8 fill credits, one
-in each cycle, and then one for each beat that it takes. The credit of a beat
-taken at edge t is returned in cycle t+3 at the latest. A credit then travels a
-loop of five cycles when the L2 registers it on arrival and drives the next
-beat from a register, so 8 credits keep one beat in every cycle with 3 cycles to
-spare for the L2's own delay. The L2 returns its request credits only after it
+in each cycle, and then one for each beat that it takes, whether the beat is
+written or ignored. It returns one credit in every cycle in which it owes one.
+A beat taken at edge t is owed from edge t+1, so its credit is on the port in
+cycle t+3 when no earlier credit is still owed. A credit then travels a loop of
+five cycles when the L2 registers it on arrival and drives the next beat from a
+register, so 8 credits keep one beat in every cycle with 3 cycles to spare for
+the L2's own delay. The L2 returns its request credits only after it
 has seen the first fill credit, so no credit is sent to a counter that is still
 in reset.
 
@@ -462,14 +546,19 @@ Interface, section 3.
 
 An error event is one bank access with one or more granules in error. Loads
 with correction enabled and every STORE read half are checked. An event is
-uncorrectable if any granule is. A load with an uncorrectable error is written
-with its data as read and ``werr`` set. A load with correction disabled is not
-checked, reports nothing and returns the data as stored. The cache is not
-scrubbed, so a correctable error is reported on every load that reads it.
+uncorrectable if any granule is. A load that hits a word with an uncorrectable
+granule is written with its data as read and ``werr`` set. The flag covers the
+whole 32-byte word, so it is set even when the loaded bytes lie in another
+granule. A load with correction disabled is not checked, reports nothing and
+returns the data as stored. The cache is not scrubbed, so a correctable error
+is reported on every load that reads it.
 
-Error injection flips one bit, or two adjacent bits, of the codeword of chosen
-granules in every STORE and INSTALL WRITE of chosen banks, so that the
-correction paths can be tested from the register port.
+Error injection flips one bit, or two adjacent bits (the bit and the bit XOR
+1), of the codeword of chosen granules in every WRITE of a chosen bank that
+actually writes. That is a STORE WRITE after a hit and an INSTALL WRITE of an
+absent line. The setting that applies is the one that the WRITE carries into
+B2. Bit positions 72 and above flip nothing. Injection never changes a tag
+row.
 
 7.3 Invalidate-all
 ------------------
@@ -490,14 +579,18 @@ is present in the cache when the status bit sets.
 ---------
 
 ``rst_n`` is synchronous and active low. It is sampled by one rank of reset
-registers, replicated by region, and every other register is reset from that
-rank. Let edge r be the first edge at which ``rst_n`` is sampled low. The rank
-is low from edge r, and all other logic is reset at edge r+1 and leaves reset
-together. The port handshake registers (``ld_stall``, ``st_stall``,
-``sb_stall``, ``reg_ack``, ``reg_irq``, ``l2_req_valid``, ``l2_fill_credit``,
-``rf0_wen``, ``rf1_wen`` and ``rff_wen``) belong to the rank and sample
-``rst_n`` themselves. They take their reset values at edge r, so no port accepts
-a transfer from cycle r+1, in which the logic behind it is being reset. A
+registers, and every other register is reset from that rank. The rank has ten
+copies, one for each bank, the miss unit, the issue registers, the arbiter,
+the return crossbar, the scoreboard and the register block, so that each is
+placed in its own region. Let edge r be the first edge at which ``rst_n`` is
+sampled low. The rank is low from edge r, and all other logic is reset at edge
+r+1 and leaves reset together. The port handshake registers sample ``rst_n``
+themselves. They are ``ld_stall``,
+``st_stall``, ``sb_stall``, ``rf0_wen``, ``rf0_wreg``, ``rf0_werr``,
+``rf1_wen``, ``rf1_wreg``, ``rf1_werr``, ``reg_ack``, ``reg_rdata``,
+``reg_irq``, ``l2_req_valid``, ``l2_fill_credit`` and ``rff_wen``. They take
+their reset values at edge r, so no port accepts a transfer from cycle r+1, in
+which the logic behind it is being reset. A
 transfer taken in cycle r, the cycle in which ``rst_n`` first falls, is
 discarded with the rest of the work in flight.
 
@@ -556,7 +649,9 @@ bank's own insertion delay, so that the port budgets of section 11.2 hold in
 flat timing.
 
 Inside a bank, the SRAM clock pins are taken from an earlier branch than the
-registers that drive the SRAM inputs. The lead is at least 60 ps at the fast
+registers that drive the SRAM inputs, which are the B2 registers and the
+registers of the read-modify-write buffer (section 3). The lead is at least
+60 ps at the fast
 corner, measured as the hold check measures it with derates applied, which
 covers the macros' 50 ps hold and the 8 ps hold uncertainty with no delay cells.
 It is at most 150 ps at the fast corner, because the B4 registers are clocked that
@@ -804,7 +899,8 @@ cycle 7 has about 375 um of repeated wire and the crossbar in its 640 ps
 11.3 SRAM clock lead
 --------------------
 
-The SRAM clock pins lead the registers that drive them by a lead L. At the
+The SRAM clock pins lead the registers that drive them (B2 and the
+read-modify-write buffer) by a lead L. At the
 SRAM's inputs, the hold check requires clock-to-output plus wire to be at least
 50 + 8 - L ps, which holds for any path when L is at least 58 ps. The lead is set
 at 60 ps at the fast corner, with 2 ps to spare, and no delay cell is needed.
@@ -834,9 +930,13 @@ in it is an estimate until sign-off.
    * - Path
      - Budget
      - Estimate or concern
-   * - cycle 1, I0 to A1 (add, decode, arbitration)
+   * - ``ld`` inputs to I0 (sum of bits 14:0, bank decode)
+     - 604.67 ps
+     - a 15-bit prefix adder from the west pins
+   * - cycle 1, I0 to A1 (tag sum and arbitration)
      - 1034.67 ps
-     - about 880 ps in LVT cells
+     - about 880 ps in LVT cells, estimated before bits 14:0 of the sum moved
+       ahead of I0
    * - scoreboard check, ``sb_`` and ``ld`` inputs to its register
      - 604.67 ps
      - 16 specifiers against 64 bits and the loads of the cycle
@@ -869,27 +969,26 @@ The miss-status entries set the top's size most. Each entry holds about 100
 register bits (estimate), and its line compare is repeated for both misses of a
 cycle. The outstanding misses equal the entry count, which may be 8 to 24.
 
-The first synthesis of the top's own logic (without the banks) gave the counts
-in the next table, with the miss unit synthesized alone at each entry count and
-the front end at 14,327 cells. They are recorded in the run record of the first
-synthesis.
+The first synthesis counted the top's own logic (without the banks) at each
+entry count, and the bank once. Its counts are given in the next table, from
+the run record S01 First synthesis of both levels.
 
-============== ================= ====================
-MISS_ENTRIES   Miss unit cells   Top's own logic
-============== ================= ====================
-8              22,012            about 36,300
-16             26,631            40,886
-24             31,226            about 45,500
-============== ================= ====================
+============================  ==========  ==========
+Netlist                       Cells       Flip-flops
+============================  ==========  ==========
+``ldu_bank``                  8,693       2,690
+top, ``MISS_ENTRIES`` = 8     35,548      10,021
+top, ``MISS_ENTRIES`` = 16    39,836      10,887
+top, ``MISS_ENTRIES`` = 24    44,960      11,754
+============================  ==========  ==========
 
 ``MISS_ENTRIES`` is 8, the value in the accepted range that comes nearest the
-cell estimate. Even so the top is about twice its estimate, because the miss
-wait queue (32 items), the store write buffer (8 slots of 256 data bits and
-their byte enables) and the 512-bit staging register hold far more state than
-the estimate allowed for. The planned size of the top's own logic is therefore
-corrected to 36,000 cells, and that of a bank to 9,000 cells (8,950 at the
-first synthesis, 14 macros included). No function was added or removed to
-move these counts. ``MISS_ENTRIES`` is a parameter of ``tilapia_ldu`` and is
+cell estimate. Even so the top is more than twice its estimate, because the
+miss wait queue (32 items), the store write buffer (8 slots of 256 data bits
+and their byte enables) and the 512-bit staging register hold far more state
+than the estimate allowed for. The planned size of the top's own logic is
+therefore corrected to 36,000 cells, and that of a bank to 9,000 cells. No
+function was added or removed to move these counts. ``MISS_ENTRIES`` is a parameter of ``tilapia_ldu`` and is
 read back from the ID register. No parameter of ``ldu_bank`` is overridden, because
 the bank is hardened once.
 
@@ -912,6 +1011,10 @@ The design has the following known limitations.
 * A load that keeps wanting a set that an INSTALL blocks cancels that INSTALL
   each time, so such a line may never be cached. Its loads still complete.
 * The victim counter is one per bank, not one per set.
+* ``werr`` covers the whole 32-byte word, so a load reports an uncorrectable
+  granule that it does not read.
+* A load waits for every older store to its bank and set, not only for stores
+  to its own word.
 * The unit does not check the core's or the L2's side of the protocols. A
   bundle issued against ``sb_stall`` or a beat sent without a credit has no
   specified outcome.
@@ -935,24 +1038,31 @@ Run                     Content
 ``test=workload``       two loads per cycle to different banks, all hits, for the figures
                         ``loads_per_cycle``, ``hit_latency_cycles`` (worst bank) and
                         ``hit_latency_spread_cycles``, and the activity for power
-``test=misses``         misses with merges, out-of-order fills, a miss during a drain,
-                        every entry busy and no request credits
+``test=misses``         misses with merges, a fifth load to a line, out-of-order and
+                        interleaved fills, back-to-back beats from a prompt L2, a miss
+                        during a drain, every entry busy and no request credits, beats
+                        for entries with no read open
 ``test=independent``    misses filling at the peak load rate beside independent bundles,
                         for the figure ``independent_stalls``
-``test=conflicts``      bank conflicts, two loads to one word, a full conflict queue
+``test=conflicts``      bank conflicts, two loads to one word, two loads to one
+                        destination, a full conflict queue
 ``test=stores``         a load and a store to one word in both orders, hit and miss, with
-                        the miss file full and the credits exhausted, stores against
-                        outstanding and draining entries, stores to one bank in a row
-``test=ecc``            injected single and double errors, correction on and off, partial
-                        stores beside an injected error, error counters and status
+                        the miss file full and the credits exhausted, partial and empty
+                        byte enables, stores against outstanding and draining entries,
+                        stores to one bank in a row, to one set and to several
+``test=ecc``            injected single and double errors in every granule of every bank,
+                        correction on and off, partial stores beside an injected error,
+                        errors written by an INSTALL, events of two banks in one cycle,
+                        error counters, status and the interrupt
 ``test=scoreboard``     a stalled bundle with loads, ``ld_stall`` high with ``sb_stall``
                         low, fill clears, two loads to one destination, empty issue slots
-``test=capacity``       every way of a set, victim selection, the wait queue at its depth,
-                        ``ld_hold``
-``test=reset``          reset alone, in mid-traffic at the minimum length and from a random
-                        start, an access in the first cycle after reset and after
-                        initialisation, reset in each cycle of a register transfer and of
-                        a fill
+``test=capacity``       every way of a set and round-robin eviction, hits while fewer
+                        lines than entries are outstanding, the miss file and the wait
+                        queue full with ``ld_hold``, request credits used up
+``test=reset``          reset in mid-traffic at the minimum length with a transfer on
+                        every port as ``rst_n`` falls, an access in the first cycle after
+                        reset ends, reset alone, reset in each cycle of a register write
+                        and of a fill and its drain, reset during initialisation
 ``test=registers``      register map and reset values, write-1-to-clear, counters,
                         invalidate-all under sustained misses, access against
                         invalidate-all and reset
@@ -971,21 +1081,8 @@ free, and must be 0.
 14.2 Protocol models
 --------------------
 
-The ordering and replay rules of the miss path are model-checked with two
-Murphi models, which ``make model`` runs. The message model covers the miss
-file, the wait queue, the store write buffer and the L2 link at two lines, two
-entries, two store slots and two credits each way. A1, the banks and the
-pipeline to the miss-file stage act in one step, INSTALLs act at once on the
-cache, and CLEAR, invalidate-all, the check bits and the register file are left
-out. The pipeline model runs A1 to the miss-file stage cycle by cycle, with the
-read-modify-write buffers, the install windows of section 5.3 and the wait
-queue, and only the stalls and bypasses that this specification states. Both
-check data (a line in the cache is never older than the L2, and every load
-returns the data of its place in the order), ownership (one read outstanding
-for each entry, and no line present twice in a bank), conserved credits and
-freedom from deadlock. The pipeline model leaves out the check bits, the
-register port and the scoreboard. Each counterexample becomes a directed case of
-the run named for it in the Tilapia-LDU Design Review.
+The ordering and replay rules of the miss path have Murphi models, which are
+run by ``make model`` outside CI.
 
 14.3 Sign-off and own checks
 ----------------------------
