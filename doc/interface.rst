@@ -566,7 +566,8 @@ the following table.
      - 1
      - out
      - west half
-     - a LOAD that hit has an uncorrectable error
+     - a LOAD or STORE that hit found an uncorrectable granule anywhere in
+       the 32-byte word
    * - ``ecc_valid``
      - 1
      - out
@@ -811,9 +812,12 @@ uncorr_seen. Up to four events, one from each bank, can occur in one cycle, and
 all of them count. ERR_LAST records every event, and of the events of one cycle
 the one of the lowest bank.
 
-While injection is enabled, every STORE and INSTALL WRITE in a bank of the bank
-mask flips the codeword bit, and with double also bit XOR 1, in every granule of
-the granule mask. A later load of such a word then sees the error.
+While injection is enabled, every WRITE that writes in a bank of the bank mask
+flips the codeword bit, and with double also bit XOR 1, in every granule of the
+granule mask. A WRITE writes after a STORE read half that hit and after an
+INSTALL read half that found the line absent. The setting that applies is the
+one in force when the WRITE reaches the bank. A later load of such a word then
+sees the error.
 
 ``reg_irq`` is ``irq_en`` AND (``corr_seen`` OR ``uncorr_seen``), registered, so
 it follows those bits one cycle later.
@@ -862,16 +866,17 @@ A load taken in cycle n that hits without a bank conflict is written on
 one cycle that both hit without conflict appear in the same cycle on different
 ports. A load that loses arbitration is written later on ``rf0`` or ``rf1``, and
 a load that misses is written on ``rff``, out of order with every other load. A
-load with an uncorrectable error is written with its data as read and
-``werr`` high. ``rff`` writes have no error flag, since fills carry no check
-bits.
+load that misses in cycle 0 sends its L2 read in cycle 12 at the earliest. A
+load whose word holds an uncorrectable granule is written with its data as read
+and ``werr`` high, even when the loaded bytes lie in a good granule. ``rff``
+writes have no error flag, since fills carry no check bits.
 
 ``ld_stall`` and ``st_stall`` are independent, and each is high while its side
 cannot take. ``ld_stall`` rises early enough that no taken load is ever dropped.
-For the miss path it rises only when loads wait in the wait queue (section 5.2
-of the Tilapia-LDU Specification). Otherwise it rises only while the conflict
-queue is nearly full, while invalidate-all runs, and during reset and
-initialisation.
+For the miss path it rises only when more than 2 loads wait in the wait queue.
+Otherwise it rises only while the conflict queue is nearly full, while
+invalidate-all runs, and during reset and initialisation. The exact conditions
+of both stalls are given in the Tilapia-LDU Specification, section 3.
 
 4.3 Stores
 ----------
@@ -880,9 +885,10 @@ A store is taken in a cycle in which ``st_valid`` is high and ``st_stall`` is
 low. It writes the bytes that ``st_be`` enables into the word ``st_addr`` in the
 cache if the line is present, and always writes them through to the L2, one
 write flit for each 16-byte half that has an enabled byte. A store with
-``st_be`` all zero is taken and performs nothing, with no access and no flit.
-Nothing is allocated on a store miss. In one cycle the loads taken are older
-than the store taken.
+``st_be`` all zero is taken and changes nothing, and it sends no flit. It still
+reads its word in the bank as a STORE read half, so a check-bit error in that
+word is reported (section 3.3). Nothing is allocated on a store miss. In one
+cycle the loads taken are older than the store taken.
 
 4.4 L2 credit link
 ------------------
@@ -910,9 +916,12 @@ without any later one.
 
 Each beat uses one fill credit. After tag initialisation ends, the unit returns
 ``FILL_CREDITS`` = 8 credits, one in each cycle, and then one for each beat that
-it takes, in cycle t+3 at the latest for a beat taken at edge t. Beats of one
-entry and of different entries may arrive in any order and interleaving. A beat
-for an entry with no read outstanding is ignored, and its credit is returned.
+it takes. It returns one credit in every cycle in which it owes one, so the
+credit of a beat taken at edge t is on ``l2_fill_credit`` in cycle t+3 when no
+earlier credit is still owed. Beats of one entry and of different entries may
+arrive in any order and interleaving. A beat for an entry with no read
+outstanding, or a second copy of a beat that the entry already holds, is
+ignored, and its credit is returned.
 The L2 returns its request credits only after it has seen the first fill credit
 after reset, and it sends a beat only while it holds a fill credit.
 
@@ -922,11 +931,10 @@ after reset, and it sends a beat only while it holds a fill credit.
 The requester raises ``reg_req`` and holds ``reg_we``, ``reg_addr`` and
 ``reg_wdata`` stable while it is high. The unit takes a transfer when it samples
 ``reg_req`` high after sampling it low. If ``reg_req`` is taken at edge s,
-``reg_ack`` is high during exactly one of the cycles s+1 to s+4, with
-``reg_rdata`` valid in that cycle and zero in every other cycle. A write has
-taken effect by the end of the ack cycle, and a read returns the register's
-value at an edge between s and the ack cycle. The requester holds ``reg_req``
-until it samples ``reg_ack`` high and then drops it for at least one cycle
+``reg_ack`` is high in cycle s+2 only, with ``reg_rdata`` valid in that cycle
+and zero in every other cycle. A write takes effect at edge s+1, and a read
+returns the register's value as it stands after edge s. The requester holds
+``reg_req`` until it samples ``reg_ack`` high and then drops it for at least one cycle
 before the next transfer. No transfer is taken during reset and tag
 initialisation, and a request that is high then waits and is taken once
 initialisation has ended.
@@ -954,8 +962,13 @@ Output                                               Value
 ``reg_ack``, ``reg_irq``                             0
 ``l2_req_valid``, ``l2_fill_credit``                 0
 ``rf0_wen``, ``rf1_wen``, ``rff_wen``                0
+``rf0_wreg``, ``rf1_wreg``                           0
+``rf0_werr``, ``rf1_werr``                           0
 ``reg_rdata``                                        0
 ===================================================  =========
+
+These registers sample ``rst_n`` themselves. Every other register is reset from
+one rank of reset registers, in ten copies, one edge later.
 
 There is one clock domain and one reset. Every register of the unit, the pending
 bits and the registers of section 3 among them, takes its reset value, and every
@@ -977,18 +990,34 @@ following rules.
 
 A LOAD reads the tags and the four ways of data and check bits, selects the way
 that hits, checks and corrects when ``cfg_check_en`` is 1, and extracts and
-extends the result. On a miss it returns ``rsp_hit`` = 0 with its fields. A
-STORE read half reads as a LOAD, always checks and corrects, merges
+extends the result. On a miss it returns ``rsp_hit`` = 0 with its fields.
+``rsp_err`` is set for a hit when any of the four granules of the word is
+uncorrectable, whichever bytes are loaded.
+
+A STORE read half reads as a LOAD, always checks and corrects, merges
 ``req_wdata`` by ``req_be`` into the corrected word and encodes it again. An
 uncorrectable granule is written back with a code that reads as uncorrectable
-again, and every error is reported on ``ecc_``. Its WRITE writes the data and
-check bits of the way that hit, and nothing if the read missed. An INSTALL read
-half reads the tags. If the line is present it returns ``rsp_hit`` = 1 and its
-WRITE writes nothing. Otherwise its WRITE writes the word, its check bits and the
-tag row with the chosen way valid, the lowest invalid way or else the way of the
-bank's 2-bit round-robin victim counter, which then advances. CLEAR writes zeros
-into row ``req_set[6:0]`` of both tag macros. Injection applies to the codeword
-of every WRITE.
+again, unless ``req_be`` enables all eight bytes of that granule, which is then
+written with fresh check bits. Every error is reported on ``ecc_``. Its WRITE
+writes the data and check bits of the way that hit, and nothing if the read
+missed.
+
+An INSTALL read half reads the tags only. If the line is present it returns
+``rsp_hit`` = 1 and its WRITE writes nothing. Otherwise its WRITE writes the
+word, its check bits and the tag row with the chosen way valid. The way is the
+lowest invalid one, or else the way of the bank's 2-bit round-robin victim
+counter. The counter is 0 after reset and advances only when an INSTALL WRITE
+that takes the counter's way is performed.
+
+A WRITE always closes the open read half, so a second WRITE writes nothing.
+CLEAR writes zeros into row ``req_set[6:0]`` of both tag macros. Injection
+applies to the codeword of every WRITE that writes, with the ``cfg_inject_``
+values that the WRITE meets at B2, and codeword bits 72 and above flip
+nothing.
+
+The bank has no register rank of its own between B2 and the macros. The macros'
+input registers capture their pins at the end of cycle 3, from the B2 registers
+and the registers of the read-modify-write buffer.
 
 =====================
 5 Collisions
@@ -1054,6 +1083,12 @@ table.
      - present
      - The load returns the data with the store's bytes. It is granted only after
        the store's WRITE.
+   * - store older, to another line of the load's bank and set
+     - either
+     - The load waits until the store's WRITE is granted (for a store with no
+       enabled byte, until its read half is granted). It returns its own data,
+       is written later than cycle n+9 if it hits, and counts in
+       CNT_CONFLICTS.
    * - store older
      - absent
      - The load returns the data with the store's bytes. Its miss reaches the
@@ -1062,6 +1097,10 @@ table.
    * - two stores
      - either
      - They are performed in the order taken, in the cache and on the link.
+   * - store with ``st_be`` all zero
+     - either
+     - It is ordered like any store and changes nothing, in the cache or on the
+       link.
 
 5.3 Stores against miss entries
 -------------------------------
@@ -1082,8 +1121,10 @@ following table.
        bank, but still installs the line's other word.
    * - entry draining, INSTALL of the store's word granted its read half before
        the store's A1 grant
-     - The store waits for that INSTALL's WRITE, then finds the line and updates
-       it.
+     - The store waits for that INSTALL's WRITE or its cancellation. For a store
+       taken at edge s, the back end withdraws the install request at edge s+2,
+       so the WRITE is performed only if it was granted by then. The store then
+       finds the line and updates it. Otherwise the word is not installed.
    * - entry draining, INSTALL not yet granted
      - The INSTALL of the store's word is cancelled, and the word is not
        installed.
