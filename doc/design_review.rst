@@ -7,8 +7,10 @@ before any design work, by working concrete cases through it. Findings R1 to
 R12 come from that review and R13 to R17 from the review of the changes that
 followed. R18 to R22 were found while the specification was written. Every fix
 below is part of the Tilapia-LDU Specification and the Tilapia-LDU Interface.
-Bench runs are named by their plusargs, and ``make model`` runs the protocol
-models.
+Bench runs are named by their plusargs. The protocol models are run by
+``make model`` outside CI. The floorplan check is the project's own script
+scripts/check_floorplan.py, and the SRAM clock lead report is written by the
+flow on each routed level.
 
 The findings are given in the following table.
 
@@ -46,8 +48,8 @@ The findings are given in the following table.
      - high
      - The check runs in the cycle of taking, against the pending bits of the
        next cycle, and ``sb_stall`` leaves a register.
-     - sign-off of the ``sb_`` and ``ld`` input paths into the check register at
-       SS
+     - ``test=scoreboard`` (function), sign-off of the ``sb_`` and ``ld`` input
+       paths into the check register at SS
    * - R4
      - At two hits per cycle, the write cycle reserved for an INSTALL delays a
        hit to that bank, whose consumer stalls although it depends on no miss.
@@ -99,7 +101,8 @@ The findings are given in the following table.
        counts both levels, sets ``MISS_ENTRIES`` within 8 to 24 nearest the
        estimate, and the planned sizes are corrected without padding or cutting
        function.
-     - first synthesis of both levels, in its run record
+     - first synthesis of both levels, in its run record, ``test=capacity``
+       (the wait queue at its depth and ``ld_hold``)
    * - R10
      - Four way pairs in a 190 um bank leave 14.06 um channels with 10 um rows
        between the halos, which the stock tap rule leaves bare, so the B4
@@ -114,7 +117,7 @@ The findings are given in the following table.
      - medium
      - The lead is specified at the fast corner, from 60 to 150 ps.
      - sign-off of hold into the SRAM pins at the fast corner, at both levels and
-       in flat timing
+       in flat timing, and the SRAM clock lead report
    * - R12
      - Request and return registers for each bank in the middle of the spine add
        a stage to the hit path, which then takes nine cycles.
@@ -127,9 +130,11 @@ The findings are given in the following table.
        word is held back for that store, so neither moves. Granting the INSTALL
        instead writes the line without the store's bytes.
      - high
-     - INSTALLs are cancelled, not held, by the front end while a store to the
-       word is between A1 and the miss file and by the back end while one waits
-       in the queue. Entries are marked when the store leaves the queue.
+     - INSTALLs are cancelled, not held. For a store taken at edge s and granted
+       at A1 at edge g, the back end withdraws the install of its word from
+       cycle s+2 until the store leaves the wait queue at edge g+9, and the
+       front end refuses an INSTALL read half of its bank, set and tag in
+       cycles g+1 to g+8. The entries of the line are marked at edge g+9.
      - ``make model``, ``test=stores``
    * - R14
      - In a cycle with ``ld_stall`` high and ``sb_stall`` low the waiting bundle
@@ -145,22 +150,26 @@ The findings are given in the following table.
        puts the second store's word into the first store's set.
      - high
      - From a STORE or INSTALL read grant until its WRITE or its cancellation, no
-       other STORE or INSTALL goes to that bank. Loads to other sets continue.
+       other STORE or INSTALL goes to that bank. Loads to other sets continue. A
+       store with no enabled byte gets no WRITE and opens no read-modify-write.
+       In the bank a WRITE always closes the buffer, so a second WRITE writes
+       nothing.
      - ``test=stores``, ``make model``
    * - R16
      - An INSTALL half that has waited 16 cycles takes its bank's next cycle
        ahead of a hit, which returns late and stalls an independent bundle.
      - medium
-     - An INSTALL is cancelled, not forced, when a half has waited 16 cycles or a
-       load wants its blocked set. Its loads still complete through ``rff``, and
-       only STORE halves are forced.
+     - An INSTALL is cancelled, not forced, when its request has waited 16
+       cycles for a read half, when its WRITE is not granted 21 cycles after its
+       read half, or when a load wants its blocked set. Its loads still complete
+       through ``rff``, and only STORE halves are forced.
      - ``test=independent``
    * - R17
      - The buffers in the 12 um channel between the west and east banks stand in
        8 um rows, which the stock tap rule leaves without taps.
      - medium
      - A floorplan script places a tap in every row of the channel, and the
-       project's floorplan check fails on a row piece with cells and no tap.
+       floorplan check fails on a row piece with cells and no tap.
      - the floorplan check, ``signoff run --early`` on the top
    * - R18
      - ``rst_n`` is sampled low at edge r, but the stall registers are reset from
@@ -193,8 +202,10 @@ The findings are given in the following table.
        register a cycle later. In that cycle the INSTALL is granted and writes
        the line without the store.
      - high
-     - The front end's window ends no earlier than the first cycle in which the
-       back end's install request reflects the store.
+     - The back end compares from cycle s+2, for a store taken at edge s, and its
+       install request reflects the store from cycle s+3. The front end's window
+       runs from cycle g+1 to g+8 after the store's A1 grant at edge g, which is
+       at least s+2, so it lies inside the back end's window.
      - ``make model``, ``test=stores``
    * - R22
      - With 4 fill credits, a beat taken at edge t returns its credit in cycle
