@@ -60,7 +60,28 @@ sim-reset-xcheck-netlist: $(TOP_SYNTH_DIR)/tilapia_ldu.v $(BANK_SYNTH_DIR)/ldu_b
 	$(call sim_xcheck,xcheck_netlist,$(TOP_SYNTH_DIR)/tilapia_ldu.v $(BANK_SYNTH_DIR)/ldu_bank.v \
 	    $(SIM_DIR)/cells.v $(KIT_SEQ_MODEL) $(SIM_MACROS) $(SIM_HARNESS))
 
-.PHONY: sim-reset-xcheck sim-reset-xcheck-netlist
+# ------------------------------------------------------------------------------
+# Reset run of the bench from random start states
+# ------------------------------------------------------------------------------
+# The top starts with every register and memory bit drawn at random (two
+# states), and the bench's reset run then resets it in mid-traffic at the
+# minimum length. Each seed is a new start state.
+RANDOM_START_SEEDS ?= 1 2 3 4
+BENCH_FILES = $(shell $(PYTHON) -c "import json; d = json.load(open('$(SIM_ROOT)/designs/tilapia_ldu.json')); print(' '.join(d['bench']['files']))")
+
+sim-reset-random: $(TOP_SOURCES) $(SIM_MACROS)
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' $(SIM_MACROS) $(KIT_SEQ_MODEL) $(TOP_SOURCES) $(addprefix $(SIM_ROOT)/,$(BENCH_FILES)) > $(SIM_DIR)/reset_random.f
+	@for seed in $(RANDOM_START_SEEDS); do \
+	    cd $(SIM_ROOT) && $(POPPY) sim -nospecify -f $(SIM_DIR)/reset_random.f --top tilapia_ldu_tb \
+	      --seed $$seed --two-state=random:$$seed --two-state-module tilapia_ldu \
+	      +test=reset +period_ns=1.06667 > $(SIM_DIR)/reset_random_$$seed.log 2>&1; \
+	    status=$$?; last=$$(tail -1 $(SIM_DIR)/reset_random_$$seed.log); \
+	    echo "reset run from random start $$seed: $$last (exit $$status)"; \
+	    test $$status -eq 0 && test "$$last" = "BENCH PASS" || exit 1; \
+	done
+
+.PHONY: sim-reset-xcheck sim-reset-xcheck-netlist sim-reset-random
 
 ifeq ($(sim_alone),yes)
 .DEFAULT_GOAL := sim-reset-xcheck
