@@ -79,8 +79,23 @@ RTL_PACKAGES = $(SYNTH_ROOT)/rtl/ldu_pkg.sv \
                $(sort $(wildcard $(SYNTH_ROOT)/rtl/*/*_pkg.sv))
 RTL_MODULES  = $(filter-out $(RTL_PACKAGES),$(sort $(wildcard $(SYNTH_ROOT)/rtl/*/*.sv))) \
                $(SYNTH_ROOT)/rtl/tilapia_ldu.sv
-BANK_SOURCES = $(RTL_PACKAGES) $(RTL_MODULES)
+BANK_SOURCES = $(RTL_PACKAGES) \
+               $(filter-out %_pkg.sv,$(sort $(wildcard $(SYNTH_ROOT)/rtl/bank/*.sv))) \
+               $(sort $(wildcard $(SYNTH_ROOT)/rtl/common/*.sv)) \
+               $(addprefix $(SYNTH_ROOT)/rtl/mem/,ldu_sram_check.sv ldu_sram_data.sv ldu_sram_tag.sv)
 TOP_SOURCES  = $(RTL_PACKAGES) $(RTL_MODULES)
+
+# Digest of a level's inputs. The file is rewritten only when their content
+# changes, so a netlist is remade for a changed source and never for a touched
+# one, and the bank is not remade for a change in the top's own RTL.
+define synth_digest
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).new
+	@cmp -s $(1).new $(1) && rm -f $(1).new || mv $(1).new $(1)
+endef
+
+.PHONY: synth_always
+synth_always:
 
 # ------------------------------------------------------------------------------
 # Levels
@@ -105,16 +120,20 @@ synth-tilapia_ldu: $(TOP_SYNTH_DIR)/tilapia_ldu.v
 synth-all: synth-ldu_bank synth-tilapia_ldu
 synth-level: synth-$(LEVEL)
 
-$(BANK_SYNTH_DIR)/ldu_bank.v: $(BANK_SOURCES) $(CELL_LIBS) $(BANK_MACRO_LIBS) \
-                              $(SYNTH_ROOT)/constraints/ldu_bank.func.sdc \
-                              $(SYNTH_ROOT)/tools/synth.tcl
+$(BANK_SYNTH_DIR)/inputs.sha: synth_always
+	$(call synth_digest,$@,$(BANK_SOURCES) $(BANK_MACRO_LIBS) \
+	  $(SYNTH_ROOT)/constraints/ldu_bank.func.sdc $(SYNTH_ROOT)/tools/synth.tcl)
+
+$(TOP_SYNTH_DIR)/inputs.sha: synth_always
+	$(call synth_digest,$@,$(TOP_SOURCES) $(TOP_MACRO_LIBS) $(TOP_BLOCK_LIBS) \
+	  $(SYNTH_ROOT)/constraints/tilapia_ldu.func.sdc $(SYNTH_ROOT)/tools/synth.tcl)
+
+$(BANK_SYNTH_DIR)/ldu_bank.v: $(BANK_SYNTH_DIR)/inputs.sha $(CELL_LIBS)
 	@mkdir -p $(@D)
 	@$(call synth_run,ldu_bank,$(@D),$(BANK_SOURCES),$(CELL_LIBS) $(BANK_MACRO_LIBS),$(SYNTH_ROOT)/constraints/ldu_bank.func.sdc,,)
 	@cat $(@D)/ldu_bank.summary.txt
 
-$(TOP_SYNTH_DIR)/tilapia_ldu.v: $(TOP_SOURCES) $(CELL_LIBS) $(TOP_MACRO_LIBS) $(TOP_BLOCK_LIBS) \
-                                $(SYNTH_ROOT)/constraints/tilapia_ldu.func.sdc \
-                                $(SYNTH_ROOT)/tools/synth.tcl
+$(TOP_SYNTH_DIR)/tilapia_ldu.v: $(TOP_SYNTH_DIR)/inputs.sha $(CELL_LIBS)
 	@mkdir -p $(@D)
 	@$(call synth_run,tilapia_ldu,$(@D),$(TOP_SOURCES),$(CELL_LIBS) $(TOP_MACRO_LIBS) $(TOP_BLOCK_LIBS),$(SYNTH_ROOT)/constraints/tilapia_ldu.func.sdc,$(if $(MISS_ENTRIES),MISS_ENTRIES=$(MISS_ENTRIES)),ldu_bank)
 	@cat $(@D)/tilapia_ldu.summary.txt
