@@ -34,6 +34,7 @@ export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(PLATFORM_LIB)/fakeregfile_128x64.lib $(BANK_VIEWS)/ldu_bank_slow.lib
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PLATFORM_LIB)/fakeregfile_128x64.lib $(BANK_VIEWS)/ldu_bank_fast.lib
 export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS  = $(PROJECT_DIR)/build/ldu_bank/final/6_final.gds
 
 # -----------------------------------------------------------------------------
 # Floorplan
