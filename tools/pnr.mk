@@ -70,6 +70,8 @@ PLACE_tilapia_ldu     = $(addprefix $(SCRIPTS_PNR)/,top_pins.tcl scan_stitch.tcl
 FILL_LEF              := $(PNR_BUILD)/tilapia_ldu/lef/fakeregfile_128x64.lef
 SYNTH_ldu_bank        =
 SYNTH_tilapia_ldu     = $(PNR_BUILD)/ldu_bank/views/ldu_bank.lef $(FILL_LEF)
+GDS_ldu_bank          =
+GDS_tilapia_ldu       = $(PNR_BUILD)/ldu_bank/final/6_final.gds
 CTS_ldu_bank          = $(addprefix $(SCRIPTS_PNR)/,layer_rc.tcl sram_clock_pre.tcl sram_clock_post.tcl)
 CTS_tilapia_ldu       = $(addprefix $(SCRIPTS_PNR)/,layer_rc.tcl sram_clock_pre.tcl sram_clock_post.tcl)
 ROUTE_ldu_bank        =
@@ -133,7 +135,7 @@ $(call pnr_results,$(1))/6_final.odb: $(call pnr_results,$(1))/5_route.odb $(SCR
 	$(call pnr_flow,$(1)) run RUN_SCRIPT=$(SCRIPTS_PNR)/eco_routed.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(call pnr_flow,$(1)) do-6_final.sdc do-6_report elapsed
 
-$(call pnr_results,$(1))/6_final.gds: $(call pnr_results,$(1))/6_final.odb
+$(call pnr_results,$(1))/6_final.gds: $(call pnr_results,$(1))/6_final.odb $(GDS_$(1))
 	$(call pnr_flow,$(1)) do-gds
 
 # Files that sign-off reads, at fixed paths
