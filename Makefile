@@ -18,6 +18,7 @@ include tools/synth.mk
 include tools/eqcheck.mk
 include tools/sim.mk
 include tools/pnr.mk
+include tools/checks.mk
 -include protocol/model.mk
 
 # ------------------------------------------------------------------------------
@@ -74,3 +75,15 @@ check-early: ldu_bank-early-def synth-tilapia_ldu
 	$(SIGNOFF) run signoff/tilapia_ldu.toml --early $(BUILD)/tilapia_ldu/synth/tilapia_ldu.v -j $(JOBS) --out $(BUILD)/signoff/early-tilapia_ldu
 
 check-own: sim-reset-xcheck sim-reset-random slvt-ldu_bank slvt-tilapia_ldu
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+# Every level is rebuilt to GDS and judged by the sign-off command, the bank
+# first since the top's run reads its verdict; then the project's own checks
+# run on the final layouts, and each is seen to fail on its bad input.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory layout-signoff
+	$(MAKE) --no-print-directory signoff-own
+	$(MAKE) --no-print-directory signoff-own-cases
