@@ -44,6 +44,7 @@ const
   ANSWER_WITHDRAWN : true;       -- the front end answers a withdrawn install
   REARM_ON_LOW     : true;       -- after inst_done, wait for inst_valid low
   DROP_ON_LOW      : true;       -- an open INSTALL is dropped when inst_valid falls
+  ONE_RMW_PER_BANK : true;       -- no STORE read half while a STORE WRITE is pending
 
 -- =============================================================================
 -- Types
@@ -484,6 +485,20 @@ end;
 -- One cycle
 -- =============================================================================
 
+procedure grantStore(b : Bank; i : 0..LIST_DEPTH-1; var g : Stage);
+begin
+  g.valid := true;
+  g.kind := OP_STORE;
+  g.line := list.op[i].line;
+  g.slot := list.op[i].slot;
+  g.version := list.op[i].version;
+  rmw[b].kind := RMW_STORE;
+  rmw[b].age := 0;
+  rmw[b].waited := 0;
+  rmw[b].line := list.op[i].line;
+  storeWaited[b] := 0;
+end;
+
 procedure arrive(o : Waiting; closing : EntryId);
 begin
   if o.kind = OP_STORE & !MARK_AT_DEQUEUE then
@@ -663,6 +678,10 @@ begin
         else
           rmw[b].waited := rmw[b].waited + 1;
         endif;
+      elsif !ONE_RMW_PER_BANK & store < LIST_DEPTH & !olderLoad & !loadWants then
+        grantStore(b, store, grant[b]);
+        fromList[b] := store;
+        granted := true;
       endif;
 
     elsif rmw[b].kind = RMW_INSTALL then
@@ -695,17 +714,8 @@ begin
 
     -- a STORE read half that has waited takes the cycle, then loads, then idle halves
     elsif store < LIST_DEPTH & !olderLoad & (storeWaited[b] = FORCE_WAIT | !loadWants) then
-      grant[b].valid := true;
-      grant[b].kind := OP_STORE;
-      grant[b].line := list.op[store].line;
-      grant[b].slot := list.op[store].slot;
-      grant[b].version := list.op[store].version;
-      rmw[b].kind := RMW_STORE;
-      rmw[b].age := 0;
-      rmw[b].waited := 0;
-      rmw[b].line := list.op[store].line;
+      grantStore(b, store, grant[b]);
       fromList[b] := store;
-      storeWaited[b] := 0;
       granted := true;
 
     elsif oldest < LIST_DEPTH then
