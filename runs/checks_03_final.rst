@@ -82,8 +82,26 @@ layouts is 7.1% in the bank (19,343 cells) and 11.5% at the top (60,808
 cells). No constraint file sets ``set_max_transition -clock_path``, so the
 clock-path slew was not measured.
 
-4 Not run
+4 Static drop
+=============
+
+The drop sum read both levels' whole sign-off runs, each on the final DEF
+above. It failed on both rails, as the next table shows.
+
+======  ===========  ===========  ===========  ========
+Rail    Bank         Top          Together     Limit
+======  ===========  ===========  ===========  ========
+VDD     0.637%       3.030%       3.667%       3%
+VSS     0.889%       3.260%       4.149%       3%
+======  ===========  ===========  ===========  ========
+
+The top alone is over its own share of 2%, which its sign-off run fails as
+well (``3.2599 % (at most 2), 22.8 mV at u_bank0``). Its worst drop lies at
+the north banks' instances, where the top's grid delivers the banks' power to
+their M6 pins. The bank stays within its 1%.
+
+5 Not run
 =========
 
-The drop sum needs the top's whole sign-off run, which was not finished when
-this record was written; the bank's run gives 0.637% on VDD and 0.889% on VSS.
+The clock-path slew was not measured, since no constraint limits it. The
+SLVT share and the outlines were counted on the final DEFs only.
