@@ -54,10 +54,13 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after the first global placement"
 
-# The read-modify-write buffer, read by Yosys, fails the capacity run with no
-# mutant on (installs into a full set then miss, from cycle 674), while the
-# same RTL passes every run in the simulator. Until the cause is found it is
-# simulated as written, and signoff/pending lists the gap.
+# Yosys reads the install's tag-row update, a 16-bit part-select at 16 times
+# the victim way, as a shift whose Verilog text selects 64 bits of a 16-bit
+# value from a base of minus 16 times the way. The simulator takes the bits of
+# such a select from base 0, so every install into ways 1 to 3 writes its tag
+# row unchanged, and the capacity run misses from cycle 674. The RTL itself is
+# read correctly, with no clock-gate race, so the buffer is simulated as
+# written. signoff/pending keeps the fault as a tool row.
 [[mutants.keep]]
 module = "ldu_rmw_buffer"
-reason = "its Yosys reading fails the capacity run that its RTL passes"
+reason = "the mutant flow's Verilog of its tag-row part-select has a negative base, which the simulator misreads, so installs into ways 1 to 3 are lost"
