@@ -15,11 +15,12 @@ MODEL_LIMIT   ?= 300
 # ------------------------------------------------------------------------------
 # Runs: model, deadlock detection, constants changed
 # ------------------------------------------------------------------------------
-MODEL_RUNS := messages_loads messages_stores pipeline_timing pipeline_drain \
-              pipeline_full_file pipeline_stores
+MODEL_RUNS := messages_loads messages_stores messages_credits pipeline_timing \
+              pipeline_drain pipeline_full_file pipeline_stores
 
 run_messages_loads     := ldu_messages stuck
 run_messages_stores    := ldu_messages stuck LOAD_BUDGET=2 STORE_BUDGET=2 MAX_HALVES=1
+run_messages_credits   := ldu_messages stuck LOAD_BUDGET=2 REQ_CREDITS=2 FILL_CREDITS=2
 run_pipeline_timing    := ldu_pipeline off CHECK_DRAIN=false
 run_pipeline_drain     := ldu_pipeline off FORCE_WAIT=3
 run_pipeline_full_file := ldu_pipeline off ENTRIES=1 FORCE_WAIT=3
