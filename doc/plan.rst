@@ -1081,8 +1081,43 @@ free, and must be 0.
 14.2 Protocol models
 --------------------
 
-The ordering and replay rules of the miss path have Murphi models, which are
-run by ``make model`` outside CI.
+The ordering and replay rules of the miss path have two Murphi models, which
+are run by ``make model`` outside CI. Each configuration runs in under five
+minutes, and ``make model-faults`` plants each known fault and requires the
+model to report it.
+
+The message model holds the miss entries, the wait queue, the store write
+buffer, the credits in both directions, line reads, write-through stores, fill
+beats in any order, and installs with their cancellation. A message that a
+state does not expect is an error. It is run with three loads and one store,
+with two loads and two stores, each with one credit each way, and with two
+loads, one store and two credits each way.
+
+The pipeline model steps one clock at a time through the A1 arbiter, the
+bank's one read-modify-write buffer, installs with the victim choice, the
+install handshake, the miss-file stage and the in-order wait queue, at the
+latencies of section 3. It has two banks, one set of two ways and two lines.
+
+Both models check that every load returns the newest store taken before it,
+that a present line is never older than the L2, that reads and writes of a
+word reach the L2 in order, that one read is outstanding per entry, that no
+line is present twice in a bank, that credits are conserved, that the
+read-modify-write buffer is never overwritten before its WRITE, that no merged
+load is lost, and that the unit can always drain.
+
+Writing the models settled four rules of section 5. Every raised install
+request is answered by exactly one ``inst_done`` pulse, whether it was granted,
+cancelled or withdrawn. The front end takes no new request for a bank until it
+has seen that bank's request low after a pulse. A store mark withdraws an
+install request that is already raised. An entry stops taking loads in the
+cycle in which its readout starts. Each counterexample found on the way is a
+directed case under ``tests/cases``.
+
+The models leave out CLEAR, invalidate-all, check bits, the scoreboard and
+the return lanes. The message model moves a request from A1 to the miss-file
+stage in one step and carries a line in two beats. The pipeline model reads a
+line out in one cycle, checks the 16-cycle rule for safety only, and holds no
+run with three loads. Order between different lines is not checked.
 
 14.3 Sign-off and own checks
 ----------------------------
