@@ -9,3 +9,4 @@ s01_first_synthesis,fac4cb2,both,synthesis,n/r,n/r,n/r,n/r,not run,n/r,cell coun
 bank_05_clock_tree,b0665a3,ldu_bank,sign-off,19.9,0.0,8.9,0 edges short at global route,6 router markers; deck clean,2257,SRAM lead by delayed launching leaves; port skew 110 ps and 13 slew misses (working tree before the commit)
 bank_06_macro_row_gap,c20cbef,ldu_bank,sign-off (slack clocks electrical routing),-52.9,-209.6,9.5,GRT-0116 with the gap open; 0 edges short once blocked,0 router markers,n/r,macro rows 0.24 um apart; capture gate ahead of the tree delay; port skew 126 ps (working tree before the commit)
 bank_07_routed_repair,c20cbef,ldu_bank,sign-off,12.9,0.0,4.5,1 edge short at global route,0 router markers; deck clean,2509,capture gate one stage short of the delay end; routed repair; all layout and timing checks pass
+top_03_routed,a36ea56,tilapia_ldu,sign-off,18.2,0.0,3.8,0 edges short at global route,0 router markers; 2 deck markers (V0.M1.AUX.3),8610,IR drop 3.03 % VDD and 3.26 % VSS against 2 %; bank pin corridors and closed fill-macro LEF
