@@ -10,15 +10,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Bump mesh
 # Each rail has bumps on a 50 um pitch, VSS offset from VDD by half a pitch in
-# both axes. M8 and M9 straps of each net repeat at a seventh of the bump pitch
-# and alternate, so that one strap of a bump's own net runs under its centre
-# and two more under the rest of its 16 um pad. The offset places the centre
-# line of the first VDD strap.
+# both axes. M8 and M9 straps of each net repeat TOP_MESH_STRAPS times (odd) a
+# bump pitch and alternate, so that one strap of a bump's own net runs under
+# its centre and more under the rest of its 16 um pad. The offset places the
+# centre line of the first VDD strap. Seven a pitch left 3.0% of drop at the
+# banks; eleven give the mesh half as much again of metal.
 set bump_pitch $::env(TOP_BUMP_PITCH)
-set mesh_pitch [expr { $bump_pitch / 7.0 }]
+set straps     $::env(TOP_MESH_STRAPS)
+set mesh_pitch [expr { $bump_pitch / double($straps) }]
 set mesh_width 1.6
 set mesh_space [expr { $mesh_pitch / 2.0 - $mesh_width }]
-set mesh_first [expr { $bump_pitch / 2.0 - 3 * $mesh_pitch }]
+set mesh_first [expr { $bump_pitch / 2.0 - ($straps - 1) / 2 * $mesh_pitch }]
 
 # Bank stripes closed to the grid
 # The gaps in a bank's M6 obstruction are the tracks it keeps for the top's
@@ -54,13 +56,14 @@ foreach inst [$block getInsts] {
 
 # Standard-cell grid
 # M1 and M2 rails with M5 and M6 straps as in the bank serve the spine and the
-# channels; M7 straps carry the mesh down onto the banks' M6 pins.
+# channels; M7 straps carry the mesh down onto the banks' M6 pins, at half the
+# pitch first tried, since each bank draws about 100 mA through them.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch $::env(TOP_M7_PITCH) -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [format %.3f $mesh_space] \
   -pitch [format %.4f $mesh_pitch] -offset [format %.3f $mesh_first]
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [format %.3f $mesh_space] \
