@@ -64,3 +64,17 @@ reason = "scan chains are stitched after the first global placement"
 [[mutants.keep]]
 module = "ldu_rmw_buffer"
 reason = "the mutant flow's Verilog of its tag-row part-select has a negative base, which the simulator misreads, so installs into ways 1 to 3 are lost"
+
+# Inputs that the function never reads
+[[allow]]
+what   = "unread_input"
+names  = ["ld0_base[30]", "ld0_base[31]", "ld0_offset[30]", "ld0_offset[31]",
+          "ld1_base[30]", "ld1_base[31]", "ld1_offset[30]", "ld1_offset[31]"]
+reason = "the effective address is the low 30 bits of the 32-bit sum, which bits 31:30 of base and offset never reach"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]",
+          "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]",
+          "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register field lies above bit 16 (ERR_INJECT ends there), and counters clear on any write whatever its data"
