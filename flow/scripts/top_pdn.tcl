@@ -14,7 +14,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # bump pitch and alternate, so that one strap of a bump's own net runs under
 # its centre and more under the rest of its 16 um pad. The offset places the
 # centre line of the first VDD strap. Seven a pitch left 3.0% of drop at the
-# banks; eleven give the mesh half as much again of metal.
+# banks. Eleven broke the 1.0 um spacing of straps over 1.0 um wide on M8,
+# so nine is the most at 1.6 um.
 set bump_pitch $::env(TOP_BUMP_PITCH)
 set straps     $::env(TOP_MESH_STRAPS)
 set mesh_pitch [expr { $bump_pitch / double($straps) }]
