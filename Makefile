@@ -42,8 +42,8 @@ bench:
 	$(SIGNOFF) run signoff/tilapia_ldu.toml --only lock,design,bench -j $(JOBS) --out $(BUILD)/signoff/bench-tilapia_ldu
 
 function:
-	$(SIGNOFF) run signoff/tilapia_ldu.toml --only lock,design,bench,mutants -j $(JOBS) --out $(BUILD)/signoff/function-tilapia_ldu
-	$(SIGNOFF) run signoff/ldu_bank.toml --only lock,design,bench,mutants -j $(JOBS) --out $(BUILD)/signoff/function-ldu_bank
+	$(SIGNOFF) run signoff/tilapia_ldu.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(BUILD)/signoff/function-tilapia_ldu
+	$(SIGNOFF) run signoff/ldu_bank.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(BUILD)/signoff/function-ldu_bank
 
 # ------------------------------------------------------------------------------
 # Layout through placement

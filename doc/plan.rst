@@ -703,9 +703,9 @@ pair the low macro is mirrored (MY) to face the high macro across a logic
 channel that holds both macros' pins and that way's B4 registers. The stock tap
 rule places no tap in a row shorter than 14 um beside a macro, so each channel
 keeps rows of at least 14 um between the 2 um macro halos. The channel is
-therefore 14 + 2 x 2 = 18 um, rounded up to 18.036 um on the 0.054 um site grid.
-A way column is 2 x 16.72 + 18.036 = 51.476 um, and the bank is
-4 x 51.476 = 205.904 um wide.
+therefore at least 14 + 2 x 2 = 18 um. A way column, 2 x 16.72 + 18 = 51.44 um,
+is rounded up to a whole number of 0.054 um sites, 51.462 um, which leaves a
+channel of 18.022 um, and the bank is 4 x 51.462 = 205.848 um wide.
 
 The check-bit macro of each way stands under its low data macro, flush with the
 column's west edge and mirrored, so its pins face the pocket that opens into the
@@ -722,10 +722,10 @@ of their scan twins. The height is therefore
    H = (13,362.6 um\ :sup:`2` + C) / (0.54 x 205.904 um)
 
 rounded up to the 0.27 um row, where 13,362.6 um\ :sup:`2` is the area of the
-14 macros and C is the cell area of the bank's first synthesis. It may not be
-less than the data row (84 um), the check-bit row (42 um) and a band of 16 um,
-which is 142 um. At that height C would be 2,426 um\ :sup:`2`, about
-0.116 um\ :sup:`2` a cell, and a smaller netlist would leave the bank under 54%.
+14 macros and C is the cell area of the bank's first synthesis. The height
+may not be less than the data row (84 um) and the check-bit row (42 um) with a
+band of logic along the spine edge, and the floorplan script warns where the
+cells alone would give less.
 
 The first outline is 205.9 x 160 um, which holds 4,427 um\ :sup:`2` of cells at
 54% (an estimate of 0.21 um\ :sup:`2` a cell, with the scan flip-flops at
@@ -991,6 +991,28 @@ therefore corrected to 36,000 cells, and that of a bank to 9,000 cells. No
 function was added or removed to move these counts. ``MISS_ENTRIES`` is a parameter of ``tilapia_ldu`` and is
 read back from the ID register. No parameter of ``ldu_bank`` is overridden, because
 the bank is hardened once.
+
+12.1 RTL freeze
+---------------
+
+The RTL is frozen at the commit that declares it in the README, after the
+first sign-off runs of both levels. Later changes to the RTL need a reason from
+a sign-off report, a review finding or a failing test, and are recorded in the
+run records. The outlines at the freeze follow from 54% starting utilization of
+the bank and are given in the next table.
+
+===============  ======================  ==============  =====================================
+Level            Outline                 Die area        Derivation
+===============  ======================  ==============  =====================================
+``ldu_bank``     205.848 x 135.000 um    27,789 um2      (13,362.6 + 1,637.3) / 0.54 / 205.848,
+                                                         rounded up to the 0.27 um row
+``tilapia_ldu``  423.684 x 349.920 um    148,256 um2     two banks and an 11.976 um channel
+                                                         wide, two banks and a 79.92 um spine
+                                                         high
+===============  ======================  ==============  =====================================
+
+The bank's cell area of 1,637.3 um2 counts each flip-flop at the area of its
+scan twin. At 135 um the band of logic along the spine edge is about 9 um.
 
 =====================
 13 Limitations
