@@ -9,50 +9,62 @@ dedicated fill port. A scoreboard stalls a bundle that uses a pending register.
 The cache bank `ldu_bank` is hardened once and placed four times around the
 spine of the top level `tilapia_ldu`, with 58 SRAM macros in all.
 
-![Placed top level](doc/images/tilapia_ldu_placed.png)
+![Routed top level](doc/images/tilapia_ldu_routed.png)
 
-The top level after placement: the four banks 2 x 2 around the west-to-east
+The top level after routing: the four banks 2 x 2 around the west-to-east
 spine, the issue, scoreboard and arbiter at the west end, the miss unit and its
 two fill macros at the east end.
 
 ## Status
 
-The design is **not signed off**. Both levels are placed at full size on the
-designed floorplan and meet setup at the slow corner after placement; the
-clock tree, routing, GDS and the full sign-off run are the open work. Every
-known miss stands in `signoff/pending`.
+The design is **not signed off**. Both levels are routed to GDS and have had a
+whole sign-off run. The bank passes every layout, timing, DRC and LVS check;
+the top passes timing, LVS, routing and power but misses its share of the IR
+drop and has two DRC markers. The RTL is frozen at commit `3b4a510` (section
+12.1 of the Tilapia-LDU Specification). Every known miss stands in
+`signoff/pending`.
 
 The next table sets the targets of the Tilapia-LDU requirements against what
-has been measured. Figures come from commit `f94c866` and the runs named,
-whose records are in `runs/`.
+has been measured. The layout figures come from the sign-off runs recorded in
+`runs/bank_07_routed_repair.rst` (layout of commit `c20cbef`) and
+`runs/top_03_routed.rst` (commit `a36ea56`), the bench figures from the
+landing checks at commit `3b4a510`, and the summed figures from
+`runs/checks_03_final.rst`.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 937.5 MHz, 1066.67 ps, SS 0.63 V 100 C | bank +86.2 ps, top +25.9 ps worst setup after placement (ideal clock, 5% OCV, 32 ps uncertainty) | bank_04, top_02 |
-| Hold | 8 ps uncertainty, FF | +19.2 ps bank, +32.4 ps top after placement (ideal clock); no fast-corner run yet | bank_04, top_02 |
-| Scan shift | 100 MHz, `shift` mode | constrained (`constraints/*.shift.sdc`); not yet timed on a layout | |
+| Core clock, setup | 1066.67 ps at SS 0.63 V 100 C, 5% OCV, 32 ps uncertainty | bank +12.9 ps, top +18.2 ps, flat across both levels +7.0 ps | bank_07, top_03, checks_03 |
+| Hold | 8 ps uncertainty, also at FF | bank +4.5 ps, top +3.8 ps, flat +3.6 ps at FF | bank_07, top_03, checks_03 |
+| Scan shift | 100 MHz, `shift` mode | timed in both sign-off runs (passes); every chain flushed in simulation, 4 in the bank and 20 at the top | bank_07, top_03, checks_03 |
 | Load throughput | two loads per cycle to different banks | 2.000 loads per cycle (goal at least 1.98) | bench `test=workload` |
-| Load-hit latency | at most 8 cycles, same for every bank | 8 cycles, spread 0 | bench `test=workload` |
+| Load-hit latency | at most 8 cycles, same for every bank | 8 cycles, spread 0; eight register stages found on every bank's path in flat timing, cycle 7 slack 12.3 to 21.5 ps | bench `test=workload`, checks_03 |
 | Independent bundles | never stalled by a miss | 0 stalls | bench `test=independent` |
-| Partition utilization | 54% starting | 54.0% at the floorplan, 55.2% placed | bank_04 |
-| Partition layers | M1 to M6, one third of M6 for the top | M1 to M6, 33.6% of M6 left open | bank_04 |
-| Top layers | M1 to M7, M8 and M9 power | as set in `flow/tilapia_ldu/config.mk` | top_02 |
-| Channels between banks | at most 12 um | 11.976 um | top_02 |
-| SLVT share | at most 25% of cells | bank 4.9%, top 7.7% placed | bank_04, top_02 |
-| Static IR drop | at most 3% per rail (1% bank, 2% top) | not run | |
-| Cells | about 21,000 a bank, 16,000 top | 8,693 a bank, 35,548 top at synthesis | s01 |
+| Partition utilization | 54% starting | 54.0% at the floorplan, 57.6% routed | bank_07 |
+| Partition layers | M1 to M6, one third of M6 for the top | M1 to M6, 33.6% of M6 left open | bank_07 |
+| Top layers | M1 to M7, M8 and M9 power | M1 to M7 signals, M8 and M9 mesh | top_03 |
+| Channels between banks | at most 12 um | 11.976 um | checks_03 |
+| SLVT share | at most 25% of cells | bank 7.1%, top 11.5% | checks_03 |
+| Static IR drop | at most 3% per rail, shared 1% bank and 2% top | bank 0.64% VDD, 0.89% VSS; top 3.03% VDD, 3.26% VSS; sum 3.67% and 4.15% (**miss**) | bank_07, top_03, checks_03 |
+| DRC and LVS | clean | bank clean; top LVS clean, 2 DRC markers (**miss**) | bank_07, top_03 |
+| Cells | about 21,000 a bank, 16,000 top | 8,693 a bank and 35,548 top at synthesis; 70,276 placed over both levels | s01, top_03 |
 | SRAM macros | 58 | 58 (14 a bank, 2 fill macros at the top) | s01 |
-| Flat timing | met across both levels | not run | |
 
-Open items, besides the layout stages not yet run:
+Open items:
 
-- The bench catches 23 of 30 drawn mutants at the top and 22 of 30 in the bank
-  (at least 26 needed); the survivors sit in ECC correction, injection,
-  eviction and check-bit write logic, which the bench drives too little.
+- The top's IR drop is over its 2% share near the north banks. A denser M7
+  strap and M8/M9 mesh is in the flow but has not yet been signed off.
+- Two V0.M1.AUX.3 markers in the top's own cells are not yet diagnosed.
+- The bank's last whole sign-off run predates the RTL freeze, so the top's
+  `levels` check waits for a fresh bank run.
+- The mutant flow misreads one part-select of the bank's read-modify-write
+  buffer, which is therefore simulated as written in the mutant runs (a
+  `tool:` row in `signoff/pending`). No mutant is drawn inside it, and the
+  coverage check of its lines and branches stands in. With that, 29 of 30
+  drawn mutants are caught at each level.
 - The top's own logic is more than twice its cell estimate even at the
-  smallest accepted `MISS_ENTRIES` (8); the specification corrects the planned
-  sizes (section 12 of the Tilapia-LDU Specification).
-- Coverage has not been measured; it joins the checks at RTL freeze.
+  smallest accepted `MISS_ENTRIES` (8), and a bank is well under its own; the
+  specification corrects the planned sizes (section 12).
+- No `runs/signoff.csv` row exists for the top yet.
 
 ## Use
 
@@ -60,10 +72,11 @@ The landing checks, which CI runs through `.ci/run`, are
 
     make check
 
-They run the testbench on the RTL of both levels with the mutants, synthesize
+They run the testbench on the RTL of both levels with coverage and mutants, synthesize
 and place the bank, prove its placed netlist equal to the RTL, run the early
 sign-off on both levels, hold the placed bank to its floorplan and scan
-targets, and run the four-state reset check and the SLVT count. Other targets:
+targets, and run the four-state reset check, the bench's reset run from random
+start states and the SLVT count. Other targets:
 
 | Target | What it does |
 |---|---|
