@@ -10,3 +10,4 @@ bank_05_clock_tree,b0665a3,ldu_bank,sign-off,19.9,0.0,8.9,0 edges short at globa
 bank_06_macro_row_gap,c20cbef,ldu_bank,sign-off (slack clocks electrical routing),-52.9,-209.6,9.5,GRT-0116 with the gap open; 0 edges short once blocked,0 router markers,n/r,macro rows 0.24 um apart; capture gate ahead of the tree delay; port skew 126 ps (working tree before the commit)
 bank_07_routed_repair,c20cbef,ldu_bank,sign-off,12.9,0.0,4.5,1 edge short at global route,0 router markers; deck clean,2509,capture gate one stage short of the delay end; routed repair; all layout and timing checks pass
 top_03_routed,a36ea56,tilapia_ldu,sign-off,18.2,0.0,3.8,0 edges short at global route,0 router markers; 2 deck markers (V0.M1.AUX.3),8610,IR drop 3.03 % VDD and 3.26 % VSS against 2 %; bank pin corridors and closed fill-macro LEF
+top_04_mesh_nine,0209563,tilapia_ldu,sign-off (ir routing slack electrical),8.6,0.0,6.4,0 edges short,0 router markers; deck not run,n/r,nine M8 and M9 straps a bump pitch and M7 at 5.4 um; IR 2.08 % on both rails

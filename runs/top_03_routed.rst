@@ -65,3 +65,22 @@ coverage and mutants. It failed on:
 Hold repair added about 9,700 buffers over the clock tree and global routing
 stages; the top holds 60,808 placed cells at 81 % utilisation. Flat timing
 across both levels was not run here.
+
+Two denser grids followed, each through GDS and a sign-off of ir, routing,
+slack and electrical only. The following table gives them against this run.
+
+==========================  ============  ============  ============
+Figure                      7 straps,     11 straps,    9 straps,
+                            M7 10.8 um    M7 5.4 um     M7 5.4 um
+==========================  ============  ============  ============
+Drop on VDD                 3.03 %        1.77 %        2.08 %
+Drop on VSS                 3.26 %        1.97 %        2.08 %
+Worst setup                 18.2 ps       17.3 ps       8.6 ps
+Worst hold                  3.8 ps        5.7 ps        6.4 ps
+Router markers              0             0             0
+==========================  ============  ============  ============
+
+Eleven straps a pitch leave 0.67 um between the 1.6 um straps, under the
+1.0 um that M8 wants beside wires over 1.0 um wide (the router reported 337
+supply spacing markers), so the flow keeps nine. drc, lvs and the other
+checks were not run on either of the two later layouts.
