@@ -51,8 +51,11 @@ landing checks at commit `3b4a510`, and the summed figures from
 
 Open items:
 
-- The top's IR drop is over its 2% share near the north banks. A denser M7
-  strap and M8/M9 mesh is in the flow but has not yet been signed off.
+- The top's IR drop is over its 2% share. The committed flow now builds nine
+  M8 and M9 straps a bump pitch and M7 straps at 5.4 um, which read 2.08% on
+  both rails in a partial run (`runs/top_04_mesh_nine`, ir, routing, slack and
+  electrical only); eleven straps met the share (1.77% and 1.97%) but broke
+  M8's wide-metal spacing. The layout in the table is the signed-off one.
 - Two V0.M1.AUX.3 markers in the top's own cells are not yet diagnosed.
 - The bank's last whole sign-off run predates the RTL freeze, so the top's
   `levels` check waits for a fresh bank run.
