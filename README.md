@@ -18,9 +18,11 @@ two fill macros at the east end.
 ## Status
 
 The design is **not signed off**. Both levels are routed to GDS and have had a
-whole sign-off run. The bank passes every layout, timing, DRC and LVS check;
-the top passes timing, LVS, routing and power but misses its share of the IR
-drop and has two DRC markers. The RTL is frozen at commit `3b4a510` (section
+whole sign-off run. The bank `ldu_bank` gives **SIGNOFF PASS**
+(`runs/bank_08_signoff_at_freeze.rst`). The top passes timing, LVS, routing,
+power, gate-level simulation, coverage and mutants, but misses its share of
+the IR drop, has two DRC markers, and has not been run again since the bank
+passed. The RTL is frozen at commit `3b4a510` (section
 12.1 of the Tilapia-LDU Specification). Every known miss stands in
 `signoff/pending`.
 
@@ -57,8 +59,8 @@ Open items:
   electrical only); eleven straps met the share (1.77% and 1.97%) but broke
   M8's wide-metal spacing. The layout in the table is the signed-off one.
 - Two V0.M1.AUX.3 markers in the top's own cells are not yet diagnosed.
-- The bank's last whole sign-off run predates the RTL freeze, so the top's
-  `levels` check waits for a fresh bank run.
+- The top's `levels` check read the bank's report from before its passing
+  run, and the top's whole run has not been repeated.
 - The mutant flow misreads one part-select of the bank's read-modify-write
   buffer, which is therefore simulated as written in the mutant runs (a
   `tool:` row in `signoff/pending`). No mutant is drawn inside it, and the
