@@ -88,7 +88,15 @@ eqcheck-tilapia_ldu: $(TOP_SYNTH_DIR)/tilapia_ldu.v
 eqcheck-level:
 	$(call eq_prove,$(LEVEL),$(EQ_NAME),$(EQ_NETLIST))
 
-.PHONY: eqcheck-ldu_bank eqcheck-tilapia_ldu eqcheck-level
+# The placed bank, scan flops and stitched chains included, for the landing
+# checks; the netlist is written by the layout include.
+BANK_PLACED_NETLIST ?= $(BUILD_DIR)/ldu_bank/pnr/results/asap7/ldu_bank/base/3_place.v
+
+proof-placed-ldu_bank: EQ_REMOVED_PORTS = scan_out
+proof-placed-ldu_bank: ldu_bank-placed-netlist
+	$(call eq_prove,ldu_bank,placed,$(BANK_PLACED_NETLIST))
+
+.PHONY: eqcheck-ldu_bank eqcheck-tilapia_ldu eqcheck-level proof-placed-ldu_bank
 
 ifeq ($(eq_alone),yes)
 .DEFAULT_GOAL := eqcheck-level
