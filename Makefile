@@ -14,11 +14,7 @@ export FLOW_HOME
 
 LEVELS    := ldu_bank tilapia_ldu
 
-include tools/synth.mk
-include tools/eqcheck.mk
-include tools/sim.mk
-include tools/pnr.mk
-include tools/checks.mk
+include $(sort $(wildcard tools/*.mk))
 -include protocol/model.mk
 
 # ------------------------------------------------------------------------------
@@ -64,11 +60,7 @@ check-function: function
 check-bank-place: ldu_bank-place ldu_bank-check check-floorplan-bad
 
 # The placed bank, scan flops and stitched chains included, against its RTL
-BANK_PLACED_NETLIST := $(BUILD)/ldu_bank/pnr/results/asap7/ldu_bank/base/3_place.v
-
-check-proofs: ldu_bank-placed-netlist
-	$(MAKE) --no-print-directory eqcheck-level LEVEL=ldu_bank EQ_NAME=placed \
-	  EQ_NETLIST=$(BANK_PLACED_NETLIST) EQ_REMOVED_PORTS=scan_out
+check-proofs: proof-placed-ldu_bank
 
 check-early: ldu_bank-early-def synth-tilapia_ldu
 	$(SIGNOFF) run signoff/ldu_bank.toml --early $(BUILD)/ldu_bank/early/ldu_bank.def -j $(JOBS) --out $(BUILD)/signoff/early-ldu_bank
