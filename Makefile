@@ -53,7 +53,7 @@ place: ldu_bank-place ldu_bank-picture ldu_bank-views tilapia_ldu-place tilapia_
 .PHONY: check check-function check-bank-place check-proofs check-early check-own
 
 check: check-function check-bank-place check-proofs check-early check-own
-	@echo "landing checks: all passed"
+	@echo "checks: 5 passed, 0 failed"
 
 check-function: function
 
