@@ -154,7 +154,8 @@ flat-timing-cases:
 # Both outlines are rectangles and stay those of the floorplan, and both
 # channels between the west and east banks are at most 12 um. The floorplan
 # check holds utilization, pin sides, layers and taps.
-check-outline: $(call check_def,ldu_bank) $(call check_def,tilapia_ldu) $(CHECK_BANK_LEF)
+check-outline: $(call check_def,ldu_bank) $(call check_def,tilapia_ldu) $(CHECK_BANK_LEF) \
+               $(call check_floorplan,ldu_bank) $(call check_floorplan,tilapia_ldu)
 	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_outline.py --level ldu_bank \
 	  --floorplan $(call check_floorplan,ldu_bank) --layout $(call check_def,ldu_bank)
 	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_outline.py --level tilapia_ldu \
