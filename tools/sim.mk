@@ -81,7 +81,40 @@ sim-reset-random: $(TOP_SOURCES) $(SIM_MACROS)
 	    test $$status -eq 0 && test "$$last" = "BENCH PASS" || exit 1; \
 	done
 
-.PHONY: sim-reset-xcheck sim-reset-xcheck-netlist sim-reset-random
+# ------------------------------------------------------------------------------
+# Clock gate enables during the bench
+# ------------------------------------------------------------------------------
+# The bench's runs with the gate checks bound into the design. The summary
+# passes when every run passes and every gated group loads at least once.
+# CLOCK_GATE_RTL takes a changed copy of rtl/, CLOCK_GATE_TESTS some of the runs.
+CLOCK_GATE_NAME    ?= rtl
+CLOCK_GATE_RTL     ?= $(SIM_ROOT)/rtl
+CLOCK_GATE_TESTS   ?=
+CLOCK_GATE_THREADS ?= 4
+CLOCK_GATE_DIR     ?= $(BUILD_DIR)/checks/clock_gates/$(CLOCK_GATE_NAME)
+CLOCK_GATE_CHECK    = $(SIM_ROOT)/tests/clock_gate_check.sv
+CLOCK_GATE_SUMMARY  = $(SIM_ROOT)/tests/clock_gate_summary.py
+CLOCK_GATE_SOURCES  = $(patsubst $(SIM_ROOT)/rtl/%,$(CLOCK_GATE_RTL)/%,$(TOP_SOURCES))
+CLOCK_GATE_RUNS     = import json, sys; \
+                      runs = json.load(open('$(SIM_ROOT)/designs/tilapia_ldu.json'))['bench']['plusargs']; \
+                      print('\n'.join(r for r in runs if len(sys.argv) == 1 or r.split()[0][6:] in sys.argv[1:]))
+
+check-clock-gates: $(CLOCK_GATE_SOURCES) $(SIM_MACROS) $(CLOCK_GATE_CHECK) $(CLOCK_GATE_SUMMARY)
+	@rm -rf $(CLOCK_GATE_DIR) && mkdir -p $(CLOCK_GATE_DIR)
+	@printf '%s\n' $(SIM_MACROS) $(KIT_SEQ_MODEL) $(CLOCK_GATE_SOURCES) \
+	    $(addprefix $(SIM_ROOT)/,$(BENCH_FILES)) $(CLOCK_GATE_CHECK) > $(CLOCK_GATE_DIR)/sources.f
+	@$(PYTHON) -c "$(CLOCK_GATE_RUNS)" $(CLOCK_GATE_TESTS) > $(CLOCK_GATE_DIR)/runs.txt
+	@echo "clock gate check of $(CLOCK_GATE_RTL), $$(wc -l < $(CLOCK_GATE_DIR)/runs.txt) runs"
+	@cd $(SIM_ROOT) && while read -r args; do \
+	    name=$$(echo "$$args" | sed 's/^+test=//; s/ +seed=/_seed/'); \
+	    $(POPPY) sim -nospecify -f $(CLOCK_GATE_DIR)/sources.f --top tilapia_ldu_tb --seed $(SIM_SEED) \
+	      --threads $(CLOCK_GATE_THREADS) $$args > $(CLOCK_GATE_DIR)/$$name.log 2>&1; \
+	    echo $$? > $(CLOCK_GATE_DIR)/$$name.exit; \
+	done < $(CLOCK_GATE_DIR)/runs.txt
+	@$(PYTHON) $(CLOCK_GATE_SUMMARY) $(CLOCK_GATE_DIR) > $(CLOCK_GATE_DIR)/summary.txt; \
+	    status=$$?; cat $(CLOCK_GATE_DIR)/summary.txt; exit $$status
+
+.PHONY: sim-reset-xcheck sim-reset-xcheck-netlist sim-reset-random check-clock-gates
 
 ifeq ($(sim_alone),yes)
 .DEFAULT_GOAL := sim-reset-xcheck
