@@ -70,7 +70,8 @@ check-early: ldu_bank-early-def synth-tilapia_ldu
 	$(SIGNOFF) run signoff/ldu_bank.toml --early $(BUILD)/ldu_bank/early/ldu_bank.def -j $(JOBS) --out $(BUILD)/signoff/early-ldu_bank
 	$(SIGNOFF) run signoff/tilapia_ldu.toml --early $(BUILD)/tilapia_ldu/synth/tilapia_ldu.v -j $(JOBS) --out $(BUILD)/signoff/early-tilapia_ldu
 
-check-own: sim-reset-xcheck sim-reset-random slvt-ldu_bank slvt-tilapia_ldu check-part-select
+check-own: sim-reset-xcheck sim-reset-random slvt-ldu_bank slvt-tilapia_ldu check-part-select \
+           check-clock-gates check-clock-gates-cases
 
 # ------------------------------------------------------------------------------
 # Sign-off

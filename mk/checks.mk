@@ -291,7 +291,43 @@ check-part-select-cases:
 	  || { echo "expected a failure with: PART-SELECT READ"; exit 1; }
 	@echo "the part-select check failed the update written with shifts"
 
+# ------------------------------------------------------------------------------
+# Clock gate enables
+# ------------------------------------------------------------------------------
+# Each case is a copy of rtl/ with one gate changed by its patch, and the gate
+# check must fail on it with each refusal given. The bench runs with the check
+# bound in are made by check-clock-gates.
+CLOCK_GATE_CASES    := $(CHECKS_ROOT)/tests/cases/clock_gates
+CLOCK_GATE_CASE_DIR := $(CHECKS_BUILD)/cases/clock_gates
+
+# Arguments: case, runs, refusals (each a pattern of grep)
+define clock_gate_case
+	@rm -rf $(CLOCK_GATE_CASE_DIR)/$(1) && mkdir -p $(CLOCK_GATE_CASE_DIR)/$(1)
+	@cp -r $(CHECKS_ROOT)/rtl $(CLOCK_GATE_CASE_DIR)/$(1)/rtl
+	@patch -s -p1 -d $(CLOCK_GATE_CASE_DIR)/$(1) < $(CLOCK_GATE_CASES)/$(1).patch
+	@out=$$($(MAKE) --no-print-directory -f $(CHECKS_ROOT)/tools/sim.mk check-clock-gates \
+	  CLOCK_GATE_NAME=$(1) CLOCK_GATE_RTL=$(CLOCK_GATE_CASE_DIR)/$(1)/rtl CLOCK_GATE_TESTS="$(2)" \
+	  CLOCK_GATE_DIR=$(CLOCK_GATE_CASE_DIR)/$(1)/runs 2>&1); status=$$?; \
+	  echo "$$out" | grep -E '^(  CLOCK GATE REFUSED|CLOCK GATE CHECK)' | sed 's/^ */$(1): /'; \
+	  test $$status -ne 0 || { echo "$(1): expected the check to fail"; exit 1; }; \
+	  for refusal in $(3); do \
+	    echo "$$out" | grep -q "$$refusal" || { echo "$(1): expected a refusal with: $$refusal"; exit 1; }; \
+	  done
+endef
+
+check-clock-gates-cases:
+	$(call clock_gate_case,syndrome_test_pin,workload,\
+	  'u_bank3 B5 data: edge without a LOAD or STORE hit at B4' \
+	  'u_bank3.u_syndrome.u_gate: edge in the idle window')
+	$(call clock_gate_case,rmw_tag_enable,misses,\
+	  'u_bank0 RMW tag: edge without an INSTALL tag read or way choice')
+	$(call clock_gate_case,r8_enable,workload,\
+	  'R8 lane 0: edge without a write on the port in the next cycle' \
+	  'u_return_xbar.g_lane\[1\].u_r8_gate: edge in the idle window')
+	@echo "the clock gate check failed each changed gate"
+
 .PHONY: slvt-layout check-netlists flat-timing flat-timing-cases check-outline check-outline-cases \
-        ir-drop-sum ir-drop-sum-cases clock-slew clock-slew-cases check-part-select check-part-select-cases
+        ir-drop-sum ir-drop-sum-cases clock-slew clock-slew-cases check-part-select check-part-select-cases \
+        check-clock-gates-cases
 
 endif
