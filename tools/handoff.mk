@@ -59,15 +59,17 @@ handoff_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # -----------------------------------------------------------------------------
 # The bank's come from the flow's view stage, which the top was laid out
 # against. The top's are written by the same script, one corner a session
-# and from its SDC without driving cells, into its own work folder.
+# and from its SDC without driving cells, into its own work folder, and
+# their Liberty is corrected for the arcs that the model writer drops.
 HANDOFF_VIEWS_ldu_bank    := $(HANDOFF_BANK_VIEWS)
 HANDOFF_VIEWS_tilapia_ldu := $(call handoff_work,tilapia_ldu)/views
 
 define handoff_top_views
 $(HANDOFF_VIEWS_tilapia_ldu)/tilapia_ldu.lef: $(call handoff_results,tilapia_ldu)/6_final.odb \
-                                              $(HANDOFF_SCRIPTS)/bank_views.tcl $(HANDOFF_BANK_VIEWS)/ldu_bank.lef
+                                              $(HANDOFF_SCRIPTS)/top_views.tcl $(HANDOFF_SCRIPTS)/bank_views.tcl \
+                                              $(HANDOFF_BANK_VIEWS)/ldu_bank.lef
 	$(foreach corner,fast typical slow,
-	$(call handoff_flow,tilapia_ldu) run RUN_SCRIPT=$(HANDOFF_SCRIPTS)/bank_views.tcl RUN_LOG_NAME_STEM=views_$(corner) \
+	$(call handoff_flow,tilapia_ldu) run RUN_SCRIPT=$(HANDOFF_SCRIPTS)/top_views.tcl RUN_LOG_NAME_STEM=views_$(corner) \
 	  VIEW_SOURCE=6_final VIEW_LEF=$(if $(filter slow,$(corner)),1,0) VIEW_EXTRACT=1 CORNERS=$(corner) VIEWS_DIR=$$(@D))
 endef
 
