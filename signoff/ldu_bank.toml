@@ -62,6 +62,13 @@ output_ns = [0.0, 3.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 3.0
 
+# The bank's own testbench drives the partition at its ports, where request
+# fields reach it that the top never sends, such as sizes 6 and 7
+[[extra_bench]]
+top      = "ldu_bank_tb"
+files    = ["tb/ldu_bank_tb_pkg.sv", "tb/ldu_bank_tb.sv"]
+plusargs = ["+test=sizes", "+test=writes", "+test=random +seed=1"]
+
 # Yosys reads the install's tag-row update, a 16-bit part-select at 16 times
 # the victim way, as a shift whose Verilog text selects 64 bits of the 16-bit
 # row from a base of minus 16 times the way. Verilator takes the bits of such
