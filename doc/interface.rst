@@ -645,6 +645,125 @@ the following table.
      - east half
      - codeword bit to flip, and the granules to flip it in
 
+2.2 Request fields
+------------------
+
+The bank reads only the fields that an operation needs, and ignores every
+``req_`` field while ``req_valid`` is low. A LOAD, STORE or INSTALL returns
+``rsp_lane``, ``rsp_dest``, ``rsp_set``, ``rsp_tag``, ``rsp_byte``,
+``rsp_size``, ``rsp_signed`` and ``rsp_seq`` as sent, whether the
+bank uses them or not. The fields that each operation uses are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Operation
+     - Fields used
+   * - LOAD
+     - ``req_set``, ``req_tag``, ``req_byte``, ``req_size``, ``req_signed``,
+       and ``cfg_check_en`` of the same cycle
+   * - STORE
+     - ``req_set``, ``req_tag``, ``req_wdata`` and ``req_be``
+   * - INSTALL
+     - ``req_set``, ``req_tag`` and ``req_wdata``, which is written whole
+       whatever ``req_be`` holds
+   * - WRITE
+     - none but ``cfg_inject_en``, ``cfg_inject_double``, ``cfg_inject_bit``
+       and ``cfg_inject_granule`` of the same cycle, since the set, way, word
+       and tag row come from the read half
+   * - CLEAR
+     - ``req_set[6:0]``
+   * - 5 to 7
+     - none
+
+2.3 Load result
+---------------
+
+A LOAD that hits returns 2\ :sup:`k` bytes of the word, where k is
+``req_size`` limited to 5. The bank clears the low k bits of ``req_byte``
+itself, so a misaligned byte index loads the aligned block that holds it, and
+``rsp_byte`` still returns the index as sent. The bytes are placed and
+extended as in section 1.9. The result for each value of ``req_size`` is
+given in the following table.
+
+=========  =====  =============  ==========================================
+req_size   k      Bytes loaded   ``rsp_data``
+=========  =====  =============  ==========================================
+0          0      1              byte, extended from bit 7
+1          1      2              bytes, extended from bit 15
+2          2      4              bytes, extended from bit 31
+3          3      8              bytes, extended from bit 63
+4          4      16             bytes, extended from bit 127
+5          5      32             the word unchanged
+6          5      32             the word unchanged, as for 5
+7          5      32             the word unchanged, as for 5
+=========  =====  =============  ==========================================
+
+Extension copies the top loaded bit when ``req_signed`` is 1 and fills zeros
+otherwise. ``rsp_size`` returns 6 and 7 as sent.
+
+2.4 Order, WRITE timing and reset
+---------------------------------
+
+The bank performs its operations in the order in which it takes them. A
+request sees the result of every WRITE and CLEAR taken at an earlier edge,
+and a read half reads the word and tag row as they stand at its own edge. A
+LOAD to the set of an open read half therefore returns the word as it was
+before the WRITE. The rules that the top keeps (section 4.7) are not needed
+for a defined result, and the bank gives the following results where they are
+broken.
+
+* A WRITE taken fewer than ``RMW_WRITE_GAP`` = 5 cycles after its read half
+  writes nothing and closes the read half, so a later WRITE writes nothing
+  either.
+* A WRITE with no open read half writes nothing.
+* An INSTALL WRITE writes the tag row as its read half read it, with the
+  chosen way valid, so a CLEAR of that row in between is undone.
+
+``ecc_uncorr``, ``ecc_set``, ``ecc_way``, ``ecc_granule`` and
+``ecc_syndrome`` hold the last event until the next one.
+
+Let edge r be an edge at which ``rst_n`` is sampled low. The request of
+cycle r is not taken, and the responses and events due in cycles r+1 to r+4
+are lost. An operation taken at edge r-1 still writes its macros. Reset
+closes the open read half, sets the victim counter to 0 and zeroes the
+``ecc_`` outputs, but leaves every macro as it is. The tags are therefore
+valid only after a CLEAR of every row, as the top runs after reset. A request
+in the cycle that ends at the first edge with ``rst_n`` high is taken.
+
+2.5 Bank testbench
+------------------
+
+The bank testbench ``ldu_bank_tb`` drives ``ldu_bank`` at its ports alone and
+compares every response and event with a reference model of this section and
+section 4.7. Its runs are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Content
+   * - ``test=sizes``
+     - every ``req_size`` signed and unsigned at every aligned byte offset of
+       six words, misses, sets r and r+128, operation codes 5 to 7 and a lone
+       WRITE, each checked in every response field
+   * - ``test=writes``
+     - stores with partial, empty and full byte enables, hit and miss, an
+       INSTALL of a present line, six lines into one set, a WRITE 1 to 4
+       cycles after its read half, a read half that is replaced, a second
+       WRITE after a CLEAR, and injected single, double and ignored errors in
+       every granule with and without correction
+   * - ``test=random``
+     - random operations and fields against the model, with early, late and
+       missing WRITEs, misaligned bytes and resets in mid-traffic
+
+Every run starts with a reset that sends a request in each of its cycles,
+takes a LOAD in the first cycle after it, and clears the 128 tag rows before
+its test.
+
 =====================
 3 Registers
 =====================
