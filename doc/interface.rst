@@ -21,7 +21,9 @@ then the store. "Older" and "younger" refer to this order throughout.
 
 A bench test is named by its run, as ``test=ecc`` for the run started with
 ``+test=ecc``, and by the check inside it. The bench is the self-checking
-top-level testbench in tb/, and every run named passes on the RTL.
+top-level testbench in tb/, and every run named passes on the RTL. The bank's
+own rules of section 2 name runs of the bank testbench, which drives
+``ldu_bank`` at its ports.
 
 =====================
 1 Top-level ports

@@ -1074,8 +1074,8 @@ The design has the following known limitations.
 14.1 Bench
 ----------
 
-One self-checking top-level bench tests both levels, the bank through its first
-copy. A reference model predicts every write on ``rf0``, ``rf1`` and ``rff``
+One self-checking top-level bench tests both levels, the bank through its four
+copies. A reference model predicts every write on ``rf0``, ``rf1`` and ``rff``
 (register, data and error), every flit on the L2 link and every register read,
 and the bench fails on any difference. Its L2 model answers reads out of order
 and returns credits at random. The runs are given in the following table.
@@ -1125,6 +1125,27 @@ the four banks and must be 0. ``independent_stalls`` counts the cycles in which
 a bundle that names no register pending on a miss waits with ``ld_stall`` or
 ``sb_stall`` high, in a run without stores or bank conflicts that keeps an entry
 free, and must be 0.
+
+The top never sends the bank request fields that its own address generation
+and arbiter exclude, such as sizes 6 and 7, a WRITE without a read half, or a
+WRITE in the cycles just after its read half. A second bench therefore drives
+``ldu_bank`` at its ports, against a reference model of its tags, victim
+choice, read-modify-write buffer, check-bit code and reset. Its runs are given
+in the following table. The sign-off counts it in the bank's coverage and
+mutant checks, but neither its gate-level runs nor a release run count it.
+
+======================  ==================================================================
+Run                     Content
+======================  ==================================================================
+``test=sizes``          every ``req_size`` from 0 to 7, signed and unsigned, at every
+                        aligned offset of six words, misses, op codes 5 to 7 and a WRITE
+                        with no read half
+``test=writes``         STOREs with partial, empty and full byte enables, an INSTALL of a
+                        present line, six lines into one set, a WRITE one to four cycles
+                        after its read half, a replaced read half, a CLEAR between a read
+                        half and its WRITE, injected errors in every granule
+``test=random``         random mixed bank traffic with resets in mid-traffic
+======================  ==================================================================
 
 14.2 Protocol models
 --------------------
@@ -1185,5 +1206,7 @@ cover the rest.
   chains, routing layers, the channel width, the M6 stripes and the taps of
   every row piece.
 * The SLVT share of each level.
+* The clock gates, bound into the top-level bench: every gate passes an edge
+  only when its group is loaded, and none passes one after 24 idle cycles.
 * Where the constraints limit the slew on clock paths, the slew at every pin of
   the clock tree at each corner and mode on the final layout.
