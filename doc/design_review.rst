@@ -5,8 +5,9 @@ Tilapia-LDU Design Review
 The plan of Tilapia-LDU was reviewed against the Tilapia-LDU requirements
 before any design work, by working concrete cases through it. Findings R1 to
 R12 come from that review and R13 to R17 from the review of the changes that
-followed. R18 to R22 were found while the specification was written, and R23 to R25 in
-the hold repair of the routed levels. Every fix
+followed. R18 to R22 were found while the specification was written, R23 to R25 in
+the hold repair of the routed levels, and R26 to R28 in the preparation of
+the release. Every fix
 below is part of the Tilapia-LDU Specification and the Tilapia-LDU Interface.
 Bench runs are named by their plusargs. The protocol models are run by
 ``make model`` outside CI. The floorplan check is the project's own script
@@ -247,3 +248,27 @@ The findings are given in the following table.
      - The bank's minimum input delay is 25 ps, under the clock-to-output of
        the top's launching registers (specification section 11.2).
      - flat timing across both levels (hold of the bank inputs)
+   * - R26
+     - A chip team times the core against the top's Liberty, whose hold of
+       ``ld1_base[0]`` is 4 ps shorter than the layout's, because the model
+       writer does not follow an adder's carry into its own sum output.
+     - medium
+     - The top's views are corrected by the delay of the paths through arcs
+       that start at an output pin, measured port by port on the routed top.
+     - views check of ``make handoff`` at SS, FF and TT
+   * - R27
+     - The bank is handed over as a view of its own, but its size input was
+       tested only through the top, which never sends sizes 6 and 7, so a
+       wrong clamp of those sizes could pass.
+     - low
+     - The Tilapia-LDU Interface gives the bank's result for every
+       ``req_size``, and a bank testbench drives the bank at its ports.
+     - bank testbench ``test=sizes``, the bank's mutant check
+   * - R28
+     - A clock gate that opens in every cycle changes no port, so the bench
+       cannot see a lost gating condition, and the power figure grows without
+       a failure.
+     - low
+     - Every clock gate is watched in the bench's runs against the loads of
+       its group and an idle window.
+     - ``make check-clock-gates``, ``check-clock-gates-cases``
