@@ -21,3 +21,6 @@ bank_10_signoff,961c703,ldu_bank,sign-off,31.1,0.0,2.3,0 edges short,0 router ma
 handoff_01_views,68a2b6e,both,hand-off views,n/r,n/r,n/r,n/r,n/r,n/r,12 views a level built in 41 s; bank views agree within 1.1 ps; top Liberty misses 15 to 19 of 7116 arcs by up to 7.2 ps
 top_07_signoff,961c703,tilapia_ldu,sign-off,10.2,0.0,11.8,0 edges short,0 router markers; deck clean,8228,SIGNOFF PASS; IR 1.14 % VDD and 1.36 % VSS; 3159 hold buffers (5.5%)
 checks_04_final,961c703,both,own checks,6.5,0.0,2.6,n/a,n/a,n/a,flat timing pass in both modes at SS and FF; scan flush of 24 chains; drop sum 1.78 % and 1.98 %; SLVT 11.9 % and 13.5 %
+release_01_clean,b208776,both,sign-off (clean checkout),10.2,0.0,2.3,0 edges short,0 router markers; deck clean,2018 and 8228,SIGNOFF PASS at both levels from an empty build; layouts equal to bank run 10 and top run 07; first clean run at 4598ae3 stopped at the outline check's missing floorplan DEF
+handoff_02_top_view,b264eea,tilapia_ldu,hand-off views,n/r,n/r,n/r,n/r,n/r,n/r,top Liberty corrected for paths through FAx1 CON to SN that the model writer drops; views check passes at three corners with largest gap 1.59 ps
+mut_02_bank_bench,9c856aa,both,mutants,n/r,n/r,n/r,n/r,n/r,n/r,bank testbench catches the size clamp: bank 30 of 30 and 20 of 20; top survivor 20 caught by the clock gate check
