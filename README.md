@@ -17,29 +17,38 @@ the east end.
 
 ## Status
 
-The figures below come from the layouts of commit 961c703 (bank run 10, top
-run 07, checks run 04 in `runs/`), built and signed off in this repository's
-`build/`. Both levels give **SIGNOFF PASS**: `ldu_bank` in bank run 10 and `tilapia_ldu` in top run 07, whose levels check read the bank's passing run. Flat timing across both levels, the scan flush, the outline, SLVT and drop-sum checks pass (checks run 04; the clock-slew check skips), and the summed IR drop is within 3% on both rails. The views check of `make handoff` fails on the top's timing view. The RTL is frozen at commit `3b4a510` (section 12.1 of the Tilapia-LDU Specification). What stays open is listed below; `signoff/pending` holds one `tool:` row.
+This is release 1.0 (git tag `v1.0`); its release notes are
+[doc/release_notes.rst](doc/release_notes.rst). The figures below come from
+release run 01 (`runs/release_01_clean.rst`): `make signoff` from a clean
+checkout of commit b208776 into an empty build folder gave **SIGNOFF PASS** at
+`ldu_bank` and at `tilapia_ldu`, and flat timing, the scan flush, the outline,
+SLVT and drop-sum checks passed on its layouts (the clock-slew check skips).
+The bank's whole sign-off was run again at commit 9c856aa, with the bank
+testbench, on the same layouts (SIGNOFF PASS), and `make handoff` at commit
+fdc0718 built the views of both levels and passed its views check. The RTL is frozen at commit
+`3b4a510` (section 12.1 of the Tilapia-LDU Specification). Figures marked as
+estimates rest on the SRAM macros' typical-only timing view. What stays open
+is listed below; `signoff/pending` holds one `tool:` row.
 
 The next table sets the targets of the Tilapia-LDU requirements against what
 has been measured.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 1066.67 ps at SS 0.63 V 100 C, 5% OCV, 32 ps uncertainty | bank +31.1 ps, top +10.2 ps, flat across both levels +6.5 ps | bank_10, top_07, checks_04 |
-| Hold | 8 ps uncertainty, also at FF | bank +2.3 ps, top +11.8 ps, flat +2.6 ps at FF | bank_10, top_07, checks_04 |
-| Scan shift | 100 MHz, `shift` mode | timed in both sign-off runs (passes); every chain flushed in simulation, 4 in the bank and 20 at the top | bank_10, top_07, checks_04 |
+| Core clock, setup | 1066.67 ps at SS 0.63 V 100 C, 5% OCV, 32 ps uncertainty | bank +31.1 ps, top +10.2 ps, flat across both levels +6.5 ps (estimates) | release_01 |
+| Hold | 8 ps uncertainty, also at FF | bank +2.3 ps, top +11.8 ps, flat +2.6 ps at FF (estimates) | release_01 |
+| Scan shift | 100 MHz, `shift` mode | timed in both sign-off runs (passes); every chain flushed in simulation, 4 in the bank and 20 at the top | release_01 |
 | Load throughput | two loads per cycle to different banks | 2.000 loads per cycle (goal at least 1.98) | bench `test=workload` |
-| Load-hit latency | at most 8 cycles, same for every bank | 8 cycles, spread 0; eight register stages found on every bank's path in flat timing, cycle 7 slack 24.8 to 121.8 ps at SS | bench `test=workload`, checks_04 |
+| Load-hit latency | at most 8 cycles, same for every bank | 8 cycles, spread 0; eight register stages found on every bank's path in flat timing, cycle 7 slack 24.8 to 121.8 ps at SS (estimate) | bench `test=workload`, release_01 |
 | Independent bundles | never stalled by a miss | 0 stalls | bench `test=independent` |
-| Partition utilization | 54% starting | 54% at the floorplan (outline 205.848 x 135.0 um, 27,789 um2) | bank_10 |
-| Partition layers | M1 to M6, one third of M6 for the top | M1 to M6, 15 open M6 stripes kept for the top | bank_10 |
-| Top layers | M1 to M7, M8 and M9 power | M2 to M7 signals, M8 and M9 mesh | top_07 |
-| Channels between banks | at most 12 um | 11.976 um | checks_04 |
-| SLVT share | at most 25% of cells | bank 11.9%, top 13.5% | checks_04 |
-| Static IR drop | at most 3% per rail, shared 1% bank and 2% top | bank 0.64% VDD, 0.62% VSS; top 1.14% VDD, 1.36% VSS; sum 1.78% and 1.98% | bank_10, top_07, checks_04 |
-| DRC and LVS | clean | bank clean; top clean (no marker beyond the stock classes), LVS clean | bank_10, top_07 |
-| Cells | about 100,000 placed (21,000 a bank, 16,000 top) | 114,158 placed and 136,947 routed over four banks and the top, taps included (table below) | bank_10, top_07 |
+| Partition utilization | 54% starting | 54% at the floorplan (outline 205.848 x 135.0 um, 27,789 um2) | release_01 |
+| Partition layers | M1 to M6, one third of M6 for the top | M1 to M6, 15 open M6 stripes kept for the top | release_01 |
+| Top layers | M1 to M7, M8 and M9 power | M2 to M7 signals, M8 and M9 mesh | release_01 |
+| Channels between banks | at most 12 um | 11.976 um | release_01 |
+| SLVT share | at most 25% of cells | bank 11.9%, top 13.5% | release_01 |
+| Static IR drop | at most 3% per rail, shared 1% bank and 2% top | bank 0.64% VDD, 0.62% VSS; top 1.14% VDD, 1.36% VSS; sum 1.78% and 1.98% | release_01 |
+| DRC and LVS | clean | bank clean; top clean (no marker beyond the stock classes), LVS clean | release_01 |
+| Cells | about 100,000 placed (21,000 a bank, 16,000 top) | 114,158 placed and 136,947 routed over four banks and the top, taps included (table below) | release_01 |
 | SRAM macros | 58 | 58 (14 a bank, 2 fill macros at the top) | s01 |
 
 The cells of each level and of the whole design are given in the next table,
@@ -66,7 +75,7 @@ fillers and decaps.
 | Insertion delay at SS, mean and max | 461 and 508 ps | 623 and 652 ps |
 | Insertion delay at FF, mean and max | 288 and 325 ps | 421 and 449 ps |
 | Port registers from the mean arrival at SS | -35 to +41 ps (limit 53) | -19 to +19 ps |
-| SRAM clock lead, least at FF and SS | 79.4 and 88.9 ps (60 to 150 ps at FF) | n/r |
+| SRAM clock lead, least at FF and SS (estimate) | 79.4 and 88.9 ps (60 to 150 ps at FF) | n/r |
 | Hold buffers | 1,421 of 13,685 (10.4%) | 3,159 of 57,451 (5.5%) |
 | by class: SRAM read data, bank outputs, port inputs, scan shift, others | 840, 0, 547, 25, 9 | 3, 1,015, 1,790, 149, 202 |
 
@@ -74,31 +83,24 @@ Before the clock was rebuilt, the bank carried 7,505 hold buffers (38.8%) and
 the top 9,457 (15.6%). `runs/clock_01_hold_classes.rst` gives the classes,
 their causes and the trials.
 
-Open items:
+Open items, each with its figure in the release notes:
 
-- The release 1.0 is not made. `make signoff` and `make handoff` have not yet
-  been run from a clean checkout of one commit, and no tag is set. The
-  figures above come from the layouts that this repository's flow built and
-  signed off in its working `build/`; the layout runs repeat exactly at the
-  pinned four threads.
-- The top's timing view misses 15 to 19 of its 7,116 Liberty arcs a corner by
-  up to 7.2 ps, some optimistic (hold of `ld1_base`, `ld1_offset`), so the
-  views check of `make handoff` fails on it (`runs/handoff_01_views.rst`). The
-  bank's views agree within 1.1 ps.
 - The bank carries 1,421 hold buffers, 10.4% of its standard cells, 54 over
   the goal of 10%; most stand on the SRAM read data at SS, where the skew is
   130 to 194 ps against the SRAM's 196 ps clock-to-output.
 - The bank's detailed routing closes only narrowly at the way 2 check-bit
-  macro (7 of 12 trials from one placement closed, `runs/bank_09_clock_rebuild.rst`).
-  A change to the bank's flow can therefore need a second try.
+  macro (7 of 12 trials from one placement closed, `runs/bank_09_clock_rebuild.rst`;
+  both clean runs of release run 01 closed at the first try).
 - Flat timing passes with 6.5 ps of setup slack at SS and 2.6 ps of hold at
   FF; cycle 7 from bank 3 keeps 24.8 ps.
 - The mutant flow misreads one part-select of the bank's read-modify-write
   buffer, which is therefore simulated as written in the mutant runs (a
-  `tool:` row in `signoff/pending`, shown by `make check-part-select`). No
-  mutant is drawn inside it, and the coverage check of its lines and branches
-  stands in. With that, 29 of 30 drawn mutants are caught at each level; the
-  survivors are argued to change no output, which is not proved.
+  `tool:` row in `signoff/pending`, shown by `make check-part-select`).
+- The bank's mutant check catches 30 of 30 with the bank testbench
+  (`runs/mut_02_bank_bench.rst`), which a sign-off release run does not
+  count; there the size clamp of sizes 6 and 7 survives. At the top, 29 of 30
+  are caught: the inverted test pin of one B5 clock gate changes no port and
+  is caught by the project's clock gate check (`make check-clock-gates-cases`).
 - The project's clock-slew check skips, since no SDC sets a clock slew limit;
   sign-off's clocks check holds the 60 ps limit at TT.
 - The interface names the collisions that no bench test shows (Tilapia-LDU
@@ -115,8 +117,8 @@ They run the testbench on the RTL of both levels with coverage and mutants,
 synthesize and place the bank, prove its placed netlist equal to the RTL, run
 the early sign-off on both levels, hold the placed bank to its floorplan and
 scan targets, and run the four-state reset check, the bench's reset run from
-random start states, the SLVT count and the part-select check behind the
-`tool:` row. Other targets:
+random start states, the SLVT count, the part-select check behind the
+`tool:` row, and the clock gate check with its three changed gates. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -149,7 +151,7 @@ The project needs these installed tools:
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `macros/` | simulation models of the four SRAM macros |
-| `tb/` | the top-level testbench, its reference model, L2 and core models |
+| `tb/` | the top-level testbench, its reference model, L2 and core models, and the bank testbench |
 | `protocol/` | Murphi models of the miss protocol and the pipeline |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout configuration and scripts of both levels |
