@@ -12,9 +12,9 @@ First run at 4598ae3
 ====================
 
 The first clean run, at commit ``4598ae3``, rebuilt both layouts and gave
-SIGNOFF PASS at both levels in 1 h 44 min. The bank's detailed routing closed
-at the first try. The scan flush and flat timing passed, and then the outline
-check stopped:
+SIGNOFF PASS at both levels. The bank's detailed routing closed at the first
+try. The scan flush and flat timing passed, and then the outline check
+stopped the run after 1 h 44 min:
 
     FAIL   layout             [Errno 2] No such file or directory: '.../build/ldu_bank/pnr/results/asap7/ldu_bank/base/2_floorplan.def'
 
