@@ -94,10 +94,20 @@ export SRAM_CLOCK_LEAD_MARGIN = 5
 export SRAM_CLOCK_LEAD_SPAN   = 40
 export SRAM_CLOCK_DELAY_CELL  = BUFx4_ASAP7_75t_SL
 export SRAM_CLOCK_DELAY_MAX   = 16
-export SRAM_CLOCK_TRIM_CELL   = BUFx6f_ASAP7_75t_R
-export SRAM_CLOCK_TRIM_STEP   = 14
-export SRAM_CLOCK_TRIM_MAX    = 3
-export SRAM_CAPTURE_EARLY     = 2
+# Trims from a list of RVT buffers, the ones whose delay grows most towards
+# the slow corner first, take each macro's lead at the fast corner down to
+# the aim from SRAM_CLOCK_TRIM_RESERVE ps above it (section 8.3 of the
+# specification). The slew limit at the slow corner is the worst that the
+# branch itself gives a macro clock pin.
+export SRAM_CLOCK_TRIM_CELLS   = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+export SRAM_CLOCK_TRIM_RESERVE = 40
+export SRAM_CLOCK_TRIM_SLEW    = 90
+export SRAM_CLOCK_TRIM_MAX     = 4
+# The B4 clock gate takes its clock three stages short of the register
+# tree's root, which takes about 22 ps at SS off the skew of the SRAM read
+# data. Its port registers then lie up to 46 ps from the mean at SS, within
+# the 53 ps that the clocks check allows (bank run 11).
+export SRAM_CAPTURE_EARLY      = 3
 # Hold is left 10 ps short on estimated wires, which the repair there pads
 # far past, and is closed with 5 ps in hand on the extracted layout by the
 # routed repair.

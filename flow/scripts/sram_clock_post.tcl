@@ -192,9 +192,15 @@ dict for {gate count} $gates {
 set stages 0
 set tail   $root_net
 set delays {}
-# The delay aims past the lead by what one trim buffer takes off, so that
-# every macro can take one below.
-set delay_aim [expr { $lead_aim + $::env(SRAM_CLOCK_TRIM_STEP) }]
+# The delay aims past the lead by a reserve that the trims below take off
+# again at the fast corner: by what one trim buffer takes off, so that every
+# macro can take one, or by SRAM_CLOCK_TRIM_RESERVE ps where the trims are
+# chosen from a list of cells.
+if { [info exists ::env(SRAM_CLOCK_TRIM_CELLS)] } {
+  set delay_aim [expr { $lead_aim + $::env(SRAM_CLOCK_TRIM_RESERVE) }]
+} else {
+  set delay_aim [expr { $lead_aim + $::env(SRAM_CLOCK_TRIM_STEP) }]
+}
 while { [worst_lead fast] < $delay_aim && $stages < $::env(SRAM_CLOCK_DELAY_MAX) } {
   set loads {}
   foreach iterm [$tail getITerms] {
@@ -259,33 +265,89 @@ proc macro_lead { name scene } {
   return [expr { $earliest - $sram }]
 }
 
-# A trim that takes the lead under the aim is taken out again.
+proc remove_trim { head feed buffer } {
+  set block [ord::get_db_block]
+  set inst [$block findInst $buffer]
+  set trim_net [[$inst findITerm Y] getNet]
+  $head disconnect
+  $head connect $feed
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $trim_net
+  estimate_parasitics -placement
+}
+
 set trims {}
-foreach clock_pin $::sram_clock_pins {
-  set name [file dirname $clock_pin]
-  for {set step 0} {$step < $::env(SRAM_CLOCK_TRIM_MAX)} {incr step} {
-    if { [macro_lead $name fast] < $lead_aim + $::env(SRAM_CLOCK_TRIM_STEP) } { break }
-    # The trim stands beside the branch's driver, so that it adds no cell
-    # to the crowded rows at the macro's pins.
-    set pin    [[$block findInst $name] findITerm [file tail $clock_pin]]
-    set feed   [$pin getNet]
-    lassign [[clock_driver $pin] getLocation] driver_x driver_y
-    set buffer [get_full_name [insert_buffer -buffer_cell $::env(SRAM_CLOCK_TRIM_CELL) \
-      -load_pins [get_pins $clock_pin] -buffer_name sram_trim -net_name sram_trim \
-      -location [list [expr { $driver_x / double($dbu) }] [expr { $driver_y / double($dbu) }]]]]
-    estimate_parasitics -placement
-    if { [macro_lead $name fast] >= $lead_aim } {
-      lappend trims $buffer
-      continue
+if { [info exists ::env(SRAM_CLOCK_TRIM_CELLS)] } {
+  # Lead window
+  # The lead must hold at the fast corner (the macros' input hold) and be
+  # small at the slow corner (the hold of the read data into B4). The delay
+  # ahead of the register tree is SLVT, whose delay grows by about 1.55 times
+  # from FF to SS; a small RVT buffer on a macro's clock pin grows by 2 to 2.7
+  # times. Each trim therefore takes more off the lead at SS than at FF, and
+  # the trims of each macro take its lead at FF down to the aim as closely as
+  # the cells allow: SRAM_CLOCK_TRIM_CELLS are tried in their order, those
+  # whose delay grows most first, and the first that keeps the lead at FF at
+  # or above the aim and the slew within SRAM_CLOCK_TRIM_SLEW ps at every pin
+  # of the macro's trims is kept. A macro's first trim stands beside the
+  # branch's driver and drives the wire to the macro; each further one goes in
+  # ahead of it, beside it.
+  foreach clock_pin $::sram_clock_pins {
+    set name [file dirname $clock_pin]
+    set earliest 1e9
+    foreach launch [dict get $::sram_launch $name] {
+      set earliest [expr { min($earliest, [clock_arrival $launch fast early]) }]
     }
-    set inst [$block findInst $buffer]
-    set trim_net [[$inst findITerm Y] getNet]
-    $pin disconnect
-    $pin connect $feed
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $trim_net
-    estimate_parasitics -placement
-    break
+    set head   [[$block findInst $name] findITerm [file tail $clock_pin]]
+    set chain  [list [get_pins $clock_pin]]
+    for {set step 0} {$step < $::env(SRAM_CLOCK_TRIM_MAX)} {incr step} {
+      set kept ""
+      set feed [$head getNet]
+      lassign [[clock_driver $head] getLocation] driver_x driver_y
+      set head_pin [get_pins [string map {\\ {}} [[$head getInst] getName]]/[[$head getMTerm] getName]]
+      foreach cell $::env(SRAM_CLOCK_TRIM_CELLS) {
+        set buffer [get_full_name [insert_buffer -buffer_cell $cell -load_pins $head_pin \
+          -buffer_name sram_trim -net_name sram_trim \
+          -location [list [expr { $driver_x / double($dbu) }] [expr { $driver_y / double($dbu) }]]]]
+        estimate_parasitics -placement
+        set lead [expr { $earliest - [clock_arrival [get_pins $clock_pin] fast late] }]
+        set slew 0
+        foreach pin [concat $chain [list [get_pins $buffer/A]]] {
+          set slew [expr { max($slew, [get_property $pin slew_max]) }]
+        }
+        if { $lead >= $lead_aim && $slew <= $::env(SRAM_CLOCK_TRIM_SLEW) } {
+          set kept $buffer
+          break
+        }
+        remove_trim $head $feed $buffer
+      }
+      if { $kept == "" } { break }
+      lappend trims $kept
+      lappend chain [get_pins $kept/A]
+      set head [[$block findInst $kept] findITerm A]
+    }
+  }
+} else {
+  # A trim that takes the lead under the aim is taken out again.
+  foreach clock_pin $::sram_clock_pins {
+    set name [file dirname $clock_pin]
+    for {set step 0} {$step < $::env(SRAM_CLOCK_TRIM_MAX)} {incr step} {
+      if { [macro_lead $name fast] < $lead_aim + $::env(SRAM_CLOCK_TRIM_STEP) } { break }
+      # The trim stands beside the branch's driver, so that it adds no cell
+      # to the crowded rows at the macro's pins.
+      set pin    [[$block findInst $name] findITerm [file tail $clock_pin]]
+      set feed   [$pin getNet]
+      lassign [[clock_driver $pin] getLocation] driver_x driver_y
+      set buffer [get_full_name [insert_buffer -buffer_cell $::env(SRAM_CLOCK_TRIM_CELL) \
+        -load_pins [get_pins $clock_pin] -buffer_name sram_trim -net_name sram_trim \
+        -location [list [expr { $driver_x / double($dbu) }] [expr { $driver_y / double($dbu) }]]]]
+      estimate_parasitics -placement
+      if { [macro_lead $name fast] >= $lead_aim } {
+        lappend trims $buffer
+        continue
+      }
+      remove_trim $pin $feed $buffer
+      break
+    }
   }
 }
 if { $trims != {} } { set_dont_touch [get_cells $trims] }
@@ -308,7 +370,12 @@ set report [open $::env(REPORTS_DIR)/4_sram_clock_lead.rpt w]
 puts $report "SRAM clock lead over launching registers (required $lead_min ps at fast, aim $lead_aim)"
 puts $report "Delay stages ahead of the register tree: $stages ($::env(SRAM_CLOCK_DELAY_CELL)), capture clock gates, $::env(SRAM_CAPTURE_EARLY) stages short of its end: $exempt"
 puts $report "Delay stages ahead of the SRAM branch: $early"
-puts $report "Trim buffers ahead of single macros ($::env(SRAM_CLOCK_TRIM_CELL)): [llength $trims]"
+if { [info exists ::env(SRAM_CLOCK_TRIM_CELLS)] } {
+  puts $report "Trim buffers ahead of single macros (from $::env(SRAM_CLOCK_TRIM_CELLS), reserve $::env(SRAM_CLOCK_TRIM_RESERVE) ps): [llength $trims]"
+  foreach trim $trims { puts $report "  $trim [[[$block findInst $trim] getMaster] getName]" }
+} else {
+  puts $report "Trim buffers ahead of single macros ($::env(SRAM_CLOCK_TRIM_CELL)): [llength $trims]"
+}
 report_leads $report "Before timing repair"
 flush $report
 
