@@ -94,4 +94,32 @@ integration-figures-bad:
 	  || { echo "expected one failure, on the truncated summary, and no output"; exit 1; }
 	@echo "the integration figures failed on the truncated summary"
 
+# ------------------------------------------------------------------------------
+# Congestion map of the bank
+# ------------------------------------------------------------------------------
+# The global route's crowded gcell edges over the bank with its macros, and an
+# enlarged window at the hot spot over the way 2 macros. CONGESTION_RUN names
+# the layout in the picture's comment; CONGESTION_PNG is the picture.
+CONGESTION_RESULTS ?= $(DOCS_ROOT)/build/ldu_bank/pnr/results/asap7/ldu_bank/base
+CONGESTION_REPORT  ?= $(DOCS_ROOT)/build/ldu_bank/pnr/reports/asap7/ldu_bank/base/congestion.rpt
+CONGESTION_WINDOW  ?= 95,0,160,135
+CONGESTION_RUN     ?= the layout in build
+CONGESTION_PNG     ?= $(DOCS_ROOT)/build/ldu_bank_congestion.png
+
+.PHONY: congestion-map congestion-map-bad
+congestion-map: $(CONGESTION_RESULTS)/5_1_grt.def
+	$(DOCS_PYTHON) $(DOCS_ROOT)/scripts/congestion_map.py --report $(CONGESTION_REPORT) \
+	  --def $< $(addprefix --lef ,$(CHECK_MACRO_LEFS)) --zoom $(CONGESTION_WINDOW) \
+	  --png $(CONGESTION_PNG) --title "$(CONGESTION_RUN)"
+
+# A report with a line that the reader does not know must stop the map.
+congestion-map-bad:
+	@mkdir -p $(DOCS_ROOT)/build
+	@printf 'violation type: Horizontal congestion\n\tsrcs: net:a net:b\n\tcomment: full capacity:3 usage:5\n\tbbox = ( 1.0, 1.0 ) - ( 2.0, 2.0 ) on Layer -\n' \
+	  > $(DOCS_ROOT)/build/congestion_bad.rpt
+	@if $(DOCS_PYTHON) $(DOCS_ROOT)/scripts/congestion_map.py --report $(DOCS_ROOT)/build/congestion_bad.rpt \
+	    --def $(CONGESTION_RESULTS)/5_1_grt.def; then \
+	  echo "congestion_map.py read a box written in a form it does not know"; exit 1; \
+	else echo "congestion_map.py stops on the bad report, as it must"; fi
+
 endif
