@@ -117,7 +117,9 @@ The findings are given in the following table.
      - An SRAM clock lead of 60 ps set at the slow corner is about 31 to 35 ps at
        the fast corner, under the 50 ps hold and 8 ps uncertainty of the macros.
      - medium
-     - The lead is specified at the fast corner, from 60 to 150 ps.
+     - The lead is specified as a window at both corners: at least 60 ps at
+       the fast corner and at most about 100 ps at the slow corner
+       (specification section 11.3).
      - sign-off of hold into the SRAM pins at the fast corner, at both levels and
        in flat timing, and the SRAM clock lead report
    * - R12
@@ -225,10 +227,13 @@ The findings are given in the following table.
        corner, so all 1,152 B4 bits miss hold at SS and take 6,430 hold
        buffers.
      - high
-     - The register side is SLVT and the SRAM side RVT, with a trim buffer
-       ahead of most macros, so the lead grows little at SS. The B4 clock gate
-       is tapped two stages short of the register tree's root (specification
-       sections 8.3 and 11.3).
+     - The register side is SLVT and the SRAM side RVT. The SLVT chain is
+       made 40 ps longer at FF than the lead needs and each macro takes RVT
+       trims, chosen from a list of cells, down to the aim, so the lead at SS
+       falls below the lead at FF. The B4 clock gate is tapped three stages
+       short of the register tree's root (specification sections 8.3 and
+       11.3). The routed bank keeps 24 hold buffers on the read data
+       (bank run 11).
      - clock report of the routed bank (``make ldu_bank-clock-report``), the
        bank's sign-off run
    * - R24

@@ -651,20 +651,22 @@ flat timing.
 
 Inside a bank, the SRAM clock pins are taken from an earlier branch than the
 registers that drive the SRAM inputs, which are the B2 registers and the
-registers of the read-modify-write buffer (section 3). The lead is at least
-60 ps at the fast
-corner, measured as the hold check measures it with derates applied, which
-covers the macros' 50 ps hold and the 8 ps hold uncertainty with no delay cells.
-It is at most 150 ps at the fast corner, because the B4 registers are clocked that
-much after the SRAM and the SRAM's output must not change before their hold
-ends. The derivation is given in section 11.3.
-
-The lead is built from cells of two threshold voltages. The register tree and
-a chain of SLVT buffers ahead of its root form the later side, the SRAM
-branch and one RVT trim buffer ahead of most macros the earlier side. RVT
-delay grows more towards the slow corner than SLVT delay, so the lead grows
-little at SS although it is set at FF. The clock gate of the B4 registers
-takes its clock two chain stages short of the register tree's root.
+registers of the read-modify-write buffer (section 3). The lead, measured as
+the hold check measures it with derates applied, must lie in a window that
+holds at both corners (section 11.3): at least 60 ps at FF, which covers the
+macros' 50 ps hold and the 8 ps hold uncertainty with no delay cells, and at
+most about 100 ps at SS, so that the SRAM's output does not change before the
+B4 registers' hold ends. It is built from cells of two
+threshold voltages. The register tree and a chain of SLVT buffers ahead of its
+root form the later side, the SRAM branch and RVT trim buffers ahead of each
+macro the earlier side. An SLVT stage's delay grows by about 1.55 times from
+FF to SS, a small RVT buffer's on a macro clock pin by 2 to 2.7 times. The
+chain is made 40 ps longer at FF than the lead needs, and each macro takes
+trims, the cells whose delay grows most first, until its lead at FF is as near
+the 65 ps aim as the cells allow; every ps of FF lead so moved from the chain
+into trims takes 0.5 to 1.1 ps off the lead at SS. The clock gate of the B4
+registers takes its clock three chain stages short of the register tree's
+root, which takes about 22 ps at SS off the B4 registers' clock.
 
 =====================
 9 Floorplan
@@ -918,28 +920,49 @@ cycle 7 has about 375 um of repeated wire and the crossbar in its 640 ps
 --------------------
 
 The SRAM clock pins lead the registers that drive them (B2 and the
-read-modify-write buffer) by a lead L. At the
-SRAM's inputs, the hold check requires clock-to-output plus wire to be at least
-50 + 8 - L ps, which holds for any path when L is at least 58 ps. The lead is set
-at 60 ps at the fast corner, with 2 ps to spare, and no delay cell is needed.
+read-modify-write buffer) by a lead L, measured as the hold check measures it,
+with derates: the SRAM pin's late arrival against the earliest launching
+register's early arrival. L must lie in a window that holds at both corners.
 
-At the outputs, the B4 registers are clocked L after the SRAM. The SRAM's
-clock-to-output is 218 ps in its typical view and 196 ps with the 10% early
-derate, which must exceed L plus the register's hold and the 8 ps uncertainty.
-That gives an upper bound near 170 ps, and the lead is held to at most 150 ps at the
-fast corner.
+*Lower bound, at FF.* At the SRAM's inputs, the hold check requires
+clock-to-output plus wire to be at least 50 + 8 - L ps, which holds for any
+path when L is at least 58 ps. The lead is required to be at least 60 ps at
+the fast corner on the routed layout, and the clock tree is built to 65 ps on
+placement estimates.
 
-The bound must hold at SS too, where the SRAM's typical view gives the same
-196 ps while every buffer is slower. The hold check of the B4 registers also
-carries the 5% derates of both branches and the B4 registers' place in the
-register tree, about 65 ps at SS in all. With the same cells on both sides, the
-lead grew 1.9 to 2.5 times from FF to SS, to over 200 ps, and every B4 bit
-missed hold at SS. RVT cells on the SRAM side and SLVT on the register side
-keep the growth to about 1.1 to 1.5 times, which puts the lead at SS under
-120 ps (section 8.3).
+*Upper bound, at SS.* At the outputs, the B4 registers capture the read data.
+The SRAM's clock-to-output is 218 ps in its typical view and 196 ps with the
+10% early derate, at every corner, since the macro has one view. The hold
+check of a B4 register requires
 
-A lead of 120 ps at SS costs cycle 3 that much, which leaves
-1066.67 - 32 - 120 - 55 = 860 ps for the fan-out to the 14 macros after the
+    t(SRAM clock, early) + 196 >= t(B4 clock, late) + t(hold) + 8,
+
+so the skew S = t(B4 clock, late) - t(SRAM clock, early) must be at most
+196 - 8 - 8 = 180 ps with the register's hold of about 8 ps at SS, and at most
+175 ps for the 5 ps that the routed repair keeps in hand. S is the lead plus D,
+the B4 registers' late clock arrival less the earliest launching register's
+early arrival. D holds the B4 registers' place in the register tree, the tap of
+their clock gate and the 5% derates of both branches; on the routed bank it is
+about 72 ps at SS with the gate three stages short of the tree's root (section
+8.3), and about 22 ps more with two. The window is therefore
+
+    60 ps <= L at FF,        L at SS <= 175 - D, about 100 ps at SS.
+
+At FF the read data's bound is the same 180 ps, against a smaller lead and a
+smaller D, and the routed bank's hold check at FF finds no read-data path that
+needs a buffer (bank run 11).
+
+*Building to the window.* With the same cells on both sides, the lead grew 1.9
+to 2.5 times from FF to SS, to over 200 ps, and every B4 bit missed hold at SS.
+With SLVT on the register side and RVT on the SRAM side, and trims chosen to
+take each macro's lead at FF to the aim from 40 ps above it, the lead at SS on
+placement estimates falls to 46 to 80 ps for a lead of 65 to 77 ps at FF. On
+the routed layout the SRAM branch arrives 10 to 20 ps earlier than estimated,
+so the leads come out at 75 to 91 ps at FF and 57 to 98 ps at SS (bank run
+11), within the window, with the read-data skew at SS at most 165 ps.
+
+A lead of 100 ps at SS costs cycle 3 that much, which leaves
+1066.67 - 32 - 100 - 55 = 880 ps for the fan-out to the 14 macros after the
 SRAM's 50 ps setup with its 10% derate. Cycle 4 gains the same amount for the
 SRAM read and the tag compare.
 
@@ -972,9 +995,9 @@ in it is an estimate until sign-off.
    * - cycle 4, SRAM read and tag compare
      - 1034.67 ps and the lead
      - 218 ps typical read, typical-only view
-   * - hold into the SRAM pins
-     - fast corner
-     - lead of 60 to 150 ps
+   * - hold into the SRAM pins and of the read data
+     - fast and slow corner
+     - lead of at least 60 ps at FF and at most about 100 ps at SS
 
 11.5 Threshold voltage
 ----------------------
