@@ -956,7 +956,7 @@ needs a buffer (bank run 11).
 to 2.5 times from FF to SS, to over 200 ps, and every B4 bit missed hold at SS.
 With SLVT on the register side and RVT on the SRAM side, and trims chosen to
 take each macro's lead at FF to the aim from 40 ps above it, the lead at SS on
-placement estimates falls to 46 to 80 ps for a lead of 65 to 77 ps at FF. On
+placement estimates falls to 42 to 80 ps for a lead of 63 to 77 ps at FF. On
 the routed layout the SRAM branch arrives 10 to 20 ps earlier than estimated,
 so the leads come out at 75 to 91 ps at FF and 57 to 98 ps at SS (bank run
 11), within the window, with the read-data skew at SS at most 165 ps.
