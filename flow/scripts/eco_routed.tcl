@@ -18,8 +18,13 @@ source $::env(FLOW_SCRIPTS)/clock_leaf_split.tcl
 # are read again on extracted parasitics, as sign-off reads them.
 # A layout that the router left with faults can't be extracted; the
 # repair below routes it again, and its budgets are then read on estimates.
+# The extraction reaches the timer only through SPEF; without it the mean
+# would be read on no wire at all.
 if { [catch { extract_parasitics -ext_model_file $::env(RCX_RULES) }] } {
   estimate_parasitics -placement
+} else {
+  write_spef $::env(RESULTS_DIR)/6_0_eco_budgets.spef
+  read_spef $::env(RESULTS_DIR)/6_0_eco_budgets.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
