@@ -5,13 +5,15 @@
 # A leaf of the B4 registers in a crowded way channel can stand far from
 # half of its registers, whose clock pins then come out near the 60 ps slew
 # limit at TT. Each leaf that drives 16 registers or more, the farthest of
-# them over 30 um away, gets a copy of its buffer, on the same input, which
+# them over 20 um away, gets a copy of its buffer, on the same input, which
 # takes the half of the registers farther from it. The new buffer is
 # legalized alone and the touched nets are routed again.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set reach [expr { 30 * $dbu }]
+# At 30 um a leaf of 26 B4 registers 24 um from its buffer, whose wire
+# crosses the way 2 check-bit macro, kept 26 clock pins at 69 ps (bank run 11).
+set reach [expr { 20 * $dbu }]
 
 set leaves [dict create]
 foreach net [$block getNets] {
