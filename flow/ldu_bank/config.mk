@@ -103,11 +103,14 @@ export SRAM_CLOCK_TRIM_CELLS   = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP
 export SRAM_CLOCK_TRIM_RESERVE = 40
 export SRAM_CLOCK_TRIM_SLEW    = 90
 export SRAM_CLOCK_TRIM_MAX     = 4
-# The B4 clock gate takes its clock three stages short of the register
-# tree's root, which takes about 22 ps at SS off the skew of the SRAM read
-# data. Its port registers then lie up to 46 ps from the mean at SS, within
-# the 53 ps that the clocks check allows (bank run 11).
-export SRAM_CAPTURE_EARLY      = 3
+# The B4 clock gate takes its clock two stages short of the register tree's
+# root. Three stages take about 22 ps more off the skew of the SRAM read data
+# at SS, but put the B4 registers, 700 of the 2,704, so far ahead of the rest
+# that the port registers' mean falls between the two groups: the register
+# that the port budgets count from then came out of one group in the flow and
+# of the other in sign-off, 36 ps apart at SS, and the inputs missed setup
+# there at sign-off by 29 ps (release run 02, first runs).
+export SRAM_CAPTURE_EARLY      = 2
 # Hold is left 10 ps short on estimated wires, which the repair there pads
 # far past, and is closed with 5 ps in hand on the extracted layout by the
 # routed repair.
