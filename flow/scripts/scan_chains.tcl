@@ -38,6 +38,31 @@ proc next_scan_input { net depth } {
 }
 
 # The pin behind a net that leads to a scan output port, through repeaters
+# A net that reaches the scan-out port alone, through repeaters that drive
+# nothing else
+proc scan_only { net port depth } {
+  if { $depth >= 10 } { return 0 }
+  set found 0
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getName] != $port } { return 0 }
+    set found 1
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } { continue }
+    set inst [$iterm getInst]
+    if { ![is_repeater $inst] } { return 0 }
+    set output [[$inst findITerm Y] getNet]
+    if { $output == "NULL" || ![scan_only $output $port [expr { $depth + 1 }]] } { return 0 }
+    set found 1
+  }
+  return $found
+}
+
+# The pin at which a chain's last flop reaches the scan-out port: the port
+# itself, or the input of the first repeater on the way whose output serves
+# the port alone. Where the timing repair has shared a repeater between the
+# port and functional loads, the pin lies past it, so that moving the pin to
+# another flop leaves the functional loads where they are.
 proc scan_out_pin { net port depth } {
   foreach bterm [$net getBTerms] {
     if { [$bterm getName] == $port } { return [list bterm $bterm] }
@@ -49,13 +74,14 @@ proc scan_out_pin { net port depth } {
     if { ![is_repeater $inst] } { continue }
     set output [[$inst findITerm Y] getNet]
     if { $output == "NULL" } { continue }
-    if { [scan_out_pin $output $port [expr { $depth + 1 }]] != {} } { return [list iterm $iterm] }
+    set deeper [scan_out_pin $output $port [expr { $depth + 1 }]]
+    if { $deeper == {} } { continue }
+    if { [scan_only $output $port [expr { $depth + 1 }]] } { return [list iterm $iterm] }
+    return $deeper
   }
   return {}
 }
 
-# Chains from scan_in to scan_out, each as its bit, the net at its first
-# scan input, the pin that takes its last output and its flops in order
 proc trace_scan_chains {} {
   set block [ord::get_db_block]
   set chains {}
