@@ -118,7 +118,8 @@ The findings are given in the following table.
        the fast corner, under the 50 ps hold and 8 ps uncertainty of the macros.
      - medium
      - The lead is specified as a window at both corners: at least 60 ps at
-       the fast corner and at most about 100 ps at the slow corner
+       the fast corner and at most 175 ps less the B4 registers' clock offset
+       (about 70 to 95 ps) at the slow corner
        (specification section 11.3).
      - sign-off of hold into the SRAM pins at the fast corner, at both levels and
        in flat timing, and the SRAM clock lead report
@@ -230,10 +231,10 @@ The findings are given in the following table.
      - The register side is SLVT and the SRAM side RVT. The SLVT chain is
        made 40 ps longer at FF than the lead needs and each macro takes RVT
        trims, chosen from a list of cells, down to the aim, so the lead at SS
-       falls below the lead at FF. The B4 clock gate is tapped three stages
+       falls below the lead at FF. The B4 clock gate is tapped two stages
        short of the register tree's root (specification sections 8.3 and
-       11.3). The routed bank keeps 24 hold buffers on the read data
-       (bank run 11).
+       11.3). The routed bank keeps 249 hold buffers on the read data of ways
+       1 and 2 (release run 02).
      - clock report of the routed bank (``make ldu_bank-clock-report``), the
        bank's sign-off run
    * - R24

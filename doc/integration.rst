@@ -80,7 +80,7 @@ their common mean.
 Inside a bank the SRAM clock pins are taken from an earlier branch than the
 registers that drive them (B2 and the read-modify-write buffer). The lead must
 be at least 60 ps at FF to cover the macros' 50 ps hold and the 8 ps
-uncertainty without delay cells, and at most about 100 ps at SS, so that the
+uncertainty without delay cells, and at most about 70 to 95 ps at SS, so that the
 SRAM output holds until the B4 registers have captured it (Tilapia-LDU
 Specification, section 11.3).
 

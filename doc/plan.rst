@@ -655,7 +655,7 @@ registers of the read-modify-write buffer (section 3). The lead, measured as
 the hold check measures it with derates applied, must lie in a window that
 holds at both corners (section 11.3): at least 60 ps at FF, which covers the
 macros' 50 ps hold and the 8 ps hold uncertainty with no delay cells, and at
-most about 100 ps at SS, so that the SRAM's output does not change before the
+most about 70 to 95 ps at SS, so that the SRAM's output does not change before the
 B4 registers' hold ends. It is built from cells of two
 threshold voltages. The register tree and a chain of SLVT buffers ahead of its
 root form the later side, the SRAM branch and RVT trim buffers ahead of each
@@ -665,8 +665,7 @@ chain is made 40 ps longer at FF than the lead needs, and each macro takes
 trims, the cells whose delay grows most first, until its lead at FF is as near
 the 65 ps aim as the cells allow; every ps of FF lead so moved from the chain
 into trims takes 0.5 to 1.1 ps off the lead at SS. The clock gate of the B4
-registers takes its clock three chain stages short of the register tree's
-root, which takes about 22 ps at SS off the B4 registers' clock.
+registers takes its clock two chain stages short of the register tree's root.
 
 =====================
 9 Floorplan
@@ -942,24 +941,37 @@ so the skew S = t(B4 clock, late) - t(SRAM clock, early) must be at most
 175 ps for the 5 ps that the routed repair keeps in hand. S is the lead plus D,
 the B4 registers' late clock arrival less the earliest launching register's
 early arrival. D holds the B4 registers' place in the register tree, the tap of
-their clock gate and the 5% derates of both branches; on the routed bank it is
-about 72 ps at SS with the gate three stages short of the tree's root (section
-8.3), and about 22 ps more with two. The window is therefore
+their clock gate and the 5% derates of both branches. On the routed bank, with
+the gate two stages short of the tree's root (section 8.3), D is 76 to 80 ps at
+SS for the check-bit macros and the data macros of ways 0 and 3, and 96 to
+108 ps for the data macros of ways 1 and 2, whose B4 registers take their
+clock 20 to 30 ps later in the crowded middle channels. The window is
+therefore
 
-    60 ps <= L at FF,        L at SS <= 175 - D, about 100 ps at SS.
+    60 ps <= L at FF,        L at SS <= 175 - D,
 
-At FF the read data's bound is the same 180 ps, against a smaller lead and a
-smaller D, and the routed bank's hold check at FF finds no read-data path that
-needs a buffer (bank run 11).
+about 95 ps at SS for most macros and 67 to 79 ps for the data macros of ways
+1 and 2. At FF the read data's bound is the same 180 ps, against a smaller
+lead and a smaller D, and the routed bank's hold check at FF finds no
+read-data path that needs a buffer.
+
+Three stages short take about 22 ps off D, but put the B4 registers, about
+700 of the 2,704, so far ahead of the rest that the mean clock arrival of the
+port registers falls between two groups. The register that the port budgets
+count from (section 11.2) then depends on small differences of extraction, and
+its arrival at SS differed by 36 ps between the flow and sign-off.
 
 *Building to the window.* With the same cells on both sides, the lead grew 1.9
 to 2.5 times from FF to SS, to over 200 ps, and every B4 bit missed hold at SS.
 With SLVT on the register side and RVT on the SRAM side, and trims chosen to
 take each macro's lead at FF to the aim from 40 ps above it, the lead at SS on
-placement estimates falls to 42 to 80 ps for a lead of 63 to 77 ps at FF. On
+placement estimates falls to 47 to 82 ps for a lead of 65 to 77 ps at FF. On
 the routed layout the SRAM branch arrives 10 to 20 ps earlier than estimated,
-so the leads come out at 75 to 91 ps at FF and 57 to 98 ps at SS (bank run
-11), within the window, with the read-data skew at SS at most 165 ps.
+so the leads come out at 62 to 91 ps at FF and 46 to 93 ps at SS (release run
+02). The lower bound holds at every macro. The upper bound holds at the
+check-bit, tag and way 0 and 3 data macros, and is missed by up to 21 ps at the
+data macros of ways 1 and 2, whose read data therefore still take hold buffers
+(249 in release run 02, against 840 in release 1.0).
 
 A lead of 100 ps at SS costs cycle 3 that much, which leaves
 1066.67 - 32 - 100 - 55 = 880 ps for the fan-out to the 14 macros after the
@@ -997,7 +1009,7 @@ in it is an estimate until sign-off.
      - 218 ps typical read, typical-only view
    * - hold into the SRAM pins and of the read data
      - fast and slow corner
-     - lead of at least 60 ps at FF and at most about 100 ps at SS
+     - lead of at least 60 ps at FF and at most 175 ps less D at SS
 
 11.5 Threshold voltage
 ----------------------

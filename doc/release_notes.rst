@@ -2,11 +2,17 @@
 Tilapia-LDU Release Notes
 ############################
 
-Release 1.0 of Tilapia-LDU is the nonblocking load unit and 128 KB four-bank
+Release 1.1 of Tilapia-LDU is the nonblocking load unit and 128 KB four-bank
 L1 data cache of one VLIW DSP core, in ASAP7 at 937.5 MHz, as one hard block
 ``tilapia_ldu`` that holds four placements of the bank partition ``ldu_bank``.
-It carries the git tag ``v1.0``. These notes give what the release holds, the
-run that its figures come from, what is signed off, and what stays open.
+Release 1.1 is not signed off: its clean run at commit ``eab2240`` gave
+SIGNOFF PASS at the bank and SIGNOFF FAIL at the top, on 15 pins over the
+slew limit at SS (section 2.4), and the tag ``v1.1`` is not set. Release 1.0
+(tag ``v1.0``, commit ``ee92eb6``) stays the signed-off release. Release 1.1 keeps the
+RTL, the outline, the locked limits and the constraints of release 1.0 and
+rebuilds both levels with a new clock tree in the bank. These notes give what
+the release holds, what changed, the run that its figures come from, what is
+signed off, and what stays open. Section 3 keeps the notes of release 1.0.
 
 ==========
 1 Contents
@@ -32,9 +38,150 @@ The block's ports and registers are specified in the Tilapia-LDU Interface,
 its design in the Tilapia-LDU Specification, and its budgets and boundary in
 the Tilapia-LDU Integration Notes.
 
-=======================
-2 Source of the figures
-=======================
+=============
+2 Release 1.1
+=============
+
+2.1 What changed
+----------------
+
+* The bank's SRAM clock lead is built to a window that holds at both corners,
+  derived in section 11.3 of the Tilapia-LDU Specification: at least 60 ps at
+  FF for the macros' input hold, and at most 175 ps less the B4 registers'
+  clock offset at SS for the hold of the read data. The SLVT delay ahead of
+  the register tree is 40 ps longer at FF than the lead needs, and each macro
+  takes RVT trims from a list of cells, those whose delay grows most towards
+  SS first, down to the aim (``flow/scripts/sram_clock_post.tcl``, bank run
+  11).
+* The routed repair hands its extraction to the timer before the port
+  budgets are read again; they were read on no wire at all before, and the
+  repair then closed input hold against a reference register 27 ps late.
+* Clock leaves whose farthest register is over 20 um from their buffer are
+  split on the routed level (30 um before).
+* The scan reorder after the clock tree takes each chain's end at the first
+  repeater that serves the scan-out port alone, so that it can't move a
+  repeater that also drives functional logic.
+* Three floorplans were tried for the bank's routing margin (bank runs 12 to
+  14); none met the target and none was adopted.
+
+2.2 Source of the figures
+-------------------------
+
+Every figure of this section comes from release run 02: ``make signoff``
+from a clean checkout of commit ``eab2240`` into an empty build folder, at
+the pinned four layout threads. Three clean runs before it missed sign-off
+and were mended (release run 02's record gives them). ``make handoff`` was
+run on the same build and passed its views check at both levels. The top
+failed its sign-off on the ``electrical`` check, and since ``make signoff``
+stopped there, the project's own checks did not run on these layouts. The runs are
+recorded in ``release_02`` and the bank's attempts in bank runs 11 to 14.
+
+2.3 Release 1.0 and 1.1
+-----------------------
+
+The figures of both releases are given in the following table. Those of
+release 1.0 come from release run 01, the bank's global route of release 1.0
+from its flow rebuilt at commit ``c42234a``. Setup, hold and flat timing rest
+on the SRAM macros' typical-only timing view and are estimates.
+
+=========================================  ======================  ======================
+Figure                                     Release 1.0             Release 1.1
+=========================================  ======================  ======================
+Bank global route, tightest area           137%                    136%
+Bank global route, die over 100%           6.1%                    6.3%
+Bank detailed routing, first try           closed                  closed, also at 8
+                                                                   threads
+Bank hold buffers                          1,421 of 13,685         1,016 of 13,217
+                                           (10.4%)                 (7.7%)
+  on the SRAM read data                    840                     249
+  on port inputs                           547                     580
+  register to register                     1                       151
+Top hold buffers                           3,159 of 57,451         3,420 of 55,404
+                                           (5.5%)                  (6.2%)
+SRAM clock lead, least at FF and SS        79.4 and 88.9 ps        61.8 and 46.1 ps
+Bank insertion delay at SS, mean           461 ps                  503 ps
+Setup slack at SS, bank and top            +31.1 and +10.2 ps      +29.5 and +23.0 ps
+Hold slack at FF, bank and top             +2.3 and +11.8 ps       +9.1 and +6.0 ps
+Flat timing, setup at SS and hold at FF    +6.5 and +2.6 ps        not run
+Static IR drop, bank VDD and VSS           0.64% and 0.62%         0.65% and 0.79%
+Static IR drop, top VDD and VSS            1.14% and 1.36%         1.14% and 1.36%
+Drop sum, VDD and VSS, at most 3%          1.78% and 1.98%         not run
+Clock slew at TT, bank                     48.0 ps                 48.0 ps
+Port skew at SS, bank                      41.8 ps                 37.6 ps
+Power at TT, bank and top                  71.1 and 310.8 mW       71.3 and 311.3 mW
+SLVT share, bank and top                   11.9% and 13.5%         not run
+Channels between banks                     11.976 um               not run
+DRC and LVS                                clean                   clean
+Views check                                passes                  passes
+=========================================  ======================  ======================
+
+2.4 Open items
+--------------
+
+The open items of release 1.1 are given in the following table; those of
+release 1.0 that are not named here stand as section 3.3 gives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Figure and reason
+   * - Slew at the top's scan-chain ends
+     - The top fails sign-off: 15 pins over the 320 ps slew limit at SS in
+       both modes, worst 387 ps at ``output1912/A``, the buffer of a scan-out
+       port fed by ``u_miss.u_queue.slots[9][22]`` across a long wire that
+       also feeds functional gates. The routed repair ended with 57 pins at
+       or over their limits and did not mend them. Not mended in this
+       release run.
+   * - Own checks of release run 02
+     - Flat timing, the scan flush, the outline, drop-sum, channel, SLVT and
+       clock-slew checks did not run on release run 02's layouts.
+   * - Top control mutant 98
+     - ``rtl/top/ldu_store_buffer.sv:76``, the value after ``if
+       (take_mask[s])`` inverted, survives; the testbench is locked and no
+       test was added.
+   * - Routing margin of the bank
+     - Missed after three attempts and listed in ``signoff/pending``. The
+       bank's global route reads 136% of what detailed routing can fill at
+       its tightest area and 6.3% of the die over 100%, against 100% and 2%.
+       The best attempt, the check-bit macros of ways 2 and 3 moved under the
+       high data macros, read 121% and 4.1% but raised the SRAM read data's
+       hold buffers to 1,963 and was not adopted (bank run 12). The crowded
+       strips lie over the pin sides of the way 1 and way 2 macros, where a
+       check-bit macro sits under a data macro; about 1,500 of the bank's own
+       east-west nets cross them in the release 1.0 flow (13 of them ports) on
+       the two thirds of M6
+       that the top leaves. Detailed routing closed at the first try at four
+       and at eight threads.
+   * - SRAM read data of ways 1 and 2
+     - 249 hold buffers remain, against 840. The B4 registers of the two
+       middle ways take their clock 20 to 30 ps after the others, which
+       narrows their window at SS to 67 to 79 ps, and routing raises every
+       lead by 10 to 20 ps over its estimate, to 88 to 91 ps there. Trimming
+       the leads again on the routed level is not done. Tapping the B4 gate
+       three stages short removes the class but makes the port budgets'
+       reference register unstable between the flow and sign-off (bank run
+       11).
+   * - Register-to-register hold buffers in the bank
+     - 151, from 1: with the longer delay ahead of the register tree, the B4
+       registers lead the syndrome registers by 78 to 104 ps at FF.
+   * - Part-select in the mutant flow
+     - The sign-off command (1.6d) now keeps mutants out of the
+       read-modify-write buffer by itself and reports that nothing fails
+       under the ``tool:`` row, so the row is removed. ``make
+       check-part-select`` still shows Verilator 5.046 misreading the
+       part-select.
+
+=============
+3 Release 1.0
+=============
+
+The rest of these notes are those of release 1.0, whose figures come from
+release run 01 at commit ``b208776``.
+
+3.1 Source of the figures
+-------------------------
 
 Every figure below comes from release run 01, which rebuilt both levels from
 an empty build folder at one commit and signed them off. The runs are given in
@@ -56,9 +203,8 @@ the layout flow, so the layouts of the clean run are those of the release.
 The runs and their report lines are recorded in the run record
 ``release_01``.
 
-====================
-3 Signed-off results
-====================
+3.2 Signed-off results
+----------------------
 
 Both levels give SIGNOFF PASS from the installed sign-off command, with 28
 checks passed at the bank and 29 at the top. The main results are given in
@@ -93,9 +239,8 @@ The views check of ``make handoff`` passes at both levels. The bank's Liberty
 arcs agree with its routed timing within 1.1 ps and the top's within 1.6 ps,
 with no arc optimistic by more than the Liberty's rounding of 0.01 ps.
 
-============
-4 Open items
-============
+3.3 Open items
+--------------
 
 The open items and limitations of release 1.0 are given in the following
 table.

@@ -50,8 +50,9 @@ In ``flow/scripts/sram_clock_post.tcl`` and ``flow/ldu_bank/config.mk``:
   (``SRAM_CLOCK_TRIM_SLEW``, the worst that the branch alone gave a macro
   pin). The first trim stands beside the branch's driver and drives the wire
   to the macro; further ones go in ahead of it.
-* The B4 clock gate takes its clock three chain stages short of the register
-  tree's root (``SRAM_CAPTURE_EARLY`` 3), which takes about 22 ps at SS off D.
+* The B4 clock gate stays two chain stages short of the register tree's root
+  (``SRAM_CAPTURE_EARLY`` 2). Three stages were adopted first (commit
+  ``c6d2dca``) and taken back (commit ``a947f96``), as given below.
 
 The top's configuration gives no ``SRAM_CLOCK_TRIM_CELLS`` and keeps the
 single-cell trims, so its clock tree is built as in release 1.0.
@@ -75,8 +76,9 @@ same, routed                                    1,056    306    570    164-190  
 trim list, reserve 60                           949      366    565    145-167       68-80 / 59-78
 trim list, reserve 40, aim 60 at FF             840      193    570    124-163       n/r
 trim list, reserve 40, aim 60, B4 tap 3         1,008    0      932    102-144       n/r
-trim list, reserve 40, B4 tap 3 (adopted)       845      0      806    102-143       63-77 / 42-80
+trim list, reserve 40, B4 tap 3                845      0      806    102-143       63-77 / 42-80
 same, routed                                    875      24     806    160-163       75-91 / 57-98
+release flow, tap 2, routed (release run 02)    1,016    249    580    131-198       62-91 / 46-93
 ==============================================  =======  =====  =====  ============  =======================
 
 S at SS on the routed rows is the range of the buffered read-data chains in
@@ -98,36 +100,48 @@ Findings:
 * A larger reserve (60 ps) spent the trims' count on large cells and gave no
   more; an aim of 60 ps at FF gave little more, since the cells' steps (7 to
   35 ps at FF) leave each macro's lead up to one step above the aim anyway.
-* The B4 tap three stages short removes the read-data class at global route.
-  It moves the B4 registers, which are port registers too, earlier: the port
-  registers then lie -45.9 to 39.2 ps from their mean at SS on the routed
-  level, within the 53.3 ps (5% of the period) that sign-off allows, and the
-  port inputs take 236 more hold buffers at FF, since the mean that their
-  budgets count from moves earlier. The total still falls.
+* The B4 tap three stages short removes the read-data class at global route
+  and leaves 24 buffers on it after the routed repair. It moves the B4
+  registers, which are port registers too, earlier: the port registers then
+  lie -45.9 to 39.2 ps from their mean at SS, and the port inputs take 236
+  more hold buffers at FF, since the mean that their budgets count from moves
+  earlier. In the first runs of release run 02 this layout missed sign-off:
+  the register that the port budgets count from (the one nearest the mean at
+  every corner) lay among the B4 registers in the flow and among the others
+  in sign-off, 36 ps later at SS, and ``rst_n`` missed setup at SS by 29 ps at
+  11 registers. With 700 of the 2,704 registers about 45 ps ahead of the
+  rest, the mean falls between two groups and the choice is not stable, so
+  the tap went back to two stages.
 * Routing raises every lead by 10 to 20 ps: the SRAM branch's wires arrive
-  earlier on the routed layout than their estimates. The routed leads are 75
-  to 91 ps at FF and 57 to 98 ps at SS, inside the window (at least 60 ps at
-  FF, at most about 100 ps at SS), but above the aim; 24 read-data bits of way
-  2 still take one buffer each in the routed repair. Trimming again on the
-  routed level would take them off; it is not done in this release.
+  earlier on the routed layout than their estimates. Trimming again on the
+  routed level would take that off; it is not done in this release.
 
 Result
 ======
 
-The adopted flow (commit ``c6d2dca``; the trial above in a scratch work
-folder, and the same layout in release run 02) gives on the routed bank:
+The release flow (trim list over a 40 ps reserve, B4 tap two stages short,
+and the routed repair of release run 02) gives on the routed bank of release
+run 02:
 
-    clock_report: 875 hold buffers in 384 chains
-    sram_read_data     24 buffers, skew 160.4 to 163.3 ps at SS
-    port_inputs       806 buffers
-    scan_shift         32 buffers
-    register_to_register 8 buffers
+    clock_report: 1016 hold buffers in 718 chains
+    sram_read_data      249 buffers, skew 167.0 to 198.0 ps at SS
+    port_inputs         580 buffers
+    register_to_register 151 buffers, skew 77.9 to 103.5 ps at FF
+    scan_shift           32 buffers
 
-Against the standard cells of release run 02, given in its record, the
-share is under the 10% target. Detailed routing closed at the first try at
-the pinned four threads, and again at eight threads from the same global
-route (0 markers, 2 min 42 s).
+The read-data buffers stand on the data macros of ways 1 and 2, whose B4
+registers take their clock 20 to 30 ps later than the other ways' (the skew
+is 186 to 198 ps there, 131 to 169 ps at the other macros); at those macros
+the routed lead at SS is 88 to 91 ps against a window of 67 to 79 ps
+(specification section 11.3). The read-data class falls from 840 to 249 but
+is not removed. The register-to-register class is new: with the longer delay
+ahead of the register tree, the B4 registers lead the syndrome registers by
+78 to 104 ps at FF.
+
+The share against the bank's standard cells is given in release run 02 and is
+under the 10% target. Detailed routing of that placement closed at the first
+try at the pinned four threads, and at eight threads too (release run 02).
 
 Insertion delay grows with the reserve: the registers' mean late arrival is
-492 ps at SS and 307 ps at FF, against 461 and 288 ps in release 1.0. The top
+503 ps at SS and 315 ps at FF, against 461 and 288 ps in release 1.0. The top
 balances its bank-port registers against it (specification section 8.3).

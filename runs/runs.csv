@@ -24,3 +24,8 @@ checks_04_final,961c703,both,own checks,6.5,0.0,2.6,n/a,n/a,n/a,flat timing pass
 release_01_clean,b208776,both,sign-off (clean checkout),10.2,0.0,2.3,0 edges short,0 router markers; deck clean,2018 and 8228,SIGNOFF PASS at both levels from an empty build; layouts equal to bank run 10 and top run 07; first clean run at 4598ae3 stopped at the outline check's missing floorplan DEF
 handoff_02_top_view,b264eea,tilapia_ldu,hand-off views,n/r,n/r,n/r,n/r,n/r,n/r,top Liberty corrected for paths through FAx1 CON to SN that the model writer drops; views check passes at three corners with largest gap 1.59 ps
 mut_02_bank_bench,9c856aa,both,mutants,n/r,n/r,n/r,n/r,n/r,n/r,bank testbench catches the size clamp: bank 30 of 30 and 20 of 20; top survivor 20 caught by the clock gate check
+bank_11_lead_window,c6d2dca,ldu_bank,clock tree to routed repair (trials),11.6,0.0,n/r,0 edges short; 137% tightest and 5.7% of the die above 100%,0 router markers at 4 and at 8 threads,n/r,trim list over a 40 ps reserve: with B4 tap 3 875 hold buffers on the routed trial (24 on SRAM read data) against 1421 (840) but the port budgets' reference flipped between flow and sign-off; with tap 2 1016 (249) in release run 02; flow's setup after the routed repair
+bank_12_check_macros_east,c42234a,ldu_bank,global route (floorplan trial),n/r,n/r,n/r,121% tightest and 4.1% above 100% (125% and 4.0% with the release 1.0 clock tree),n/r,n/r,check-bit macros of ways 2 and 3 under the high data macros in a scratch copy of the floorplan script; missed the 100% and 2% targets; SRAM read data take 1963 hold buffers at global route; not adopted
+bank_13_syndrome_region,n/r,ldu_bank,global route (floorplan trial),n/r,n/r,n/r,503 to 695% tightest; failed,n/r,n/r,inclusive region for the syndrome registers between the way 1 and way 2 macros; figures from the earlier work's log; not repeated; not adopted
+bank_14_low_macros_turned,c42234a,ldu_bank,global route (floorplan trial),n/r,n/r,n/r,149% tightest and 8.0% above 100%; GRT-0116,n/r,n/r,low data macros turned by 180 degrees on the floorplan of bank run 12 in a scratch copy; worse; not adopted
+release_02_clean,eab2240,both,sign-off (clean checkout),23.0,0.0,6.0,136% tightest and 6.3% above 100% in the bank; 0 edges short,0 router markers; deck clean,2029 and 8076,SIGNOFF PASS ldu_bank and SIGNOFF FAIL tilapia_ldu (electrical: 15 pins over the 320 ps slew limit at SS at the scan-chain ends); own checks not run; bank hold buffers 1016 (7.7%); views check passes; three earlier clean runs at ca68d0c 0574ca4 a947f96 missed and were mended

@@ -11,13 +11,117 @@ spine of the top level `tilapia_ldu`, with 58 SRAM macros in all.
 
 ![Routed top level](doc/images/tilapia_ldu_routed.png)
 
-The top level after routing: the four banks 2 x 2 around the west-to-east
+The top level after routing (release run 02): the four banks 2 x 2 around the west-to-east
 spine, the issue, scoreboard and arbiter at the west end, the fill macros at
 the east end.
 
 ## Status
 
-This is release 1.0 (git tag `v1.0`); its release notes are
+### Release 1.1: not signed off
+
+Release 1.1 is open. Its clean run, release run 02
+(`runs/release_02_clean.rst`), rebuilt both levels from an empty build folder
+at commit `eab2240` and gave **SIGNOFF PASS** at `ldu_bank` but **SIGNOFF
+FAIL** at `tilapia_ldu`: 15 pins on the nets where the top's scan chains now
+end are over the 320 ps slew limit at SS (worst 387 ps), which the routed
+repair did not mend. The project's own checks did not run on these layouts,
+since `make signoff` stopped there; `make handoff` on the same build passed
+its views check. The tag `v1.1` is not set. Release 1.0 (below) stays the
+signed-off release.
+
+In release 1.1 the bank's SRAM clock lead is built to a window that holds at
+both corners (Tilapia-LDU Specification, section 11.3), which takes the bank's
+hold buffers from 1,421 to 1,016; its routing margin stays open after three
+floorplan attempts (`signoff/pending` holds that item). Figures below come
+from release run 02 at commit eab2240. Its sign-off reports read setup slack
+at SS of +29.5 ps at the bank and +23.0 ps at the top, hold slack at FF of
++9.1 ps and +6.0 ps, static IR drop of 0.65% and 0.79% (VDD, VSS) at the bank
+and 1.14% and 1.36% at the top, clock slew at TT of 48.0 and 45.0 ps, and
+mutants caught 30 of 30 and 20 of 20 at the bank, 29 of 30 and 19 of 20 at
+the top (estimates where the SRAM macros' typical-only view is involved).
+
+The targets of release 1.1 against release run 02:
+
+| Target | Release 1.0 | Release 1.1 | Met |
+|---|---|---|---|
+| Bank global route, tightest area, at most 100% | 137% (release 1.0 flow rebuilt) | 136% | no |
+| Bank global route, share of the die over 100%, at most 2% | 6.1% | 6.3% | no |
+| Bank detailed routing closes at the first try, four threads | yes | yes (eight threads too) | yes |
+| Bank hold buffers, at most 10% of its standard cells | 1,421 of 13,685 (10.4%) | 1,016 of 13,217 (7.7%) | yes |
+| SRAM read-data hold buffers | 840 | 249 (ways 1 and 2) | in part |
+
+The cells of each level and of the whole design are given in the next table,
+written by `scripts/cell_counts.py` from the placed and routed DEFs of release
+run 02 (`doc/cell_counts.rst`). Taps include the row-end cells; fillers and
+decaps are left out.
+
+| Level | Stage | Logic | Clock tree | Hold buffers | Taps | Standard cells | Macros |
+|---|---|---|---|---|---|---|---|
+| ldu_bank | placed | 11,199 | 0 | 0 | 4,834 | 16,033 | 14 |
+| ldu_bank | routed | 11,950 | 251 | 1,016 | 4,834 | 18,051 | 14 |
+| tilapia_ldu | placed | 44,694 | 0 | 45 | 5,262 | 50,001 | 2 |
+| tilapia_ldu | routed | 51,409 | 575 | 3,420 | 5,262 | 60,666 | 2 |
+| whole design | placed | 89,490 | 0 | 45 | 24,598 | 114,133 | 58 |
+| whole design | routed | 99,209 | 1,579 | 7,484 | 24,598 | 132,870 | 58 |
+
+The clock of each level, from the project's clock report
+(`make LEVEL-clock-report`, `flow/scripts/clock_report.tcl`) on the routed
+layouts of release run 02, is given in the next table. Insertion delays are the
+registers' late arrivals; hold buffers are counted against the standard cells
+without taps, fillers and decaps.
+
+| Figure | ldu_bank | tilapia_ldu |
+|---|---|---|
+| Insertion delay at SS, mean and max | 503 and 555 ps | 680 and 750 ps |
+| Insertion delay at FF, mean and max | 315 and 354 ps | 456 and 532 ps |
+| Port registers from the mean arrival at SS | -37 to +34 ps (limit 53) | -27 to +35 ps |
+| SRAM clock lead, least at FF and SS (estimate) | 61.8 and 46.1 ps (at least 60 at FF; at most 175 ps less the B4 offset at SS) | n/r |
+| Hold buffers | 1,016 of 13,217 (7.7%) | 3,420 of 55,404 (6.2%) |
+| by class: SRAM read data, bank outputs, port inputs, scan shift, register to register, others | 249, 0, 580, 32, 151, 4 | 0, 835, 2,306, 74, 203, 2 |
+
+The bank's congestion at its global route, release 1.0 flow (left) and release
+1.1 (right), crowded gcell edges over 100% (yellow), 115% (orange) and 130%
+(red), with the hot spot at way 2 enlarged
+(`make congestion-map`, `scripts/congestion_map.py`):
+
+![Bank congestion, release 1.0](doc/images/ldu_bank_congestion_1_0.png)
+![Bank congestion, release 1.1](doc/images/ldu_bank_congestion_1_1.png)
+
+Open items of release 1.1, each with its figure in the release notes:
+
+- The bank's routing margin: its global route reads 136% at the tightest
+  area and 6.3% of the die over 100%, against 100% and 2%. Three floorplan
+  attempts missed (best 121% and 4.1%, bank run 12) and the item stands in
+  `signoff/pending`. Detailed routing closed at the first try at four and at
+  eight threads.
+- The SRAM read data of ways 1 and 2 keep 249 hold buffers (840 in release
+  1.0): routing raises the leads 10 to 20 ps over their estimates, past the
+  narrower window of the two middle ways; the bank also has 151 new
+  register-to-register hold buffers at FF.
+- The top fails sign-off on 15 pins over the slew limit at SS, on the
+  nets where its scan chains end; flat timing, the scan flush and the other
+  own checks were not run on release run 02.
+- The mutant flow misreads one part-select of the bank's read-modify-write
+  buffer (`make check-part-select` shows it); sign-off 1.6d now keeps mutants
+  out of that module by itself and reported nothing failing under the former
+  `tool:` row, which is removed.
+- At the top, mutant 20 (the inverted test pin of one B5 clock gate) changes
+  no port and is caught by the project's clock gate check
+  (`make check-clock-gates-cases`); the bank testbench counts in the bank's
+  coverage and mutants but not at a sign-off release run.
+- At the top, control mutant 98 (the value after `if (take_mask[s])` in
+  `rtl/top/ldu_store_buffer.sv:76` inverted, in the logic of
+  `u_miss.u_store.flits_left`) survives the bench; the testbench is locked, so
+  no test was added in this release.
+- The project's clock-slew check skips, since no SDC sets a clock slew limit;
+  sign-off's clocks check holds the 60 ps limit at TT.
+- The interface names the collisions that no bench test shows (Tilapia-LDU
+  Interface), among them ERR_INJECT written while stores are in flight,
+  counter saturation and the L2 memory across a reset.
+
+### Release 1.0
+
+Release 1.0 (git tag `v1.0`, commit ee92eb6) is signed off; its release notes are
 [doc/release_notes.rst](doc/release_notes.rst). The figures below come from
 release run 01 (`runs/release_01_clean.rst`): `make signoff` from a clean
 checkout of commit b208776 into an empty build folder gave **SIGNOFF PASS** at
@@ -128,6 +232,7 @@ random start states, the SLVT count, the part-select check behind the
 | `make signoff` | every level rebuilt to GDS and signed off, with the own checks |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, checked to agree |
 | `make LEVEL-clock-report` | clock insertion, skew and hold buffers by class of a routed level |
+| `make congestion-map` | the bank's global-route congestion map with its hot spot (`CONGESTION_PNG`, `CONGESTION_RUN`) |
 | `make pins`, `make floorplan-note`, `make integration-figures` | the generated tables of the pin assignment, the floorplan note and the integration notes |
 | `make model` | the protocol models (outside CI; needs the Debian package rumur) |
 
