@@ -133,7 +133,9 @@ release 1.0 that are not named here stand as section 3.3 gives them.
        port fed by ``u_miss.u_queue.slots[9][22]`` across a long wire that
        also feeds functional gates. The routed repair ended with 57 pins at
        or over their limits and did not mend them. Not mended in this
-       release run.
+       release run. A buffer of its own beside each far chain end, committed
+       after the run, makes the electrical, slack and equivalence checks pass
+       on this top (top run 08); no clean run has been made with it.
    * - Own checks of release run 02
      - Flat timing, the scan flush, the outline, drop-sum, channel, SLVT and
        clock-slew checks did not run on release run 02's layouts.

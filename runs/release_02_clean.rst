@@ -89,7 +89,8 @@ end. ``output1912``, the buffer of a scan-out port, takes its input from
 pins at or over their limits in its last round (``pins at or over limits 57``
 in its log) and did not mend them. Not mended in this release run: a fix
 needs the chain end to take its own repeater by the flop, and a new clean run
-of the top (about 90 minutes with its sign-off).
+of the top (about 90 minutes with its sign-off). Top run 08 tries such a
+repeater on this top's routed database.
 
 Since ``make signoff`` stopped at the top's failure, the project's own checks
 (flat timing, scan flush, outline, drop sum, channels, SLVT, clock slew) did

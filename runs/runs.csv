@@ -29,3 +29,4 @@ bank_12_check_macros_east,c42234a,ldu_bank,global route (floorplan trial),n/r,n/
 bank_13_syndrome_region,n/r,ldu_bank,global route (floorplan trial),n/r,n/r,n/r,503 to 695% tightest; failed,n/r,n/r,inclusive region for the syndrome registers between the way 1 and way 2 macros; figures from the earlier work's log; not repeated; not adopted
 bank_14_low_macros_turned,c42234a,ldu_bank,global route (floorplan trial),n/r,n/r,n/r,149% tightest and 8.0% above 100%; GRT-0116,n/r,n/r,low data macros turned by 180 degrees on the floorplan of bank run 12 in a scratch copy; worse; not adopted
 release_02_clean,eab2240,both,sign-off (clean checkout),23.0,0.0,6.0,136% tightest and 6.3% above 100% in the bank; 0 edges short,0 router markers; deck clean,2029 and 8076,SIGNOFF PASS ldu_bank and SIGNOFF FAIL tilapia_ldu (electrical: 15 pins over the 320 ps slew limit at SS at the scan-chain ends); own checks not run; bank hold buffers 1016 (7.7%); views check passes; three earlier clean runs at ca68d0c 0574ca4 a947f96 missed and were mended
+top_08_scan_end_buffer,2b25c26,tilapia_ldu,routed repair (scratch on release run 02),21.9,0.0,5.3,n/r,n/r,n/r,4 scan-out ports given a buffer beside their far end flop; sign-off --only electrical slack equiv passes (was 15 slew pins over at SS); whole sign-off and own checks not run; no clean run with the change

@@ -27,7 +27,10 @@ end are over the 320 ps slew limit at SS (worst 387 ps), which the routed
 repair did not mend. The project's own checks did not run on these layouts,
 since `make signoff` stopped there; `make handoff` on the same build passed
 its views check. The tag `v1.1` is not set. Release 1.0 (below) stays the
-signed-off release.
+signed-off release. A fix for the slew, a buffer of its own beside each far
+scan-chain end, is committed after the run; on release run 02's top it makes
+sign-off's electrical, slack and equivalence checks pass
+(`runs/top_08_scan_end_buffer.rst`), but no clean run has been made with it.
 
 In release 1.1 the bank's SRAM clock lead is built to a window that holds at
 both corners (Tilapia-LDU Specification, section 11.3), which takes the bank's
