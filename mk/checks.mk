@@ -326,6 +326,52 @@ check-clock-gates-cases:
 	  'u_return_xbar.g_lane\[1\].u_r8_gate: edge in the idle window')
 	@echo "the clock gate check failed each changed gate"
 
+# ------------------------------------------------------------------------------
+# Store slot flits
+# ------------------------------------------------------------------------------
+# A proof, on the store buffer and the L2 link as written, that no write of a
+# store slot is sent between the slot's take and its release, so that the flit
+# count written at the take is never read (formal/store_flits). It prints
+# STORE FLITS PROVED, and fails with STORE FLITS NOT PROVED on a counterexample,
+# an undecided induction, a time-out or any other end. STORE_FLITS_RTL reads
+# another copy of rtl/.
+STORE_FLITS_SRC  := $(CHECKS_ROOT)/formal/store_flits
+STORE_FLITS_RTL  ?= $(CHECKS_ROOT)/rtl
+STORE_FLITS_NAME ?= rtl
+STORE_FLITS_DIR   = $(CHECKS_BUILD)/proofs/store_flits/$(STORE_FLITS_NAME)
+STORE_FLITS_TIME ?= 1800
+STORE_FLITS_DEPTH ?= 3
+CHECKS_SBY       ?= sby
+
+proof-store-flits:
+	@rm -rf $(STORE_FLITS_DIR) && mkdir -p $(STORE_FLITS_DIR)
+	@sed -e 's|@RTL_DIR@|$(STORE_FLITS_RTL)|g' -e 's|@HERE@|$(STORE_FLITS_SRC)|g' -e 's|@DEPTH@|$(STORE_FLITS_DEPTH)|g' \
+	  $(STORE_FLITS_SRC)/store_flits.sby > $(STORE_FLITS_DIR)/store_flits.sby
+	@cd $(STORE_FLITS_DIR) && timeout $(STORE_FLITS_TIME) $(CHECKS_SBY) -f store_flits.sby \
+	  > sby.log 2>&1; status=$$?; \
+	  grep -E 'summary|Assert failed|DONE' sby.log | sed 's/^SBY *[0-9:]* *//; s/^/  /'; \
+	  if [ $$status -eq 0 ] && grep -q 'DONE (PASS, rc=0)' sby.log; then \
+	    echo "STORE FLITS PROVED: no write of a slot is sent between its take and its release ($(STORE_FLITS_NAME))"; \
+	  else \
+	    echo "STORE FLITS NOT PROVED ($(STORE_FLITS_NAME), exit $$status), see $(STORE_FLITS_DIR)/sby.log"; exit 1; \
+	  fi
+
+# A copy of rtl/ whose store buffer frees a slot one write early: the slot can
+# then be taken again while its last write is queued, and the proof must fail
+# with a trace from reset (the base case, 14 cycles deep), not only in its
+# induction step.
+STORE_FLITS_CASE := $(CHECKS_ROOT)/tests/cases/store_flits
+proof-store-flits-cases:
+	@rm -rf $(CHECKS_BUILD)/cases/store_flits && mkdir -p $(CHECKS_BUILD)/cases/store_flits
+	@cp -r $(CHECKS_ROOT)/rtl $(CHECKS_BUILD)/cases/store_flits/rtl
+	@patch -s -p1 -d $(CHECKS_BUILD)/cases/store_flits < $(STORE_FLITS_CASE)/early_free.patch
+	@out=$$($(MAKE) --no-print-directory -f $(CHECKS_ROOT)/mk/checks.mk proof-store-flits STORE_FLITS_NAME=early_free \
+	  STORE_FLITS_RTL=$(CHECKS_BUILD)/cases/store_flits/rtl STORE_FLITS_DEPTH=14 2>&1); status=$$?; echo "$$out"; \
+	  test $$status -ne 0 && echo "$$out" | grep -q 'returned FAIL for basecase' \
+	  || { echo "expected a counterexample on the early free"; exit 1; }
+	@echo "the store flit proof failed the store buffer that frees a slot one write early, from reset"
+
+.PHONY: proof-store-flits proof-store-flits-cases
 .PHONY: slvt-layout check-netlists flat-timing flat-timing-cases check-outline check-outline-cases \
         ir-drop-sum ir-drop-sum-cases clock-slew clock-slew-cases check-part-select check-part-select-cases \
         check-clock-gates-cases
