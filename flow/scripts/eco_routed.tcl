@@ -33,6 +33,20 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 
+# Input ports in the whole unit
+# The flat analysis of the unit counts the port budgets from the mean arrival
+# over all of its registers, the banks' included. At FF that mean lies up to
+# about 27 ps ahead of the top's own, so the inputs' minimum delays are taken
+# ECO_INPUT_HOLD_EXTRA ps lower for the repair, and their hold is repaired with
+# that much more in hand. The constraints are read again after it, so the
+# written SDC keeps the budgets.
+if { [info exists ::env(ECO_INPUT_HOLD_EXTRA)] && $::env(ECO_INPUT_HOLD_EXTRA) > 0 } {
+  set reference [at_mean_arrival [get_property [lindex [all_clocks] 0] name]]
+  set inputs    [delete_from_list [all_inputs -no_clocks] [get_ports scan_en]]
+  set_input_delay {*}$reference -min [expr { -$::env(ECO_INPUT_HOLD_EXTRA) }] $inputs
+  puts "Input ports: minimum delay -$::env(ECO_INPUT_HOLD_EXTRA) ps on [llength $inputs] ports for the hold repair"
+}
+
 # Functional paths only
 # The flow's constraints leave scan_en free; sign-off holds it at 0 in the
 # functional mode and at 1 in shift, so its own paths are left out here.
@@ -45,6 +59,12 @@ repair_routed_timing \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -setup_margin $::env(ECO_SETUP_MARGIN) \
   -hold_margin  [expr { $::env(ECO_HOLD_MARGIN) + 5 }]
+
+# The inputs' budgets as the constraints give them, for the written SDC
+if { [info exists ::env(ECO_INPUT_HOLD_EXTRA)] && $::env(ECO_INPUT_HOLD_EXTRA) > 0 } {
+  read_sdc $::env(LEVEL_SDC)
+  set_propagated_clock [all_clocks]
+}
 
 # Fillers and supplies again
 filler_placement $::env(FILL_CELLS)

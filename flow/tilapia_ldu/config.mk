@@ -130,3 +130,8 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_layer_rc.tcl
 # -----------------------------------------------------------------------------
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN  = 5
+# The flat analysis counts the port budgets from the mean arrival over the
+# banks' registers too, which at FF lies 27 ps ahead of the top's own: the
+# inputs' hold is repaired with 25 ps more in hand (flat hold at FF was
+# -7.7 ps on 161 input paths with none).
+export ECO_INPUT_HOLD_EXTRA = 25
