@@ -278,3 +278,31 @@ The findings are given in the following table.
      - Every clock gate is watched in the bench's runs against the loads of
        its group and an idle window.
      - ``make check-clock-gates``, ``check-clock-gates-cases``
+   * - R29
+     - A store slot's flit count is written when the slot is taken and again
+       at its release, and read only when a write of that slot is sent to the
+       L2. If a write of a slot could go out between its take and its
+       release, the count written at the take would decide when the slot is
+       freed; control mutant 98, which inverts that value, survives the
+       bench.
+     - low
+     - None needed if no such write exists: a slot's writes are queued only
+       at its release, and a slot is offered again only once its last write
+       is sent. A proof harness on the store buffer and the L2 link as
+       written states this; its base case holds and its induction was not
+       decided in 30 minutes, so the mutant stays open, argued equivalent
+       and not proven.
+     - ``make proof-store-flits`` (undecided, a listed miss),
+       ``make proof-store-flits-cases`` (a buffer that frees a slot one write
+       early fails from reset)
+   * - R30
+     - The flat analysis of the whole unit counts the top's port budgets from
+       the mean clock arrival over all its registers, the banks' included,
+       which at FF lies 27 ps ahead of the mean over the top's own registers
+       that the top's sign-off reads. Inputs closed to +6 ps at the top then
+       read -7.7 ps of hold on 161 paths in flat timing.
+     - medium
+     - The routed repair of the top closes the inputs' hold with 25 ps more
+       in hand (``ECO_INPUT_HOLD_EXTRA``); the written constraints keep the
+       budgets.
+     - flat timing of the final layouts at FF in both modes

@@ -892,6 +892,14 @@ Every output of the top is driven from a register, except ``scan_out``, which
 comes from the ends of the chains. Every input reaches a register within its
 cycle.
 
+The top's sign-off reads the banks as views, so its mean clock arrival is that
+of the top's own registers. Timed flat, the unit's mean counts the banks'
+registers too, and at FF it lies about 27 ps ahead (382.9 against 409.6 ps
+on the clean build at commit ``fc1dc37``). An input's hold must hold against
+both, so the top's routed repair closes the inputs' hold with 25 ps more in
+hand than its other paths (``ECO_INPUT_HOLD_EXTRA``), which took 831 hold
+buffers in release run 03.
+
 11.2 Bank port budgets
 ----------------------
 

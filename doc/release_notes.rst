@@ -5,11 +5,11 @@ Tilapia-LDU Release Notes
 Release 1.1 of Tilapia-LDU is the nonblocking load unit and 128 KB four-bank
 L1 data cache of one VLIW DSP core, in ASAP7 at 937.5 MHz, as one hard block
 ``tilapia_ldu`` that holds four placements of the bank partition ``ldu_bank``.
-Release 1.1 is not signed off: its clean run at commit ``eab2240`` gave
-SIGNOFF PASS at the bank and SIGNOFF FAIL at the top, on 15 pins over the
-slew limit at SS (section 2.4), and the tag ``v1.1`` is not set. Release 1.0
-(tag ``v1.0``, commit ``ee92eb6``) stays the signed-off release. Release 1.1 keeps the
-RTL, the outline, the locked limits and the constraints of release 1.0 and
+Release 1.1 is signed off (tag ``v1.1``): its clean run at commit
+``d0afae1`` gave SIGNOFF PASS at both levels, and the project's own checks
+passed on its layouts (section 2.2). Release 1.0 (tag ``v1.0``, commit
+``ee92eb6``) was the release before it. Release 1.1 keeps the RTL, the
+outline, the locked limits and the constraints of release 1.0 and
 rebuilds both levels with a new clock tree in the bank. These notes give what
 the release holds, what changed, the run that its figures come from, what is
 signed off, and what stays open. Section 3 keeps the notes of release 1.0.
@@ -61,20 +61,36 @@ the Tilapia-LDU Integration Notes.
 * The scan reorder after the clock tree takes each chain's end at the first
   repeater that serves the scan-out port alone, so that it can't move a
   repeater that also drives functional logic.
+* Each scan-out port fed from a flop over 50 um away gets a buffer of its
+  own beside the flop in the routed repair
+  (``flow/scripts/scan_end_buffer.tcl``); the far chain ends had slowed the
+  flops' shared outputs past the 320 ps slew limit at SS (release run 02).
+* The top's routed repair closes its inputs' hold with 25 ps more in hand,
+  since flat timing counts the port budgets from the unit's mean clock
+  arrival, 27 ps ahead of the top's own at FF (Tilapia-LDU Specification,
+  section 11.1; design review R30).
+* A proof harness states that no write of a store slot is sent between the
+  slot's take and its release (``formal/store_flits/``, ``make
+  proof-store-flits``); it is not decided (section 2.4).
 * Three floorplans were tried for the bank's routing margin (bank runs 12 to
   14); none met the target and none was adopted.
 
 2.2 Source of the figures
 -------------------------
 
-Every figure of this section comes from release run 02: ``make signoff``
-from a clean checkout of commit ``eab2240`` into an empty build folder, at
-the pinned four layout threads. Three clean runs before it missed sign-off
-and were mended (release run 02's record gives them). ``make handoff`` was
-run on the same build and passed its views check at both levels. The top
-failed its sign-off on the ``electrical`` check, and since ``make signoff``
-stopped there, the project's own checks did not run on these layouts. The runs are
-recorded in ``release_02`` and the bank's attempts in bank runs 11 to 14.
+Every figure of this section comes from release run 03: ``make signoff``
+from a clean checkout of commit ``d0afae1`` into an empty build folder, at
+the pinned four layout threads, 90 min 35 s. It gave SIGNOFF PASS at both
+levels; flat timing in both modes at SS and FF, the scan flush of the bank's
+4 and the top's 20 chains, the outline, channel, drop-sum and SLVT checks
+passed, each check then failed its bad input, and the clock-slew check
+skips. ``make handoff`` from a clean clone of the same commit on that build
+passed its views check at both levels. The clean run before it, at commit
+``fc1dc37``, gave SIGNOFF PASS at both levels and failed flat timing (hold
+-7.7 ps at FF on 161 of the top's input paths); commit ``d0afae1`` mends it.
+Both runs are recorded in ``release_03``; release runs 01 and 02 and bank
+runs 11 to 14 in their own records. The bank's layout equals release run
+02's byte for byte.
 
 2.3 Release 1.0 and 1.1
 -----------------------
@@ -89,28 +105,31 @@ Figure                                     Release 1.0             Release 1.1
 =========================================  ======================  ======================
 Bank global route, tightest area           137%                    136%
 Bank global route, die over 100%           6.1%                    6.3%
-Bank detailed routing, first try           closed                  closed, also at 8
-                                                                   threads
-Bank hold buffers                          1,421 of 13,685         1,016 of 13,217
+Bank detailed routing, first try           closed                  closed
+Bank hold buffers                          1,421 of 13,685         1,016 of 13,213
                                            (10.4%)                 (7.7%)
   on the SRAM read data                    840                     249
   on port inputs                           547                     580
   register to register                     1                       151
-Top hold buffers                           3,159 of 57,451         3,420 of 55,404
-                                           (5.5%)                  (6.2%)
+Top hold buffers                           3,159 of 57,451         4,026 of 55,909
+                                           (5.5%)                  (7.2%)
+  on port inputs                           1,790                   2,903
 SRAM clock lead, least at FF and SS        79.4 and 88.9 ps        61.8 and 46.1 ps
 Bank insertion delay at SS, mean           461 ps                  503 ps
-Setup slack at SS, bank and top            +31.1 and +10.2 ps      +29.5 and +23.0 ps
-Hold slack at FF, bank and top             +2.3 and +11.8 ps       +9.1 and +6.0 ps
-Flat timing, setup at SS and hold at FF    +6.5 and +2.6 ps        not run
+Top insertion delay at SS, mean            623 ps                  680 ps
+Setup slack at SS, bank and top            +31.1 and +10.2 ps      +29.5 and +20.5 ps
+Hold slack at FF, bank and top             +2.3 and +11.8 ps       +9.1 and +8.0 ps
+Flat timing, setup at SS and hold at FF    +6.5 and +2.6 ps        +19.1 and +10.2 ps
 Static IR drop, bank VDD and VSS           0.64% and 0.62%         0.65% and 0.79%
 Static IR drop, top VDD and VSS            1.14% and 1.36%         1.14% and 1.36%
-Drop sum, VDD and VSS, at most 3%          1.78% and 1.98%         not run
-Clock slew at TT, bank                     48.0 ps                 48.0 ps
-Port skew at SS, bank                      41.8 ps                 37.6 ps
-Power at TT, bank and top                  71.1 and 310.8 mW       71.3 and 311.3 mW
-SLVT share, bank and top                   11.9% and 13.5%         not run
-Channels between banks                     11.976 um               not run
+Drop sum, VDD and VSS, at most 3%          1.78% and 1.98%         1.79% and 2.15%
+Clock slew at TT, bank and top             48.0 and 49.3 ps        48.0 and 45.0 ps
+Port skew at SS, bank and top              41.8 and 20.2 ps        37.6 and 35.4 ps
+Power at TT, bank and top                  71.1 and 310.8 mW       71.3 and 311.4 mW
+SLVT share, bank and top                   11.9% and 13.5%         16.2% and 12.4%
+Channels between banks                     11.976 um               11.976 um
+Routed cells, whole design, taps included  136,947                 133,517
+Top mutants caught, all and control        29 of 30, 19 of 20      29 of 30, 19 of 20
 DRC and LVS                                clean                   clean
 Views check                                passes                  passes
 =========================================  ======================  ======================
@@ -127,22 +146,6 @@ release 1.0 that are not named here stand as section 3.3 gives them.
 
    * - Item
      - Figure and reason
-   * - Slew at the top's scan-chain ends
-     - The top fails sign-off: 15 pins over the 320 ps slew limit at SS in
-       both modes, worst 387 ps at ``output1912/A``, the buffer of a scan-out
-       port fed by ``u_miss.u_queue.slots[9][22]`` across a long wire that
-       also feeds functional gates. The routed repair ended with 57 pins at
-       or over their limits and did not mend them. Not mended in this
-       release run. A buffer of its own beside each far chain end, committed
-       after the run, makes the electrical, slack and equivalence checks pass
-       on this top (top run 08); no clean run has been made with it.
-   * - Own checks of release run 02
-     - Flat timing, the scan flush, the outline, drop-sum, channel, SLVT and
-       clock-slew checks did not run on release run 02's layouts.
-   * - Top control mutant 98
-     - ``rtl/top/ldu_store_buffer.sv:76``, the value after ``if
-       (take_mask[s])`` inverted, survives; the testbench is locked and no
-       test was added.
    * - Routing margin of the bank
      - Missed after three attempts and listed in ``signoff/pending``. The
        bank's global route reads 136% of what detailed routing can fill at
@@ -153,9 +156,25 @@ release 1.0 that are not named here stand as section 3.3 gives them.
        strips lie over the pin sides of the way 1 and way 2 macros, where a
        check-bit macro sits under a data macro; about 1,500 of the bank's own
        east-west nets cross them in the release 1.0 flow (13 of them ports) on
-       the two thirds of M6
-       that the top leaves. Detailed routing closed at the first try at four
-       and at eight threads.
+       the two thirds of M6 that the top leaves. Detailed routing closed at
+       the first try at four threads (and at eight in release run 02).
+   * - Top control mutant 98
+     - ``rtl/top/ldu_store_buffer.sv:76``: the flit count written when a
+       store slot is taken, inverted, survives. Reading: the count is written
+       again at the slot's release and read only when a write of the slot is
+       sent; a slot's writes are queued only at its release, and a slot is
+       offered again only after its last write is sent. If that holds, the
+       value written at the take is never read and the mutant is equivalent.
+       The proof of the property on the store buffer and the L2 link as
+       written (``make proof-store-flits``) holds in its base case, but its
+       induction was not decided in 30 minutes at depths 1 to 3 (Yices), nor
+       at depth 1 with Z3, nor by PDR; the mutant is therefore open, argued
+       equivalent and not proven. The harness stands in for the rest of the
+       load unit by the rules that it keeps (takes follow the offer and the
+       stall, each taken slot is released once, reads and a release never
+       share a cycle), which are not proven either. A store buffer that frees
+       a slot one write early fails it from reset (``make
+       proof-store-flits-cases``). No test of the testbench was changed.
    * - SRAM read data of ways 1 and 2
      - 249 hold buffers remain, against 840. The B4 registers of the two
        middle ways take their clock 20 to 30 ps after the others, which
@@ -168,12 +187,17 @@ release 1.0 that are not named here stand as section 3.3 gives them.
    * - Register-to-register hold buffers in the bank
      - 151, from 1: with the longer delay ahead of the register tree, the B4
        registers lead the syndrome registers by 78 to 104 ps at FF.
+   * - Top hold buffers
+     - 4,026, from 3,159: the inputs are closed with 25 ps more in hand for
+       flat timing (2,903 on port inputs); the top's sign-off alone would
+       need about 600 fewer.
    * - Part-select in the mutant flow
-     - The sign-off command (1.6d) now keeps mutants out of the
-       read-modify-write buffer by itself and reports that nothing fails
-       under the ``tool:`` row, so the row is removed. ``make
-       check-part-select`` still shows Verilator 5.046 misreading the
-       part-select.
+     - The sign-off command (1.6d) keeps mutants out of the
+       read-modify-write buffer by itself. ``make check-part-select`` still
+       shows Verilator 5.046 misreading the part-select.
+   * - Clock-slew check
+     - Skips, since no SDC sets a clock slew limit; sign-off's clocks check
+       holds the 60 ps limit at TT (48.0 and 45.0 ps).
 
 =============
 3 Release 1.0

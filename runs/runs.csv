@@ -30,3 +30,5 @@ bank_13_syndrome_region,n/r,ldu_bank,global route (floorplan trial),n/r,n/r,n/r,
 bank_14_low_macros_turned,c42234a,ldu_bank,global route (floorplan trial),n/r,n/r,n/r,149% tightest and 8.0% above 100%; GRT-0116,n/r,n/r,low data macros turned by 180 degrees on the floorplan of bank run 12 in a scratch copy; worse; not adopted
 release_02_clean,eab2240,both,sign-off (clean checkout),23.0,0.0,6.0,136% tightest and 6.3% above 100% in the bank; 0 edges short,0 router markers; deck clean,2029 and 8076,SIGNOFF PASS ldu_bank and SIGNOFF FAIL tilapia_ldu (electrical: 15 pins over the 320 ps slew limit at SS at the scan-chain ends); own checks not run; bank hold buffers 1016 (7.7%); views check passes; three earlier clean runs at ca68d0c 0574ca4 a947f96 missed and were mended
 top_08_scan_end_buffer,2b25c26,tilapia_ldu,routed repair (scratch on release run 02),21.9,0.0,5.3,n/r,n/r,n/r,4 scan-out ports given a buffer beside their far end flop; sign-off --only electrical slack equiv passes (was 15 slew pins over at SS); whole sign-off and own checks not run; no clean run with the change
+release_03_first_fc1dc37,fc1dc37,both,sign-off (clean checkout),35.3 flat,0.0,-7.7 flat at FF,136% tightest and 6.3% above 100% in the bank,0 router markers; deck clean,n/r,SIGNOFF PASS at both levels (top slew mended by the far scan-end buffers); flat timing failed: hold -7.7 ps on 161 top input paths at FF (-3.6 ps on 18 in shift) against the unit's mean clock arrival 27 ps ahead of the top's own; outline drop-sum clock-slew and SLVT checks not run; mended at d0afae1
+release_03_clean,d0afae1,both,sign-off (clean checkout),20.5,0.0,8.0,136% tightest and 6.3% above 100% in the bank; 112% and 1.3% at the top,0 router markers; deck clean,2029 and 8123,SIGNOFF PASS ldu_bank and tilapia_ldu; flat timing setup +19.1 ps at SS and hold +10.2 ps at FF; scan flush outline channels drop sum and SLVT pass and clock slew skips; views check passes; hold buffers 1016 (7.7%) a bank and 4026 (7.2%) at the top; mutants 30/30 20/20 and 29/30 19/20 (survivors 20 and 98)

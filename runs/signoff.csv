@@ -21,15 +21,15 @@ tilapia_ldu,bench_hit_latency_cycles,8
 tilapia_ldu,bench_hit_latency_spread_cycles,0
 tilapia_ldu,bench_independent_stalls,0
 tilapia_ldu,bench_loads_per_cycle,2
-tilapia_ldu,cell_area_um2,8076.45
+tilapia_ldu,cell_area_um2,8122.56
 tilapia_ldu,core_area_um2,148256
 tilapia_ldu,die_area_um2,148256
 tilapia_ldu,excepted_endpoints,0
 tilapia_ldu,exceptions,2
-tilapia_ldu,hold_slack_ns,0.005988
+tilapia_ldu,hold_slack_ns,0.00802
 tilapia_ldu,period_ns,1.06667
-tilapia_ldu,power_mw,311.337
-tilapia_ldu,setup_slack_ns,0.023011
+tilapia_ldu,power_mw,311.352
+tilapia_ldu,setup_slack_ns,0.020484
 tilapia_ldu,synth_cells,35442
 tilapia_ldu,timed_endpoints,45324
-tilapia_ldu,wire_length_um,1.02917e+06
+tilapia_ldu,wire_length_um,1.02985e+06

@@ -11,51 +11,72 @@ spine of the top level `tilapia_ldu`, with 58 SRAM macros in all.
 
 ![Routed top level](doc/images/tilapia_ldu_routed.png)
 
-The top level after routing (release run 02): the four banks 2 x 2 around the west-to-east
+The top level after routing (release run 03): the four banks 2 x 2 around the west-to-east
 spine, the issue, scoreboard and arbiter at the west end, the fill macros at
 the east end.
 
 ## Status
 
-### Release 1.1: not signed off
+### Release 1.1: signed off
 
-Release 1.1 is open. Its clean run, release run 02
-(`runs/release_02_clean.rst`), rebuilt both levels from an empty build folder
-at commit `eab2240` and gave **SIGNOFF PASS** at `ldu_bank` but **SIGNOFF
-FAIL** at `tilapia_ldu`: 15 pins on the nets where the top's scan chains now
-end are over the 320 ps slew limit at SS (worst 387 ps), which the routed
-repair did not mend. The project's own checks did not run on these layouts,
-since `make signoff` stopped there; `make handoff` on the same build passed
-its views check. The tag `v1.1` is not set. Release 1.0 (below) stays the
-signed-off release. A fix for the slew, a buffer of its own beside each far
-scan-chain end, is committed after the run; on release run 02's top it makes
-sign-off's electrical, slack and equivalence checks pass
-(`runs/top_08_scan_end_buffer.rst`), but no clean run has been made with it.
+Release 1.1 is signed off (git tag `v1.1`). Its clean run, release run 03
+(`runs/release_03_clean.rst`), rebuilt both levels from an empty build folder
+at commit `d0afae1` and gave **SIGNOFF PASS** at `ldu_bank` and at
+`tilapia_ldu`. On its layouts flat timing passed in both modes at SS and FF,
+the scan flush passed on the bank's 4 and the top's 20 chains, and the
+outline, channel, drop-sum and SLVT checks passed; the clock-slew check skips,
+since no SDC sets a clock slew limit. `make handoff` from a clean clone of
+`d0afae1` on the same build passed its views check at both levels. A clean
+run before it, at commit `fc1dc37`, signed both levels off but failed flat
+timing on the top's inputs at FF (-7.7 ps); `d0afae1` closes the inputs' hold
+with 25 ps more in hand and is the release's build commit. Commits after it
+change only documents and records. The tag `v1.0` stays on release 1.0.
 
 In release 1.1 the bank's SRAM clock lead is built to a window that holds at
 both corners (Tilapia-LDU Specification, section 11.3), which takes the bank's
 hold buffers from 1,421 to 1,016; its routing margin stays open after three
-floorplan attempts (`signoff/pending` holds that item). Figures below come
-from release run 02 at commit eab2240. Its sign-off reports read setup slack
-at SS of +29.5 ps at the bank and +23.0 ps at the top, hold slack at FF of
-+9.1 ps and +6.0 ps, static IR drop of 0.65% and 0.79% (VDD, VSS) at the bank
+floorplan attempts (`signoff/pending` holds that item). The figures below come
+from release run 03 at commit d0afae1. Its sign-off reports read setup slack
+at SS of +29.5 ps at the bank and +20.5 ps at the top, hold slack at FF of
++9.1 ps and +8.0 ps, static IR drop of 0.65% and 0.79% (VDD, VSS) at the bank
 and 1.14% and 1.36% at the top, clock slew at TT of 48.0 and 45.0 ps, and
 mutants caught 30 of 30 and 20 of 20 at the bank, 29 of 30 and 19 of 20 at
 the top (estimates where the SRAM macros' typical-only view is involved).
 
-The targets of release 1.1 against release run 02:
+The next table sets the targets of the Tilapia-LDU requirements against
+release run 03.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Core clock, setup | 1066.67 ps at SS 0.63 V 100 C, 5% OCV, 32 ps uncertainty | bank +29.5 ps, top +20.5 ps, flat across both levels +19.1 ps (estimates) | release_03 |
+| Hold | 8 ps uncertainty, also at FF | bank +9.1 ps, top +8.0 ps, flat +10.2 ps at FF (estimates) | release_03 |
+| Scan shift | 100 MHz, `shift` mode | timed in both sign-off runs (passes); every chain flushed in simulation, 4 in the bank and 20 at the top | release_03 |
+| Load throughput | two loads per cycle to different banks | 2.000 loads per cycle (goal at least 1.98) | bench `test=workload` |
+| Load-hit latency | at most 8 cycles, same for every bank | 8 cycles, spread 0; eight register stages found on every bank's path in flat timing, least setup slack among them 35.8 ps at SS (B6 to R7 from bank 3, estimate) | bench `test=workload`, release_03 |
+| Independent bundles | never stalled by a miss | 0 stalls | bench `test=independent` |
+| Partition utilization | 54% starting | 54% at the floorplan (outline 205.848 x 135.0 um, 27,789 um2) | release_01 |
+| Partition layers | M1 to M6, one third of M6 for the top | M1 to M6, 15 open M6 stripes kept for the top | release_01 |
+| Top layers | M1 to M7, M8 and M9 power | M2 to M7 signals, M8 and M9 mesh | release_03 |
+| Channels between banks | at most 12 um | 11.976 um | release_03 |
+| SLVT share | at most 25% of cells | bank 16.2%, top 12.4% | release_03 |
+| Static IR drop | at most 3% per rail, shared 1% bank and 2% top | bank 0.65% VDD, 0.79% VSS; top 1.14% VDD, 1.36% VSS; sum 1.79% and 2.15% | release_03 |
+| DRC and LVS | clean | both levels: deck of 258 rules passes, LVS items pass (0 shorts, 0 opens) | release_03 |
+| Cells | about 100,000 placed (21,000 a bank, 16,000 top) | 114,133 placed and 133,517 routed over four banks and the top, taps included (table below) | release_03 |
+| SRAM macros | 58 | 58 (14 a bank, 2 fill macros at the top) | s01 |
+
+The targets of release 1.1 against release run 03:
 
 | Target | Release 1.0 | Release 1.1 | Met |
 |---|---|---|---|
 | Bank global route, tightest area, at most 100% | 137% (release 1.0 flow rebuilt) | 136% | no |
 | Bank global route, share of the die over 100%, at most 2% | 6.1% | 6.3% | no |
-| Bank detailed routing closes at the first try, four threads | yes | yes (eight threads too) | yes |
-| Bank hold buffers, at most 10% of its standard cells | 1,421 of 13,685 (10.4%) | 1,016 of 13,217 (7.7%) | yes |
+| Bank detailed routing closes at the first try, four threads | yes | yes (eight threads too, release run 02) | yes |
+| Bank hold buffers, at most 10% of its standard cells | 1,421 of 13,685 (10.4%) | 1,016 of 13,213 (7.7%) | yes |
 | SRAM read-data hold buffers | 840 | 249 (ways 1 and 2) | in part |
 
 The cells of each level and of the whole design are given in the next table,
 written by `scripts/cell_counts.py` from the placed and routed DEFs of release
-run 02 (`doc/cell_counts.rst`). Taps include the row-end cells; fillers and
+run 03 (`doc/cell_counts.rst`). Taps include the row-end cells; fillers and
 decaps are left out.
 
 | Level | Stage | Logic | Clock tree | Hold buffers | Taps | Standard cells | Macros |
@@ -63,29 +84,30 @@ decaps are left out.
 | ldu_bank | placed | 11,199 | 0 | 0 | 4,834 | 16,033 | 14 |
 | ldu_bank | routed | 11,950 | 251 | 1,016 | 4,834 | 18,051 | 14 |
 | tilapia_ldu | placed | 44,694 | 0 | 45 | 5,262 | 50,001 | 2 |
-| tilapia_ldu | routed | 51,409 | 575 | 3,420 | 5,262 | 60,666 | 2 |
+| tilapia_ldu | routed | 51,450 | 575 | 4,026 | 5,262 | 61,313 | 2 |
 | whole design | placed | 89,490 | 0 | 45 | 24,598 | 114,133 | 58 |
-| whole design | routed | 99,209 | 1,579 | 7,484 | 24,598 | 132,870 | 58 |
+| whole design | routed | 99,250 | 1,579 | 8,090 | 24,598 | 133,517 | 58 |
 
 The clock of each level, from the project's clock report
 (`make LEVEL-clock-report`, `flow/scripts/clock_report.tcl`) on the routed
-layouts of release run 02, is given in the next table. Insertion delays are the
+layouts of release run 03, is given in the next table. Insertion delays are the
 registers' late arrivals; hold buffers are counted against the standard cells
 without taps, fillers and decaps.
 
 | Figure | ldu_bank | tilapia_ldu |
 |---|---|---|
 | Insertion delay at SS, mean and max | 503 and 555 ps | 680 and 750 ps |
-| Insertion delay at FF, mean and max | 315 and 354 ps | 456 and 532 ps |
-| Port registers from the mean arrival at SS | -37 to +34 ps (limit 53) | -27 to +35 ps |
-| SRAM clock lead, least at FF and SS (estimate) | 61.8 and 46.1 ps (at least 60 at FF; at most 175 ps less the B4 offset at SS) | n/r |
-| Hold buffers | 1,016 of 13,217 (7.7%) | 3,420 of 55,404 (6.2%) |
-| by class: SRAM read data, bank outputs, port inputs, scan shift, register to register, others | 249, 0, 580, 32, 151, 4 | 0, 835, 2,306, 74, 203, 2 |
+| Insertion delay at FF, mean and max | 315 and 354 ps | 457 and 532 ps |
+| Port registers from the mean arrival at SS | -37 to +34 ps (limit 53) | -27 to +36 ps |
+| SRAM clock lead, least at FF and SS (estimate) | 61.8 and 46.1 ps, release run 02's layout, equal byte for byte (at least 60 at FF; at most 175 ps less the B4 offset at SS) | n/r |
+| Hold buffers | 1,016 of 13,213 (7.7%) | 4,026 of 55,909 (7.2%) |
+| by class: SRAM read data, bank outputs, port inputs, scan shift, register to register, others | 249, 0, 580, 32, 151, 4 | 0, 835, 2,903, 80, 206, 2 |
 
 The bank's congestion at its global route, release 1.0 flow (left) and release
 1.1 (right), crowded gcell edges over 100% (yellow), 115% (orange) and 130%
 (red), with the hot spot at way 2 enlarged
-(`make congestion-map`, `scripts/congestion_map.py`):
+(`make congestion-map`, `scripts/congestion_map.py`; the bank of release run 03
+equals that of release run 02, from which the right map is drawn):
 
 ![Bank congestion, release 1.0](doc/images/ldu_bank_congestion_1_0.png)
 ![Bank congestion, release 1.1](doc/images/ldu_bank_congestion_1_1.png)
@@ -95,27 +117,32 @@ Open items of release 1.1, each with its figure in the release notes:
 - The bank's routing margin: its global route reads 136% at the tightest
   area and 6.3% of the die over 100%, against 100% and 2%. Three floorplan
   attempts missed (best 121% and 4.1%, bank run 12) and the item stands in
-  `signoff/pending`. Detailed routing closed at the first try at four and at
-  eight threads.
+  `signoff/pending`. Detailed routing closed at the first try.
 - The SRAM read data of ways 1 and 2 keep 249 hold buffers (840 in release
   1.0): routing raises the leads 10 to 20 ps over their estimates, past the
-  narrower window of the two middle ways; the bank also has 151 new
+  narrower window of the two middle ways; the bank also has 151
   register-to-register hold buffers at FF.
-- The top fails sign-off on 15 pins over the slew limit at SS, on the
-  nets where its scan chains end; flat timing, the scan flush and the other
-  own checks were not run on release run 02.
-- The mutant flow misreads one part-select of the bank's read-modify-write
-  buffer (`make check-part-select` shows it); sign-off 1.6d now keeps mutants
-  out of that module by itself and reported nothing failing under the former
-  `tool:` row, which is removed.
+- The top's hold buffers rose to 4,026 (3,159 in release 1.0): its inputs are
+  closed with 25 ps more in hand, since flat timing counts the port budgets
+  from a mean clock arrival 27 ps earlier at FF than the top's own sign-off
+  does (design review R30).
+- At the top, control mutant 98 (the flit count written when a store slot is
+  taken, `rtl/top/ldu_store_buffer.sv:76`, inverted) survives. Reading shows
+  that the value is written again at the slot's release and read only when a
+  write of the slot is sent, and that a slot's writes are queued only at its
+  release; the mutant is then equivalent. The proof of that property
+  (`make proof-store-flits`, `formal/store_flits/`) holds in its base case
+  but its induction was not decided in 30 minutes, so the mutant is listed
+  open, argued equivalent and not proven (design review R29). A store buffer
+  that frees a slot one write early fails the proof from reset
+  (`make proof-store-flits-cases`).
 - At the top, mutant 20 (the inverted test pin of one B5 clock gate) changes
   no port and is caught by the project's clock gate check
   (`make check-clock-gates-cases`); the bank testbench counts in the bank's
   coverage and mutants but not at a sign-off release run.
-- At the top, control mutant 98 (the value after `if (take_mask[s])` in
-  `rtl/top/ldu_store_buffer.sv:76` inverted, in the logic of
-  `u_miss.u_store.flits_left`) survives the bench; the testbench is locked, so
-  no test was added in this release.
+- The mutant flow misreads one part-select of the bank's read-modify-write
+  buffer (`make check-part-select` shows it); sign-off 1.6d keeps mutants out
+  of that module by itself.
 - The project's clock-slew check skips, since no SDC sets a clock slew limit;
   sign-off's clocks check holds the 60 ps limit at TT.
 - The interface names the collisions that no bench test shows (Tilapia-LDU
@@ -235,6 +262,7 @@ random start states, the SLVT count, the part-select check behind the
 | `make signoff` | every level rebuilt to GDS and signed off, with the own checks |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, checked to agree |
 | `make LEVEL-clock-report` | clock insertion, skew and hold buffers by class of a routed level |
+| `make proof-store-flits`, `make proof-store-flits-cases` | the store-slot proof behind mutant 98 (undecided: prints STORE FLITS NOT PROVED) and its bad case |
 | `make congestion-map` | the bank's global-route congestion map with its hot spot (`CONGESTION_PNG`, `CONGESTION_RUN`) |
 | `make pins`, `make floorplan-note`, `make integration-figures` | the generated tables of the pin assignment, the floorplan note and the integration notes |
 | `make model` | the protocol models (outside CI; needs the Debian package rumur) |
@@ -251,7 +279,9 @@ The project needs these installed tools:
 - the synthesis, layout, simulation and equivalence tools named in
   `tools/README.rst`, which holds their versions and the step each one runs;
 - OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD,
-  Verilator, Yosys and KLayout.
+  Verilator, Yosys and KLayout;
+- SymbiYosys with Yices, for the store-slot proof (`make proof-store-flits`,
+  outside CI).
 
 ## Contents
 
@@ -270,3 +300,4 @@ The project needs these installed tools:
 | `doc/` | the specification, the interface, the integration notes, the floorplan note, the pin tables, the design review table |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/` | test inputs written here (`cases/`) and taken from elsewhere (`fixtures/`) |
+| `formal/` | the store-slot proof harness |
