@@ -5,7 +5,7 @@ Tilapia-LDU Release Notes
 Release 1.1 of Tilapia-LDU is the nonblocking load unit and 128 KB four-bank
 L1 data cache of one VLIW DSP core, in ASAP7 at 937.5 MHz, as one hard block
 ``tilapia_ldu`` that holds four placements of the bank partition ``ldu_bank``.
-Release 1.1 is signed off (tag ``v1.1``): its clean run at commit
+Release 1.1 is signed off (tag ``v1.1``, commit ``cee9e94``): its clean run at commit
 ``d0afae1`` gave SIGNOFF PASS at both levels, and the project's own checks
 passed on its layouts (section 2.2). Release 1.0 (tag ``v1.0``, commit
 ``ee92eb6``) was the release before it. Release 1.1 keeps the RTL, the

@@ -19,7 +19,7 @@ the east end.
 
 ### Release 1.1: signed off
 
-Release 1.1 is signed off (git tag `v1.1`). Its clean run, release run 03
+Release 1.1 is signed off (git tag `v1.1`, commit cee9e94). Its clean run, release run 03
 (`runs/release_03_clean.rst`), rebuilt both levels from an empty build folder
 at commit `d0afae1` and gave **SIGNOFF PASS** at `ldu_bank` and at
 `tilapia_ldu`. On its layouts flat timing passed in both modes at SS and FF,
