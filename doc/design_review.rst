@@ -290,7 +290,7 @@ The findings are given in the following table.
        at its release, and a slot is offered again only once its last write
        is sent. A proof harness on the store buffer and the L2 link as
        written states this; its base case holds and its induction was not
-       decided in 30 minutes, so the mutant stays open, argued equivalent
+       decided in 30 minutes (75 at depths 1 and 2), so the mutant stays open, argued equivalent
        and not proven.
      - ``make proof-store-flits`` (undecided, a listed miss),
        ``make proof-store-flits-cases`` (a buffer that frees a slot one write

@@ -168,7 +168,8 @@ release 1.0 that are not named here stand as section 3.3 gives them.
        The proof of the property on the store buffer and the L2 link as
        written (``make proof-store-flits``) holds in its base case, but its
        induction was not decided in 30 minutes at depths 1 to 3 (Yices), nor
-       at depth 1 with Z3, nor by PDR; the mutant is therefore open, argued
+       in 75 minutes at depths 1 and 2 (stopped), nor at depth 1 with Z3, nor
+       by PDR; the mutant is therefore open, argued
        equivalent and not proven. The harness stands in for the rest of the
        load unit by the rules that it keeps (takes follow the offer and the
        stall, each taken slot is released once, reads and a release never

@@ -174,7 +174,9 @@ Mutant 98 (control, ``rtl/top/ldu_store_buffer.sv:76``) survives again. The
 proof harness of ``make proof-store-flits`` was run on the RTL of this commit
 outside the release run: its base case held to 3 cycles and its induction,
 at depths 1 to 3 with Yices, was not decided in 30 minutes, nor at depth 1
-with Z3 in 20 minutes, nor by a PDR run of the same harness in 30 minutes; the store buffer that frees a
+with Z3 in 20 minutes, nor by a PDR run of the same harness in 30 minutes; ``make
+proof-store-flits`` at depths 1 and 2 with a time limit of 90 minutes was
+stopped undecided after 75 minutes; the store buffer that frees a
 slot one write early fails it from reset in 6 s
 (``make proof-store-flits-cases``). The mutant is listed open, argued
 equivalent and not proven.

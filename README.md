@@ -132,7 +132,9 @@ Open items of release 1.1, each with its figure in the release notes:
   write of the slot is sent, and that a slot's writes are queued only at its
   release; the mutant is then equivalent. The proof of that property
   (`make proof-store-flits`, `formal/store_flits/`) holds in its base case
-  but its induction was not decided in 30 minutes, so the mutant is listed
+  but its induction was not decided in 30 minutes at depths 1 to 3, nor in
+  75 minutes at depths 1 and 2 (`make proof-store-flits` with a longer time,
+  stopped), so the mutant is listed
   open, argued equivalent and not proven (design review R29). A store buffer
   that frees a slot one write early fails the proof from reset
   (`make proof-store-flits-cases`).
