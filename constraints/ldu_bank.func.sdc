@@ -12,8 +12,9 @@ set_clock_uncertainty -hold  8  [get_clocks core_clk]
 # ------------------------------------------------------------------------------
 # Mode
 # ------------------------------------------------------------------------------
-# The layout flow sets scan_enable_free, so that scan_en is buffered and the
-# shift paths are repaired with the rest.
+# The layout flow sets scan_enable_free, so that scan_en is buffered, the
+# shift paths are repaired with the rest, and scan_en's own paths are repaired
+# too (its budgets below).
 if {![info exists scan_enable_free]} {
     # Scan enable low: flip-flops load functional data, clock gates follow their enables
     set_case_analysis 0 [get_ports scan_en]
@@ -58,3 +59,28 @@ set_input_delay  {*}$outside -min 25  [all_inputs -no_clocks]
 set_input_delay  {*}$outside -min 0   [get_ports scan_in*]
 set_output_delay {*}$outside -max 640 [all_outputs]
 set_output_delay {*}$outside -min 0   [all_outputs]
+
+# In the layout flow scan_en changes right at the mean arrival. Its hold is
+# then repaired as the shift mode times it, and its setup within the core
+# clock, far tighter than the shift mode's 7 ns but without the functional
+# inputs' 640 ps, which no mode asks of it.
+if {[info exists scan_enable_free]} {
+    set_input_delay {*}$outside -max 0 [get_ports scan_en]
+    set_input_delay {*}$outside -min 0 [get_ports scan_en]
+}
+
+# ------------------------------------------------------------------------------
+# Design-rule limits
+# ------------------------------------------------------------------------------
+# Tilapia-LDU Specification, section 11.6. Data transitions stay below the
+# delay tables' widest step (160 to 320 ps); clock transitions hold the 60 ps
+# at TT that sign-off holds at the clock pins, carried to SS and FF by the
+# clock buffers' own ratio; a net drives at most the sinks that the port
+# driver takes to the data limit at SS. Each sign-off session names its
+# corner; the layout flow, which loads SS and FF together, holds SS's values.
+set drc_corner [expr { [info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : "SS" }]
+set clock_transition [dict get {SS 81 TT 60 FF 45} $drc_corner]
+set_max_transition 160 [current_design]
+set_max_transition -data_path 160 [all_clocks]
+set_max_transition -clock_path $clock_transition [all_clocks]
+set_max_fanout 49 [current_design]

@@ -12,8 +12,11 @@ set_clock_uncertainty -hold  8  [get_clocks scan_clk]
 # ------------------------------------------------------------------------------
 # Mode
 # ------------------------------------------------------------------------------
-# Scan enable high: every flip-flop loads its scan input, every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is a timed input, not a constant: the tester changes it between 0
+# and 3 ns after a scan clock edge (the port budgets below), so shift paths
+# (scan_en high), capture paths at the scan clock (scan_en low) and scan_en's
+# own paths to every scan flip-flop's SE pin and every clock gate's test
+# enable are all timed, setup and hold (Tilapia-LDU Specification, 8.1).
 
 # ------------------------------------------------------------------------------
 # Port drive and load
@@ -44,3 +47,19 @@ set_input_delay  {*}$outside -max 3000 [all_inputs -no_clocks]
 set_input_delay  {*}$outside -min 0    [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 3000 [all_outputs]
 set_output_delay {*}$outside -min 0    [all_outputs]
+
+# ------------------------------------------------------------------------------
+# Design-rule limits
+# ------------------------------------------------------------------------------
+# Tilapia-LDU Specification, section 11.6. Data transitions stay below the
+# delay tables' widest step (160 to 320 ps); clock transitions hold the 60 ps
+# at TT that sign-off holds at the clock pins, carried to SS and FF by the
+# clock buffers' own ratio; a net drives at most the sinks that the port
+# driver takes to the data limit at SS. Each sign-off session names its
+# corner; the layout flow, which loads SS and FF together, holds SS's values.
+set drc_corner [expr { [info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : "SS" }]
+set clock_transition [dict get {SS 81 TT 60 FF 45} $drc_corner]
+set_max_transition 160 [current_design]
+set_max_transition -data_path 160 [all_clocks]
+set_max_transition -clock_path $clock_transition [all_clocks]
+set_max_fanout 49 [current_design]

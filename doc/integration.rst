@@ -171,10 +171,13 @@ tied low in the RTL. They are stitched by location after the first global
 placement and put in order of their clock leaves once the tree is built, so
 that most shift paths stay on one leaf.
 
-In mode ``shift`` ``scan_en`` is 1 by case analysis, ``clk`` is ``scan_clk``
-at 100 MHz and every flip-flop loads its scan input on every edge. In mode
-``func`` ``scan_en`` must be held at 0. The chain lengths of each level are
-given in section 9.5.
+In mode ``shift`` ``clk`` is ``scan_clk`` at 100 MHz and ``scan_en`` is a timed
+input, like ``scan_in``, with 0 to 3 ns after the rising edge. Shift, capture
+at the scan clock, and ``scan_en`` itself to every scan flip-flop and clock
+gate are timed in that mode, so a tester may change ``scan_en`` within 3 ns of
+an edge between shift and capture. In mode ``func`` ``scan_en`` must be held
+at 0. The tester timing is given in the Tilapia-LDU Specification, section
+8.1, and the chain lengths of each level in section 9.5.
 
 =====================
 6 Reset

@@ -619,15 +619,28 @@ and one reset, so no part of the unit is reset alone.
 There is one clock port, ``clk``. The constraints name it differently in each
 mode, as the following table gives.
 
-=======  ============  ==========  =============  ===========  =====================
-Mode     Clock         Period      Setup unc.     Hold unc.    Case analysis
-=======  ============  ==========  =============  ===========  =====================
-func     ``core_clk``  1066.67 ps  32 ps          8 ps         ``scan_en`` = 0
-shift    ``scan_clk``  10 ns       32 ps          8 ps         ``scan_en`` = 1
-=======  ============  ==========  =============  ===========  =====================
+=======  ============  ==========  =============  ===========  ============================
+Mode     Clock         Period      Setup unc.     Hold unc.    ``scan_en``
+=======  ============  ==========  =============  ===========  ============================
+func     ``core_clk``  1066.67 ps  32 ps          8 ps         0 (case analysis)
+shift    ``scan_clk``  10 ns       32 ps          8 ps         input, 0 to 3 ns after clock
+=======  ============  ==========  =============  ===========  ============================
 
 The core clock is one eighth of the 7,500 MT/s LPDDR5 rate. There is no
 asynchronous clock and no divided clock.
+
+In the shift mode ``scan_en`` is timed as an input, not held at a constant.
+The mode therefore covers the shift paths (``scan_en`` high), the capture
+paths at the scan clock (``scan_en`` low) and the paths of ``scan_en`` itself
+to the SE pin of every scan flip-flop and the test enable of every clock gate,
+for setup and hold at SS and FF at both levels and in flat timing. The tester
+is assumed to clock ``clk`` at 100 MHz and to change ``scan_en`` and
+``scan_in`` between 0 and 3 ns after a rising edge, counted from the mean
+clock arrival at the registers as every port budget is. A stuck-at pattern
+then shifts with ``scan_en`` high, lowers it within 3 ns of the last shift
+edge, captures on the next scan clock edge, and raises it again within 3 ns of
+that edge. A capture at the core clock's period is not constrained, so
+at-speed (transition) test is not covered.
 
 8.2 Scan and clock gates
 ------------------------
@@ -1024,6 +1037,64 @@ in it is an estimate until sign-off.
 
 SLVT cells make up at most 25% of the cells of each level.
 
+11.6 Design-rule limits
+-----------------------
+
+Every constraint file of both levels and both modes sets the limits of the
+following table. The repair after placement, the clock tree and the routed
+repair of the layout flow build to them.
+
+=========================  ========  ========  ========  ==========================================
+Limit                      SS        TT        FF        Constraint
+=========================  ========  ========  ========  ==========================================
+Data-path transition       160 ps    160 ps    160 ps    ``set_max_transition``, design and
+                                                         ``-data_path``
+Clock-path transition      81 ps     60 ps     45 ps     ``set_max_transition -clock_path``
+Fanout                     49        49        49        ``set_max_fanout``
+Capacitance                Liberty   Liberty   Liberty   none beyond the cells' ``max_capacitance``
+=========================  ========  ========  ========  ==========================================
+
+The kit's delay and transition tables are indexed at input transitions of 5,
+10, 20, 40, 80, 160 and 320 ps, and the timer extrapolates beyond the last.
+The error of linear interpolation grows with the step. Estimated at the middle
+of each step against the quadratic through its ends and the index before,
+over the 432,222 table columns of the SS libraries, it is at most 1.28 ps from
+40 to 80 ps, 2.11 ps from 80 to 160 ps and 3.52 ps from 160 to 320 ps (medians
+0.13, 0.32 and 0.66 ps). The data limit is the last index before the widest
+step. Every transition that a path reads then lies where no arc is off by
+more than 2.1 ps, a quarter of the 8 ps hold uncertainty, and a net that the
+flow repairs on estimated wires has twice its limit in hand before the
+tables end.
+
+Sign-off holds the clock pins of registers to 60 ps at TT. The clock tree is
+built of the SLVT buffers BUFx4 to BUFx16f. At the loads at which they give
+30 to 90 ps at TT, their output transition is 1.36 to 1.47 times as long at
+SS and 0.75 to 0.83 times at FF. The least ratio of each carries 60 ps to
+81 ps at SS and 45 ps at FF, so that no corner admits a slower edge than TT
+does. At these limits the largest minimum pulse width of the flip-flops and
+clock gates is 102 ps at SS (DFFHQNx3), 72 ps at TT and 50 ps at FF, against a
+half period of 533 ps, and the SRAMs ask only a 157 ps period, so pulse width
+does not bind the clock limit. The clock-path limit holds at every pin of the
+clock network, the tree's buffers and the gates' outputs included, as well as
+at the sinks.
+
+A net drives at most the sinks that the constraints' port driver (BUFx4 RVT)
+takes to the data limit at SS from an input at half the limit, which is
+42.5 fF. Each sink adds the libraries' median input pin of 0.511 fF and 0.344
+fF of wire, the mean per sink of the nets with 16 sinks or more of the top in
+release run 03, which gives 49 sinks.
+
+The kit's ``max_capacitance`` of every output is the last load index of its
+tables, so no load is timed beyond them. Only 4 of the 594 single-output cells
+reach it with a transition under 160 ps at SS, three clock gates and the SLVT
+NAND2x1p5; for every other cell the data limit binds first. No capacitance
+limit is added.
+
+The sign-off runs one timing session a corner and names it, and the
+constraints take that corner's clock-path limit. The layout flow loads SS and
+FF together and holds the SS values. ``scripts/design_rules.py`` prints every
+figure of this section from the kit's Liberty and a routed SPEF.
+
 =================================
 12 Size and MISS_ENTRIES
 =================================
@@ -1243,7 +1314,8 @@ cover the rest.
 * A short four-state simulation in which no control output is unknown after
   reset.
 * Flat timing of the top with the four banks' netlists and parasitics, which
-  shows cycles 2 and 7 and the eight-cycle latency on every bank.
+  shows cycles 2 and 7 and the eight-cycle latency on every bank, and in the
+  shift mode times ``scan_en`` to every SE pin and clock gate test enable.
 * The floorplan check, which holds the placed design and the flow's settings to
   the starting utilization, keep-outs, pin sides, macro orientation, scan
   chains, routing layers, the channel width, the M6 stripes and the taps of
@@ -1251,5 +1323,6 @@ cover the rest.
 * The SLVT share of each level.
 * The clock gates, bound into the top-level bench: every gate passes an edge
   only when its group is loaded, and none passes one after 24 idle cycles.
-* Where the constraints limit the slew on clock paths, the slew at every pin of
-  the clock tree at each corner and mode on the final layout.
+* The transition at every pin of each level's clock network at SS, TT and FF
+  against that corner's clock-path limit (section 11.6), which the sign-off's
+  electrical check does not hold.

@@ -24,6 +24,18 @@ DOCS_RUN_tilapia_ldu ?= the layout in build
 DOCS_LEFS            := $(CHECK_CELL_LEFS) $(CHECK_MACRO_LEFS)
 
 # ------------------------------------------------------------------------------
+# Design-rule limits
+# ------------------------------------------------------------------------------
+# The figures from which the specification derives the constraints' transition,
+# fanout and capacitance limits, from the kit's Liberty and a routed SPEF of
+# the top (DESIGN_RULES_SPEF).
+DESIGN_RULES_SPEF ?= $(CHECK_SPEF_tilapia_ldu_slow)
+
+.PHONY: design-rules
+design-rules: $(DESIGN_RULES_SPEF)
+	$(DOCS_PYTHON) $(DOCS_ROOT)/scripts/design_rules.py --spef $(DESIGN_RULES_SPEF)
+
+# ------------------------------------------------------------------------------
 # Pin tables
 # ------------------------------------------------------------------------------
 .PHONY: pins floorplan-note
