@@ -116,6 +116,7 @@ flat-timing: $(FLAT_SUMMARIES) $(CHECKS_ROOT)/scripts/flat_timing_verdict.py
 FLAT_CASES    := $(CHECKS_ROOT)/tests/cases/flat_timing
 FLAT_CASE_DIR := $(CHECKS_BUILD)/cases/flat_timing
 
+# Arguments: case, top netlist, functional SDC, shift SDC, exit status, verdict line
 define flat_case
 	@mkdir -p $(FLAT_CASE_DIR)
 	@$(CHECKS_PYTHON) $(FLAT_CASES)/write_spef.py --netlist $(FLAT_CASES)/ldu_bank.v --module ldu_bank \
@@ -125,7 +126,7 @@ define flat_case
 	  --out $(FLAT_CASE_DIR)/$(1).spef
 	@for session in func:slow func:fast shift:slow shift:fast; do \
 	  mode=$${session%:*}; corner=$${session#*:}; \
-	  sdc=$(FLAT_CASES)/shift.sdc; test $$mode = func && sdc=$(FLAT_CASES)/$(3); \
+	  sdc=$(FLAT_CASES)/$(4); test $$mode = func && sdc=$(FLAT_CASES)/$(3); \
 	  libs="$(CHECK_LIBS_slow)"; test $$corner = fast && libs="$(CHECK_LIBS_fast)"; \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_CASE_DIR)/$(1)_$${mode}_$${corner} \
 	    FLAT_LIBS="$$libs" FLAT_SDC=$$sdc \
@@ -137,15 +138,16 @@ define flat_case
 	@$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/flat_timing_verdict.py --prefix $(FLAT_CASE_DIR)/$(1) \
 	  > $(FLAT_CASE_DIR)/$(1).txt; status=$$?; \
 	  grep -E '^(FAIL|FLAT)' $(FLAT_CASE_DIR)/$(1).txt | sed 's/^/$(1): /'; \
-	  test $$status -eq $(4) && grep -q "$(5)" $(FLAT_CASE_DIR)/$(1).txt \
+	  test $$status -eq $(5) && grep -q "$(6)" $(FLAT_CASE_DIR)/$(1).txt \
 	  || { echo "flat timing did not judge the case $(1) as expected"; exit 1; }
 endef
 
 flat-timing-cases:
-	$(call flat_case,good,tilapia_ldu.v,func.sdc,0,^FLAT TIMING PASS)
-	$(call flat_case,tight,tilapia_ldu.v,func_tight.sdc,1,func slow: setup slack -)
-	$(call flat_case,extra_stage,tilapia_ldu_extra_stage.v,func.sdc,1,u_bank3 hit path has 7 of 8)
-	$(call flat_case,skewed,tilapia_ldu_skewed.v,func.sdc,1,port register u_arbiter.req_valid)
+	$(call flat_case,good,tilapia_ldu.v,func.sdc,shift.sdc,0,^FLAT TIMING PASS)
+	$(call flat_case,tight,tilapia_ldu.v,func_tight.sdc,shift.sdc,1,func slow: setup slack -)
+	$(call flat_case,extra_stage,tilapia_ldu_extra_stage.v,func.sdc,shift.sdc,1,u_bank3 hit path has 7 of 8)
+	$(call flat_case,skewed,tilapia_ldu_skewed.v,func.sdc,shift.sdc,1,port register u_arbiter.req_valid)
+	$(call flat_case,scan_en_held,tilapia_ldu.v,func.sdc,shift_held.sdc,1,shift slow: scan_en times 0 of 24 endpoints)
 	@echo "flat timing passed the good case and failed each fault"
 
 # ------------------------------------------------------------------------------
@@ -204,17 +206,77 @@ ir-drop-sum-cases:
 	@echo "the drop sum passed the pair within 3% and failed the one over it and the missing report"
 
 # ------------------------------------------------------------------------------
-# Clock-path slew
+# Clock-network slew
 # ------------------------------------------------------------------------------
-# The constraints set no clock-path slew limit, so nothing is measured. A limit
-# added to them fails here until a measurement is written.
-clock-slew:
-	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_clock_slew.py $(wildcard $(CHECKS_ROOT)/constraints/*.sdc)
+# The sign-off command's electrical check holds clock pins to the design-wide
+# transition limit, not to the constraints' clock-path limit, so each level's
+# clock network is measured here at SS, TT and FF against that corner's limit.
+# The top's banks are their timing views; their own networks are the bank's.
+CHECK_LIBS_typical := $(call check_libs,TT)
+CHECK_SPEF_ldu_bank_typical    ?= $(CHECKS_ROOT)/build/ldu_bank/final/ldu_bank_typical.spef
+CHECK_SPEF_tilapia_ldu_typical ?= $(CHECK_SPEF_tilapia_ldu_slow)
+CHECK_BANK_VIEW = $(CHECKS_ROOT)/build/ldu_bank/views/ldu_bank_$(1).lib
+
+slew_netlists_ldu_bank    = $(CHECK_DIR)/ldu_bank.v
+slew_netlists_tilapia_ldu = $(CHECK_DIR)/tilapia_ldu.v
+slew_views_ldu_bank       =
+slew_views_tilapia_ldu    = $(call CHECK_BANK_VIEW,$(1))
+
+# Arguments: level, corner as sign-off names it, corner of the libraries
+define slew_session
+$(CHECK_DIR)/clock_slew_$(1)_$(2).summary: $(slew_netlists_$(1)) $(call slew_views_$(1),$(3)) \
+                                          $(CHECKS_ROOT)/constraints/$(1).func.sdc \
+                                          $(CHECKS_ROOT)/scripts/clock_slew.tcl $(call check_spef,$(1),$(3))
+	@rm -f $$@
+	@SLEW_LEVEL=$(1) SLEW_CORNER=$(2) SLEW_OUT=$$@ SLEW_SDC=$(CHECKS_ROOT)/constraints/$(1).func.sdc \
+	  SLEW_LIBS="$(CHECK_LIBS_$(3)) $(call slew_views_$(1),$(3))" SLEW_NETLISTS="$(slew_netlists_$(1))" \
+	  SLEW_SPEF=$(call check_spef,$(1),$(3)) \
+	  $(CHECKS_STA) -no_splash -threads 1 -exit $(CHECKS_ROOT)/scripts/clock_slew.tcl > $$@.log 2>&1 \
+	  && test -f $$@ || { grep -v '^Warning' $$@.log | tail -20; rm -f $$@; exit 1; }
+endef
+
+SLEW_CORNERS := SS:slow TT:typical FF:fast
+$(foreach level,ldu_bank tilapia_ldu,$(foreach corner,$(SLEW_CORNERS),\
+  $(eval $(call slew_session,$(level),$(firstword $(subst :, ,$(corner))),$(lastword $(subst :, ,$(corner)))))))
+
+SLEW_SUMMARIES := $(foreach level,ldu_bank tilapia_ldu,$(foreach corner,SS TT FF,$(CHECK_DIR)/clock_slew_$(level)_$(corner).summary))
+
+clock-slew: $(SLEW_SUMMARIES) $(CHECKS_ROOT)/scripts/check_clock_slew.py
+	@$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_clock_slew.py $(SLEW_SUMMARIES) > $(CHECK_DIR)/clock_slew.txt; \
+	  status=$$?; cat $(CHECK_DIR)/clock_slew.txt; exit $$status
+
+# A strong gate with four flops behind it passes at every corner; a weak one
+# with forty leaves its gated clock over the limit and must fail.
+SLEW_CASES    := $(CHECKS_ROOT)/tests/cases/clock_slew
+SLEW_CASE_DIR := $(CHECKS_BUILD)/cases/clock_slew
+
+# Arguments: case, netlist
+define slew_case
+	@mkdir -p $(SLEW_CASE_DIR)
+	@$(CHECKS_PYTHON) $(FLAT_CASES)/write_spef.py --netlist $(SLEW_CASES)/$(2) --module clock_tree \
+	  $(foreach lef,$(CHECK_CELL_LEFS),--lef $(lef)) --out $(SLEW_CASE_DIR)/$(1).spef
+	@for session in SS:slow TT:typical FF:fast; do \
+	  corner=$${session%:*}; libs=$${session#*:}; \
+	  case $$libs in slow) libs="$(CHECK_LIBS_slow)";; fast) libs="$(CHECK_LIBS_fast)";; *) libs="$(CHECK_LIBS_typical)";; esac; \
+	  SLEW_LEVEL=clock_tree SLEW_CORNER=$$corner SLEW_OUT=$(SLEW_CASE_DIR)/$(1)_$$corner.summary \
+	    SLEW_SDC=$(SLEW_CASES)/case.sdc SLEW_LIBS="$$libs" SLEW_NETLISTS=$(SLEW_CASES)/$(2) \
+	    SLEW_SPEF=$(SLEW_CASE_DIR)/$(1).spef \
+	    $(CHECKS_STA) -no_splash -threads 1 -exit $(CHECKS_ROOT)/scripts/clock_slew.tcl \
+	    > $(SLEW_CASE_DIR)/$(1)_$$corner.log 2>&1 & \
+	done; wait
+	@$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_clock_slew.py \
+	  $(foreach corner,SS TT FF,$(SLEW_CASE_DIR)/$(1)_$(corner).summary) > $(SLEW_CASE_DIR)/$(1).txt; \
+	  status=$$?; sed 's/^/$(1): /' $(SLEW_CASE_DIR)/$(1).txt
+endef
 
 clock-slew-cases:
-	$(call expect_failure,$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_clock_slew.py \
-	  $(CHECKS_ROOT)/tests/cases/clock_slew/limited.sdc,no measurement of it)
-	@echo "the clock-slew check failed the constraints with a clock-path limit"
+	$(call slew_case,four,clock_tree.v)
+	@grep -q '^CLOCK SLEW PASS' $(SLEW_CASE_DIR)/four.txt || { echo "the clock-slew check failed the gate with four flops"; exit 1; }
+	$(call slew_case,forty,clock_tree_slow.v)
+	@grep -q '^FAIL   clock_tree SS: [0-9]* clock-network pins over 81.0 ps' $(SLEW_CASE_DIR)/forty.txt \
+	  && grep -q '^CLOCK SLEW FAIL' $(SLEW_CASE_DIR)/forty.txt \
+	  || { echo "the clock-slew check passed the gate with forty flops"; exit 1; }
+	@echo "the clock-slew check passed the gate with four flops and failed the one with forty"
 
 # ------------------------------------------------------------------------------
 # SLVT share of the layout

@@ -122,6 +122,48 @@ report_checks -path_delay min -group_path_count 30 -endpoint_path_count 1 -uniqu
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 >> $out.paths
 report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 1 >> $out.paths
 
+# -----------------------------------------------------------------------------
+# Scan enable
+# -----------------------------------------------------------------------------
+# Every scan flip-flop's SE pin and every clock gate's test enable, which is
+# also named SE, must be reached from scan_en for setup and hold. A pin that a
+# constant holds or that no path reaches counts as untimed.
+if { $mode eq "shift" } {
+  set scan_flops  [get_cells -hierarchical -quiet -filter "ref_name =~ SDFH*"]
+  set clock_gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
+  set enables     [get_pins -quiet -of_objects [concat $scan_flops $clock_gates] -filter "lib_pin_name == SE"]
+  if { [llength $scan_flops] == 0 } {
+    error "no scan flip-flops in the design"
+  }
+  if { [llength $enables] != [llength $scan_flops] + [llength $clock_gates] } {
+    error "[llength $enables] SE pins on [llength $scan_flops] scan flip-flops and [llength $clock_gates] clock gates"
+  }
+  figure scan_en_scan_flops  [llength $scan_flops]
+  figure scan_en_clock_gates [llength $clock_gates]
+
+  set reached {}
+  foreach {kind check} {max setup min hold} {
+    set paths [find_timing_paths -from [get_ports scan_en] -to $enables -path_delay $kind \
+                 -group_path_count [expr { [llength $enables] + 1 }] -endpoint_path_count 1]
+    set least($check) ""
+    foreach path $paths {
+      dict lappend reached [get_full_name [get_property $path endpoint]] $check
+      set slack [get_property $path slack]
+      if { $least($check) eq "" || $slack < $least($check) } {
+        set least($check) $slack
+      }
+    }
+  }
+  set timed [dict size [dict filter $reached script {pin checks} { expr { [llength [lsort -unique $checks]] == 2 } }]]
+  figure scan_en_endpoints_timed $timed
+  foreach check {setup hold} {
+    figure scan_en_${check}_wns_ps [expr { $least($check) eq "" ? "none" : [format "%.1f" $least($check)] }]
+  }
+
+  report_checks -from [get_ports scan_en] -to $enables -path_delay max -fields {fanout cap slew} -digits 1 >> $out.paths
+  report_checks -from [get_ports scan_en] -to $enables -path_delay min -fields {fanout cap slew} -digits 1 >> $out.paths
+}
+
 if { $mode ne "func" } {
   close $summary
   exit 0

@@ -12,6 +12,8 @@ SESSIONS = [("func", "slow"), ("func", "fast"), ("shift", "slow"), ("shift", "fa
 HIT_CYCLES = 8
 COMMON = ["mode", "corner", "parasitics", "clocks", "setup_wns_ps", "setup_tns_ps", "setup_violators",
           "hold_wns_ps", "hold_tns_ps", "hold_violators"]
+SCAN_EN = ["scan_en_scan_flops", "scan_en_clock_gates", "scan_en_endpoints_timed", "scan_en_setup_wns_ps",
+           "scan_en_hold_wns_ps"]
 
 
 def read_summary(path):
@@ -34,6 +36,8 @@ def required(mode):
         for bank in BANKS:
             keys += ["hit_%s_cycle%d" % (bank, c) for c in range(1, HIT_CYCLES + 1)]
             keys += ["hit_%s_cycles" % bank, "hit_%s_broken" % bank, "port_skew_%s" % bank]
+    if mode == "shift":
+        keys += SCAN_EN
     return keys
 
 
@@ -108,6 +112,36 @@ def main():
             elif float(match.group(3)) > limit:
                 failures.append("func %s: %s port register %s is %s ps from the mean" % (
                     corner, bank, match.group(4), match.group(3)))
+
+    # Scan enable paths, shift mode
+    print("\nScan enable to every SE pin in shift (least slack, ps)\n")
+    print("%-6s %-6s %10s %11s %9s %10s %10s" % (
+        "Mode", "Corner", "Scan flops", "Clock gates", "Timed", "Setup WNS", "Hold WNS"))
+    for corner in ("slow", "fast"):
+        figures = sessions.get(("shift", corner))
+        if not figures:
+            continue
+        print("%-6s %-6s %10s %11s %9s %10s %10s" % (
+            "shift", corner, figures["scan_en_scan_flops"], figures["scan_en_clock_gates"],
+            figures["scan_en_endpoints_timed"], figures["scan_en_setup_wns_ps"], figures["scan_en_hold_wns_ps"]))
+        try:
+            flops = int(figures["scan_en_scan_flops"])
+            gates = int(figures["scan_en_clock_gates"])
+            timed = int(figures["scan_en_endpoints_timed"])
+        except ValueError:
+            failures.append("shift %s: scan enable endpoints not counted" % corner)
+            continue
+        if flops == 0 or timed < flops + gates:
+            failures.append("shift %s: scan_en times %d of %d endpoints (scan flip-flops %d, clock gates %d)" % (
+                corner, timed, flops + gates, flops, gates))
+        for check in ("setup", "hold"):
+            try:
+                slack = float(figures["scan_en_%s_wns_ps" % check])
+            except ValueError:
+                failures.append("shift %s: no scan_en %s slack" % (corner, check))
+                continue
+            if slack < 0:
+                failures.append("shift %s: scan_en %s slack %.1f ps" % (corner, check, slack))
 
     print()
     for failure in failures:
