@@ -90,12 +90,12 @@ if {[info exists scan_enable_free]} {
 # ------------------------------------------------------------------------------
 # Tilapia-LDU Specification, section 11.6. Data transitions stay below the
 # delay tables' widest step (160 to 320 ps); clock transitions hold the 60 ps
-# at TT that sign-off holds at the clock pins, carried to SS and FF by the
-# clock buffers' own ratio; a net drives at most the sinks that the port
-# driver takes to the data limit at SS. Each sign-off session names its
+# at TT that sign-off holds at the clock pins, carried to SS and FF as far as
+# a net within it at TT can reach there; a net drives at most the sinks that
+# the port driver takes to the data limit at SS. Each sign-off session names its
 # corner; the layout flow, which loads SS and FF together, holds SS's values.
 set drc_corner [expr { [info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : "SS" }]
-set clock_transition [dict get {SS 81 TT 60 FF 45} $drc_corner]
+set clock_transition [dict get {SS 88 TT 60 FF 60} $drc_corner]
 set_max_transition 160 [current_design]
 set_max_transition -data_path 160 [all_clocks]
 set_max_transition -clock_path $clock_transition [all_clocks]

@@ -266,7 +266,12 @@ output timing            outputs captured within the output delay of section 3, 
                          requirement beyond 0 ps after the mean clock arrival
 reset                    ``rst_n`` low for at least two cycles, with the L2 end of the link
                          reset together
-scan enable              ``scan_en`` at 0 in functional operation and 1 for shift only
+scan enable              ``scan_en`` at 0 in functional operation; in ``shift`` changed 0 to
+                         3 ns after a scan clock edge, between shift and a capture at the scan
+                         clock
+design rules             transitions within 160 ps on data and 88, 60 and 60 ps at SS, TT and
+                         FF on clock paths, fanout within 49, at every boundary net, as the
+                         constraints set them (Tilapia-LDU Specification, section 11.6)
 pins                     the pin places of the Tilapia-LDU Pin Assignment, section 3, west
                          ports on the spine's west edge, ``l2_`` east, ``reg_`` and ``scan_``
                          through the channel between the south banks

@@ -1049,7 +1049,7 @@ Limit                      SS        TT        FF        Constraint
 =========================  ========  ========  ========  ==========================================
 Data-path transition       160 ps    160 ps    160 ps    ``set_max_transition``, design and
                                                          ``-data_path``
-Clock-path transition      81 ps     60 ps     45 ps     ``set_max_transition -clock_path``
+Clock-path transition      88 ps     60 ps     60 ps     ``set_max_transition -clock_path``
 Fanout                     49        49        49        ``set_max_fanout``
 Capacitance                Liberty   Liberty   Liberty   none beyond the cells' ``max_capacitance``
 =========================  ========  ========  ========  ==========================================
@@ -1066,17 +1066,20 @@ more than 2.1 ps, a quarter of the 8 ps hold uncertainty, and a net that the
 flow repairs on estimated wires has twice its limit in hand before the
 tables end.
 
-Sign-off holds the clock pins of registers to 60 ps at TT. The clock tree is
-built of the SLVT buffers BUFx4 to BUFx16f. At the loads at which they give
-30 to 90 ps at TT, their output transition is 1.36 to 1.47 times as long at
-SS and 0.75 to 0.83 times at FF. The least ratio of each carries 60 ps to
-81 ps at SS and 45 ps at FF, so that no corner admits a slower edge than TT
-does. At these limits the largest minimum pulse width of the flip-flops and
-clock gates is 102 ps at SS (DFFHQNx3), 72 ps at TT and 50 ps at FF, against a
-half period of 533 ps, and the SRAMs ask only a 157 ps period, so pulse width
-does not bind the clock limit. The clock-path limit holds at every pin of the
-clock network, the tree's buffers and the gates' outputs included, as well as
-at the sinks.
+Sign-off holds the clock pins of registers to 60 ps at TT, and the
+clock-path limit carries that bar to every pin of the clock network, the
+tree's buffers and the gates' outputs included, and to SS and FF. A clock
+net's transition is its driver's share plus its wire's share. The tree is
+built of the SLVT buffers BUFx4 to BUFx16f, whose output transition, at the
+loads at which they give 30 to 90 ps at TT, is 1.36 to 1.47 times as long at
+SS and 0.75 to 0.83 times at FF. The wire's share is the same at every corner,
+since the kit has one set of extraction rules. A net held to 60 ps at TT can
+therefore reach 60 x 1.47 = 88 ps at SS and 60 ps at FF, and these are the
+limits there; a tighter one would fail nets that meet the bar at TT. At
+these limits the largest minimum pulse width of the flip-flops and clock
+gates is 107 ps at SS (DFFHQNx3), 72 ps at TT and 63 ps at FF, against a half
+period of 533 ps, and the SRAMs ask only a 157 ps period, so pulse width does
+not bind the clock limit.
 
 A net drives at most the sinks that the constraints' port driver (BUFx4 RVT)
 takes to the data limit at SS from an input at half the limit, which is
@@ -1091,8 +1094,11 @@ NAND2x1p5; for every other cell the data limit binds first. No capacitance
 limit is added.
 
 The sign-off runs one timing session a corner and names it, and the
-constraints take that corner's clock-path limit. The layout flow loads SS and
-FF together and holds the SS values. ``scripts/design_rules.py`` prints every
+constraints take that corner's clock-path limit. Its electrical check holds
+the data limit, the fanout and the Liberty's capacitance at every corner, but
+holds clock pins only to the design-wide 160 ps, so the clock-path limit is
+held by the project's clock-slew check (section 14.3). The layout flow loads
+SS and FF together and holds the SS values. ``make design-rules`` prints every
 figure of this section from the kit's Liberty and a routed SPEF.
 
 =================================

@@ -273,7 +273,7 @@ clock-slew-cases:
 	$(call slew_case,four,clock_tree.v)
 	@grep -q '^CLOCK SLEW PASS' $(SLEW_CASE_DIR)/four.txt || { echo "the clock-slew check failed the gate with four flops"; exit 1; }
 	$(call slew_case,forty,clock_tree_slow.v)
-	@grep -q '^FAIL   clock_tree SS: [0-9]* clock-network pins over 81.0 ps' $(SLEW_CASE_DIR)/forty.txt \
+	@grep -q '^FAIL   clock_tree SS: [0-9]* clock-network pins over 88.0 ps' $(SLEW_CASE_DIR)/forty.txt \
 	  && grep -q '^CLOCK SLEW FAIL' $(SLEW_CASE_DIR)/forty.txt \
 	  || { echo "the clock-slew check passed the gate with forty flops"; exit 1; }
 	@echo "the clock-slew check passed the gate with four flops and failed the one with forty"

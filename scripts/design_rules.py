@@ -11,7 +11,8 @@
 #      delay and transition tables, at the step's middle, against the
 #      quadratic through that step's ends and the point before it;
 #   2. the ratio of the clock buffers' output transition at SS and FF to that
-#      at TT, over the loads at which they give 30 to 90 ps at TT;
+#      at TT, over the loads at which they give 30 to 90 ps at TT, against the
+#      wire's share, which is the same at every corner;
 #   3. the minimum pulse widths of the flip-flops, clock gates and SRAMs at
 #      the clock-path limits;
 #   4. the load at which the port driver reaches the data limit at SS, and
@@ -243,9 +244,14 @@ def main():
         ss_all += ss_ratios
         ff_all += ff_ratios
         print("   %-22s %8.3f %8.3f %8.3f %8.3f" % (name, min(ss_ratios), max(ss_ratios), min(ff_ratios), max(ff_ratios)))
-    ss_clock = TT_CLOCK_SLEW * min(ss_all)
-    ff_clock = TT_CLOCK_SLEW * min(ff_all)
-    print("   clock-path limits from %.0f ps at TT and the least ratios: SS %.1f ps, FF %.1f ps" % (
+    # A clock net's transition is its driver's share, which scales as above,
+    # plus its wire's share, which is the same at every corner. The largest
+    # that a net held to the TT bar can show at another corner is the bar
+    # times the larger of the two factors.
+    ss_clock = TT_CLOCK_SLEW * max(max(ss_all), 1.0)
+    ff_clock = TT_CLOCK_SLEW * max(max(ff_all), 1.0)
+    print("   wire share: 1.000 at every corner")
+    print("   clock-path limits, %.0f ps at TT times the largest factor: SS %.1f ps, FF %.1f ps" % (
         TT_CLOCK_SLEW, ss_clock, ff_clock))
 
     # 3. Minimum pulse widths at the clock-path limits
