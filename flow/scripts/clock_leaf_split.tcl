@@ -6,8 +6,11 @@
 # half of its registers, whose clock pins then come out near the 60 ps slew
 # limit at TT. Each leaf that drives 16 registers or more, the farthest of
 # them over 20 um away, gets a copy of its buffer, on the same input, which
-# takes the half of the registers farther from it. The new buffer is
-# legalized alone and the touched nets are routed again.
+# takes the half of the registers farther from it. The copy stands halfway
+# from the buffer to those registers: at their centre, the input wire that it
+# added to the branch above took that net's transition to 79 ps at TT, over
+# the 60 ps clock-path limit. The new buffer is legalized alone and the
+# touched nets are routed again.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -62,7 +65,7 @@ foreach name [dict keys $leaves] {
     incr sum_y $y
   }
   set copy [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_split"]
-  $copy setLocation [expr { $sum_x / [llength $far] }] [expr { $sum_y / [llength $far] }]
+  $copy setLocation [expr { ($bx + $sum_x / [llength $far]) / 2 }] [expr { ($by + $sum_y / [llength $far]) / 2 }]
   $copy setPlacementStatus PLACED
   set input_net [[$buffer findITerm A] getNet]
   [$copy findITerm A] connect $input_net

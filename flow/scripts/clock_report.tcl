@@ -206,7 +206,7 @@ proc launch_arrival { start scene } {
 }
 
 # The chain's class, from the worst hold path through its last buffer
-set classes {sram_read_data macro_outputs port_inputs scan_shift scan_enable_untimed
+set classes {sram_read_data macro_outputs port_inputs scan_shift scan_enable
              macro_inputs output_ports clock_gate_enables register_to_register untimed_in_func}
 set count    [dict create]
 set ends     [dict create]
@@ -254,7 +254,7 @@ dict for {head names} $chains {
 
   if { $worst == "" } {
     set class untimed_in_func
-    if { [lsearch -exact $kinds scan_enable] >= 0 } { set class scan_enable_untimed }
+    if { [lsearch -exact $kinds scan_enable] >= 0 } { set class scan_enable }
     set skew ""
   } else {
     set end   [get_property $worst endpoint]
@@ -277,7 +277,7 @@ dict for {head names} $chains {
     } elseif { [regexp {/SI$} $ename] } {
       set class scan_shift
     } elseif { [regexp {/SE$} $ename] } {
-      set class scan_enable_untimed
+      set class scan_enable
     } elseif { [string match ICG* [get_property [get_lib_cells -of_objects [get_cells -of_objects $end]] name]] } {
       set class clock_gate_enables
     } elseif { $skind == "port" } {

@@ -47,10 +47,9 @@ if { [info exists ::env(ECO_INPUT_HOLD_EXTRA)] && $::env(ECO_INPUT_HOLD_EXTRA) >
   puts "Input ports: minimum delay -$::env(ECO_INPUT_HOLD_EXTRA) ps on [llength $inputs] ports for the hold repair"
 }
 
-# Functional paths only
-# The flow's constraints leave scan_en free; sign-off holds it at 0 in the
-# functional mode and at 1 in shift, so its own paths are left out here.
-set_case_analysis 0 [get_ports scan_en]
+# Every path, scan_en's own included
+# The flow's constraints leave scan_en free, as the shift mode does, so its
+# paths to the scan flip-flops and clock gates are repaired with the rest.
 
 # Repair on extracted parasitics
 # Sign-off's own extraction read hold up to 5 ps worse than this session at
@@ -71,6 +70,5 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-unset_case_analysis [get_ports scan_en]
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -4,6 +4,11 @@
 
 source $::env(FLOW_SCRIPTS)/scan_cells.tcl
 
+# Repeaters followed between two flops of a chain. Under the 160 ps
+# transition limit a flop whose output also fans out to a wide functional net
+# reached the next scan input eleven buffers deep at the top.
+set ::scan_trace_depth 30
+
 proc driver_of { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } { return $iterm }
@@ -24,7 +29,7 @@ proc next_scan_input { net depth } {
       return $iterm
     }
   }
-  if { $depth >= 10 } { return "NULL" }
+  if { $depth >= $::scan_trace_depth } { return "NULL" }
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } { continue }
     set inst [$iterm getInst]
@@ -41,7 +46,7 @@ proc next_scan_input { net depth } {
 # A net that reaches the scan-out port alone, through repeaters that drive
 # nothing else
 proc scan_only { net port depth } {
-  if { $depth >= 10 } { return 0 }
+  if { $depth >= $::scan_trace_depth } { return 0 }
   set found 0
   foreach bterm [$net getBTerms] {
     if { [$bterm getName] != $port } { return 0 }
@@ -67,7 +72,7 @@ proc scan_out_pin { net port depth } {
   foreach bterm [$net getBTerms] {
     if { [$bterm getName] == $port } { return [list bterm $bterm] }
   }
-  if { $depth >= 10 } { return {} }
+  if { $depth >= $::scan_trace_depth } { return {} }
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } { continue }
     set inst [$iterm getInst]

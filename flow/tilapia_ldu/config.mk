@@ -63,6 +63,11 @@ export POST_PDN_TCL        = $(FLOW_SCRIPTS)/top_bumps.tcl
 export SCAN_CHAIN_BITS                   = 16 17 18 19
 export SCAN_BAND                         = 5.4
 export PLACE_DENSITY                     = 0.60
+# The timing-driven placer repairs at overflows of 0.3 and 0.18. Under the
+# constraints' 160 ps transition limit the first pass buffered against wires
+# that the spread cells still stretched, which left 4,700 more cells ahead of
+# the repair after placement, so only the second is kept.
+export GPL_KEEP_OVERFLOW                 = 0.18
 export IO_PLACER_H                       = M4 M6
 export IO_PLACER_V                       = M5 M7
 export PLACE_PINS_ARGS                   = -min_distance 1 -min_distance_in_tracks
@@ -82,7 +87,12 @@ export LAYER_PARASITICS_FILE  = $(FLOW_SCRIPTS)/layer_rc.tcl
 # the lead grew from 85 ps at FF to 235 ps at SS, and the SRAM read data
 # missed hold at SS.
 CLOCK_BUFFERS                 = $(foreach size,4 6f 8 12f 16f,BUFx$(size)_ASAP7_75t_SL)
-export CTS_ARGS               = -max_skew 25 -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_SL
+# No wire of either tree runs over 50 um between two of its cells. The store
+# slots' gated branches spread over 100 to 125 um from one buffer, whose
+# wire alone took their leaf buffers' inputs to 100 to 133 ps at TT, over the
+# 60 ps clock-path limit (specification, section 11.6); the fill macros'
+# branch then kept 71 ps on its trunk to the east end.
+export CTS_ARGS               = -max_skew 25 -distance_between_buffers 50 -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_SL
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/sram_clock_pre.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/sram_clock_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -92,7 +102,7 @@ export LEVEL_SDC             := $(SDC_FILE)
 # SS.
 SRAM_BUFFERS                  = $(foreach size,4 6f 8 12f 16f,BUFx$(size)_ASAP7_75t_R)
 export SRAM_CLOCK_ROOT_CELL   = BUFx12f_ASAP7_75t_R
-export SRAM_CTS_ARGS          = -max_skew 10 -max_slew 40 -buf_list {$(SRAM_BUFFERS)}
+export SRAM_CTS_ARGS          = -max_skew 10 -max_slew 40 -distance_between_buffers 50 -buf_list {$(SRAM_BUFFERS)}
 export SRAM_CLOCK_LEAD        = 60
 export SRAM_CLOCK_LEAD_MARGIN = 5
 export SRAM_CLOCK_LEAD_SPAN   = 40
@@ -110,9 +120,13 @@ export HOLD_SLACK_MARGIN      = -10
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
-# Extracted slews came out up to 80% over the estimates on long nets, past
-# the libraries' 320 ps limit, so repair keeps 20% in hand.
-export SLEW_MARGIN           = 20
+# The constraints' transition and fanout limits (specification, section 11.6)
+# bind the repair after placement, the clock tree and the routed repair.
+# Repair on estimated wires takes them as they stand. The 20% kept in hand
+# before held extracted slews, up to 80% over their estimates on long nets,
+# under the tables' 320 ps end, which the 160 ps limit now does by itself; the
+# routed repair holds the limit on the extracted layout.
+export SLEW_MARGIN           = 0
 export CAP_MARGIN            = 20
 # Signals start on M2: the router's M1 jumpers across input pins crossed the
 # cells' V0 and broke V0.M1.AUX.3 twice.
