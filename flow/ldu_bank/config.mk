@@ -57,6 +57,11 @@ export PDN_TCL             = $(FLOW_SCRIPTS)/bank_pdn.tcl
 export SCAN_CHAIN_BITS               = 0 1 2 3
 export SCAN_BAND                     = 5.4
 export PLACE_DENSITY                 = 0.45
+# The timing-driven placer repairs at overflows of 0.3 and 0.18. Under the
+# constraints' 160 ps transition limit the first pass buffered against wires
+# that the spread cells still stretched (placed wire up by 22%), so only the
+# second is kept.
+export GPL_KEEP_OVERFLOW             = 0.18
 export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M5
 export PLACE_PINS_ARGS               = -min_distance 1 -min_distance_in_tracks
@@ -97,11 +102,11 @@ export SRAM_CLOCK_DELAY_MAX   = 16
 # Trims from a list of RVT buffers, the ones whose delay grows most towards
 # the slow corner first, take each macro's lead at the fast corner down to
 # the aim from SRAM_CLOCK_TRIM_RESERVE ps above it (section 8.3 of the
-# specification). The slew limit at the slow corner is the worst that the
-# branch itself gives a macro clock pin.
+# specification). A trim may leave the macro's clock pin at the constraints'
+# clock-path transition limit at the slow corner (section 11.6), no more.
 export SRAM_CLOCK_TRIM_CELLS   = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 export SRAM_CLOCK_TRIM_RESERVE = 40
-export SRAM_CLOCK_TRIM_SLEW    = 90
+export SRAM_CLOCK_TRIM_SLEW    = 88
 export SRAM_CLOCK_TRIM_MAX     = 4
 # The B4 clock gate takes its clock two stages short of the register tree's
 # root. Three stages take about 22 ps more off the skew of the SRAM read data
@@ -119,9 +124,21 @@ export HOLD_SLACK_MARGIN      = -10
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
-# Extracted slews came out up to 80% over the estimates on long nets, past
-# the libraries' 320 ps limit, so repair keeps 20% in hand.
-export SLEW_MARGIN           = 20
+# Chain ends and long clock leaves are edited ahead of detailed routing.
+export PRE_DETAIL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route_edits.tcl
+
+# Detailed routing starts anew while that gains, for up to 40 minutes. Left
+# to itself it stopped after six iterations with 901 violations at the
+# crowded spine edge, where the count fell slowly.
+export DETAILED_ROUTE_ARGS   = -droute_time_limit 2400 -drc_report_iter_step 5
+
+# The constraints' transition and fanout limits (specification, section 11.6)
+# bind the repair after placement, the clock tree and the routed repair.
+# Repair on estimated wires takes them as they stand. The 20% kept in hand
+# before held extracted slews, up to 80% over their estimates on long nets,
+# under the tables' 320 ps end, which the 160 ps limit now does by itself; the
+# routed repair holds the limit on the extracted layout.
+export SLEW_MARGIN           = 0
 export CAP_MARGIN            = 20
 export MIN_ROUTING_LAYER     = M1
 export MIN_CLK_ROUTING_LAYER = M4
@@ -130,5 +147,6 @@ export MAX_ROUTING_LAYER     = M6
 # -----------------------------------------------------------------------------
 # Routed repair
 # -----------------------------------------------------------------------------
-export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN  = 5
+export ECO_SETUP_MARGIN     = 5
+export ECO_HOLD_MARGIN      = 5
+export ECO_ROUTE_TIME_LIMIT = 1200
