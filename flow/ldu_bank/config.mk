@@ -124,13 +124,6 @@ export HOLD_SLACK_MARGIN      = -10
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
-# Chain ends and long clock leaves are edited ahead of detailed routing.
-export PRE_DETAIL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route_edits.tcl
-
-# Detailed routing starts anew while that gains, for up to 40 minutes. Left
-# to itself it stopped after six iterations with 901 violations at the
-# crowded spine edge, where the count fell slowly.
-export DETAILED_ROUTE_ARGS   = -droute_time_limit 2400 -drc_report_iter_step 5
 
 # The constraints' transition and fanout limits (specification, section 11.6)
 # bind the repair after placement, the clock tree and the routed repair.
@@ -147,6 +140,5 @@ export MAX_ROUTING_LAYER     = M6
 # -----------------------------------------------------------------------------
 # Routed repair
 # -----------------------------------------------------------------------------
-export ECO_SETUP_MARGIN     = 5
-export ECO_HOLD_MARGIN      = 5
-export ECO_ROUTE_TIME_LIMIT = 1200
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN  = 5

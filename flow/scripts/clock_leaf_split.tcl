@@ -1,5 +1,5 @@
 # =============================================================================
-# clock_leaf_split.tcl : long clock leaves split in two before routing
+# clock_leaf_split.tcl : long clock leaves split in two on the routed level
 # =============================================================================
 
 # A leaf of the B4 registers in a crowded way channel can stand far from
@@ -10,7 +10,7 @@
 # from the buffer to those registers: at their centre, the input wire that it
 # added to the branch above took that net's transition to 79 ps at TT, over
 # the 60 ps clock-path limit. The new buffer is legalized alone and the
-# touched nets are routed globally again.
+# touched nets are routed again.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -100,4 +100,5 @@ if { $added != {} } {
   }
 }
 global_route -end_incremental
+if { $added != {} } { detailed_route }
 puts "Clock leaves split: [llength $added]"

@@ -6,8 +6,15 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set_propagated_clock [all_clocks]
 
-# Fillers leave room for the repair
+# Scan chain ends
+source $::env(FLOW_SCRIPTS)/scan_end.tcl
+
+# Clock leaves
 remove_fillers
+source $::env(FLOW_SCRIPTS)/clock_leaf_split.tcl
+
+# Far scan-chain ends
+source $::env(FLOW_SCRIPTS)/scan_end_buffer.tcl
 
 # Port budgets on the routed layout
 # The budgets count from the mean clock arrival, which routing moves. They
@@ -47,17 +54,10 @@ if { [info exists ::env(ECO_INPUT_HOLD_EXTRA)] && $::env(ECO_INPUT_HOLD_EXTRA) >
 # Repair on extracted parasitics
 # Sign-off's own extraction read hold up to 5 ps worse than this session at
 # the bank's inputs, so hold keeps that much more in hand here.
-# The rounds' detailed routes share ECO_ROUTE_TIME_LIMIT seconds where it is
-# set, and start anew within it while that gains.
-set route_args {}
-if { [info exists ::env(ECO_ROUTE_TIME_LIMIT)] } {
-  set route_args [list -droute_time_limit $::env(ECO_ROUTE_TIME_LIMIT)]
-}
 repair_routed_timing \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -setup_margin $::env(ECO_SETUP_MARGIN) \
-  -hold_margin  [expr { $::env(ECO_HOLD_MARGIN) + 5 }] \
-  -route_args   $route_args
+  -hold_margin  [expr { $::env(ECO_HOLD_MARGIN) + 5 }]
 
 # The inputs' budgets as the constraints give them, for the written SDC
 if { [info exists ::env(ECO_INPUT_HOLD_EXTRA)] && $::env(ECO_INPUT_HOLD_EXTRA) > 0 } {

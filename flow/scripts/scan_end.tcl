@@ -4,10 +4,10 @@
 
 # Ordered by clock leaf, a chain can end far from its scan output, which at
 # the top then cannot reach its port within the cycle in the functional
-# mode. Before detailed routing each chain's flop nearest the port's pin is
+# mode. On the routed level each chain's flop nearest the port's pin is
 # moved to the chain's end, by handing three nets round: the nets at its own
 # scan input, at its successor's and at the port's pin. The nets are then
-# routed globally again.
+# routed again.
 
 source $::env(FLOW_SCRIPTS)/scan_chains.tcl
 
@@ -60,3 +60,4 @@ foreach net [lsort -unique $changed] {
   if { [$net getWire] != "NULL" } { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental
+detailed_route

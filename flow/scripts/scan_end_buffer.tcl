@@ -9,7 +9,7 @@
 # setup. Each scan-out port fed straight from a flop's net that is over
 # SCAN_END_REACH um (50) away gets a buffer (SCAN_END_BUFFER, BUFx4 RVT) beside the flop, which alone drives
 # the wire to the port. The new buffers are legalized alone and the touched
-# nets are routed globally again.
+# nets are routed again.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -79,5 +79,6 @@ if { $added != {} } {
     if { [$net getWire] != "NULL" } { odb::dbWire_destroy [$net getWire] }
   }
   global_route -end_incremental
+  detailed_route
 }
 puts "Scan ends given a buffer of their own: [llength $added]"

@@ -120,9 +120,6 @@ export HOLD_SLACK_MARGIN      = -10
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
-# Chain ends and long clock leaves are edited ahead of detailed routing.
-export PRE_DETAIL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route_edits.tcl
-
 # The constraints' transition and fanout limits (specification, section 11.6)
 # bind the repair after placement, the clock tree and the routed repair.
 # Repair on estimated wires takes them as they stand. The 20% kept in hand
