@@ -74,8 +74,8 @@ GDS_ldu_bank          =
 GDS_tilapia_ldu       = $(PNR_BUILD)/ldu_bank/final/6_final.gds
 CTS_ldu_bank          = $(addprefix $(SCRIPTS_PNR)/,layer_rc.tcl sram_clock_pre.tcl sram_clock_post.tcl scan_order.tcl scan_chains.tcl)
 CTS_tilapia_ldu       = $(addprefix $(SCRIPTS_PNR)/,layer_rc.tcl sram_clock_pre.tcl sram_clock_post.tcl scan_order.tcl scan_chains.tcl)
-ROUTE_ldu_bank        = $(addprefix $(SCRIPTS_PNR)/,route_edits.tcl scan_end.tcl scan_chains.tcl clock_leaf_split.tcl scan_end_buffer.tcl)
-ROUTE_tilapia_ldu     = $(addprefix $(SCRIPTS_PNR)/,route_edits.tcl scan_end.tcl scan_chains.tcl clock_leaf_split.tcl scan_end_buffer.tcl)
+ROUTE_ldu_bank        =
+ROUTE_tilapia_ldu     =
 
 # -----------------------------------------------------------------------------
 # Stages of one level
@@ -130,7 +130,9 @@ $(call pnr_results,$(1))/5_route.odb: $(call pnr_results,$(1))/5_1_grt.odb
 	$(call pnr_flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database: the ECO on the routed level, reports and the merged GDS
-$(call pnr_results,$(1))/6_final.odb: $(call pnr_results,$(1))/5_route.odb $(SCRIPTS_PNR)/eco_routed.tcl
+$(call pnr_results,$(1))/6_final.odb: $(call pnr_results,$(1))/5_route.odb $(SCRIPTS_PNR)/eco_routed.tcl \
+                                      $(SCRIPTS_PNR)/scan_end.tcl $(SCRIPTS_PNR)/scan_chains.tcl \
+                                      $(SCRIPTS_PNR)/clock_leaf_split.tcl $(SCRIPTS_PNR)/scan_end_buffer.tcl
 	$(call pnr_flow,$(1)) do-6_1_fill do-6_1_fill.sdc
 	$(call pnr_flow,$(1)) run RUN_SCRIPT=$(SCRIPTS_PNR)/eco_routed.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(call pnr_flow,$(1)) do-6_final.sdc do-6_report elapsed
