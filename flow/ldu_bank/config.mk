@@ -124,7 +124,6 @@ export HOLD_SLACK_MARGIN      = -10
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
-
 # The constraints' transition and fanout limits (specification, section 11.6)
 # bind the repair after placement, the clock tree and the routed repair.
 # Repair on estimated wires takes them as they stand. The 20% kept in hand
