@@ -6,8 +6,8 @@ The plan of Tilapia-LDU was reviewed against the Tilapia-LDU requirements
 before any design work, by working concrete cases through it. Findings R1 to
 R12 come from that review and R13 to R17 from the review of the changes that
 followed. R18 to R22 were found while the specification was written, R23 to R25 in
-the hold repair of the routed levels, and R26 to R28 in the preparation of
-the release. Every fix
+the hold repair of the routed levels, R26 to R28 in the preparation of
+the release, and R31 and R32 when release 1.1's constraints were read for the hand-off. Every fix
 below is part of the Tilapia-LDU Specification and the Tilapia-LDU Interface.
 Bench runs are named by their plusargs. The protocol models are run by
 ``make model`` outside CI. The floorplan check is the project's own script
@@ -306,3 +306,39 @@ The findings are given in the following table.
        in hand (``ECO_INPUT_HOLD_EXTRA``); the written constraints keep the
        budgets.
      - flat timing of the final layouts at FF in both modes
+   * - R31
+     - No constraint file sets a transition, fanout or capacitance limit.
+       Data slew is held only to the Liberty's 320 ps default, the last
+       index of the delay tables, and clock slew only at the registers'
+       clock pins at TT. On the layouts of release 1.1 the bank's SRAM
+       write-data pins reached 548 ps at SS with no check failing, and the
+       top's worst slew at SS, 268 ps, stood on a gated clock branch.
+     - medium
+     - Every constraint file sets the limits derived in section 11.6 of the
+       Tilapia-LDU Specification (160 ps on data, 88, 60 and 60 ps on clock
+       paths at SS, TT and FF, fanout 49), and the repair after placement,
+       the clock tree and the routed repair build to them. The sign-off's
+       electrical check does not hold the clock-path limit, so the
+       project's clock-slew check measures every pin of both levels' clock
+       networks at each corner against it.
+     - sign-off's electrical check at SS, TT and FF and ``make clock-slew``
+       on the top rebuilt to the limits (run t7, limits run 01), ``make
+       clock-slew-cases``; the bank's layout under the limits is open, so
+       no clean run shows the item closed
+   * - R32
+     - ``scan_en`` is a constant in both modes, 0 in ``func`` and 1 in
+       ``shift``, so neither level nor flat timing times its tree to the
+       scan flip-flops' SE pins and the clock gates' test enables, nor the
+       change between shift and capture.
+     - medium
+     - The shift mode takes ``scan_en`` as an input 0 to 3 ns after the mean
+       clock arrival, so shift, capture at the scan clock and ``scan_en``'s
+       own paths are timed at SS and FF; the layout flow repairs those paths,
+       the bank's timing views carry ``scan_en``'s arcs, and flat timing
+       counts its endpoints in the shift mode.
+     - sign-off's slack check in ``shift`` on the top rebuilt to the limits
+       (run t7, limits run 01), flat timing's ``scan_en`` table on the
+       layouts of release run 03 (every one of 20,825 endpoints timed at SS
+       and FF) and ``make flat-timing-cases`` (case ``scan_en_held``); the
+       bank's layout under the limits is open, so no clean run shows the
+       item closed

@@ -7,12 +7,13 @@ L1 data cache of one VLIW DSP core, in ASAP7 at 937.5 MHz, as one hard block
 ``tilapia_ldu`` that holds four placements of the bank partition ``ldu_bank``.
 Release 1.1 is signed off (tag ``v1.1``, commit ``cee9e94``): its clean run at commit
 ``d0afae1`` gave SIGNOFF PASS at both levels, and the project's own checks
-passed on its layouts (section 2.2). Release 1.0 (tag ``v1.0``, commit
+passed on its layouts (section 3.2). Release 1.0 (tag ``v1.0``, commit
 ``ee92eb6``) was the release before it. Release 1.1 keeps the RTL, the
 outline, the locked limits and the constraints of release 1.0 and
 rebuilds both levels with a new clock tree in the bank. These notes give what
 the release holds, what changed, the run that its figures come from, what is
-signed off, and what stays open. Section 3 keeps the notes of release 1.0.
+signed off, and what stays open. Section 2 gives the state of release 1.2,
+which is not made, and section 4 keeps the notes of release 1.0.
 
 ==========
 1 Contents
@@ -38,11 +39,94 @@ The block's ports and registers are specified in the Tilapia-LDU Interface,
 its design in the Tilapia-LDU Specification, and its budgets and boundary in
 the Tilapia-LDU Integration Notes.
 
-=============
-2 Release 1.1
-=============
+=============================
+2 Release 1.2, not made
+=============================
+
+Release 1.2 is to close two gaps of release 1.1's constraints: no
+constraint file set a transition, fanout or capacitance limit, and
+``scan_en`` was a constant in both modes (design review R31 and R32). The
+changes below are in, and the top builds to them, but the bank's layout
+under the limits did not close, so no clean run was made and release 1.1
+stays the signed-off release.
 
 2.1 What changed
+----------------
+
+* Every constraint file of both levels and both modes sets the design-rule
+  limits derived in section 11.6 of the Tilapia-LDU Specification: 160 ps of
+  transition on data paths, 88, 60 and 60 ps on clock paths at SS, TT and FF,
+  and a fanout of 49. The capacitance stays at the Liberty's own limit, the
+  last load index of every table.
+* The shift mode of both levels takes ``scan_en`` as an input, 0 to 3 ns
+  after the mean clock arrival, instead of holding it at 1. Shift paths,
+  capture at the scan clock and ``scan_en``'s own paths to every scan
+  flip-flop and clock gate are timed at SS and FF, at both levels and in
+  flat timing, which now counts ``scan_en``'s endpoints.
+* The layout builds to the limits. The placer keeps only its second repair
+  pass, since the first, on cells still spread, buffered against wires that
+  legal placement shortens (placed wire up by 22% in the bank); the repair
+  after placement keeps no slew margin; every wire of the top's trees is
+  held to 50 um; a split clock leaf's copy stands halfway to its far
+  registers; the SRAM clock trims stop at the clock-path limit at SS.
+* The bank's timing views carry ``scan_en``'s setup and hold arcs, which the
+  views check compares with the routed bank's own; they did in release 1.1
+  too (714 setup and hold arcs compared at each corner), since the bank's
+  flow already timed ``scan_en``. The top's flow now times it as well,
+  instead of leaving its paths false, so the top's views carry its arcs.
+* The sign-off's electrical check does not hold the constraints' clock-path
+  limit (a ``tool:`` row in ``signoff/pending``), so the project's clock-slew
+  check, which only skipped before, measures every pin of both levels' clock
+  networks at SS, TT and FF against it.
+
+2.2 State of the layouts
+------------------------
+
+The figures of this section come from the scratch runs of limits run 01,
+not from a clean run. On release 1.1's layouts the new constraints found the
+bank's SRAM write data at 548 ps of transition at SS, 2,463 pins over 160 ps
+at SS in the bank and 27 at the top, the worst of them a gated clock branch
+at 268 ps. The top, rebuilt to the limits on release 1.1's bank views, passes
+the sign-off's slack and electrical checks at every corner in both modes and
+the clock-slew check (worst 70.6 ps at SS, 46.8 ps at TT, 44.7 ps at FF), with
+4,543 hold buffers (7.6%). The bank's global route reads 139 to 143% at its
+tightest area (136% in release 1.1), and in no run did detailed routing and
+the routed repair both close.
+
+2.3 Open items
+--------------
+
+The open items of release 1.2 are given in the following table; those of
+release 1.1 stand as section 3.4 gives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Figure and reason
+   * - The bank's layout under the limits
+     - The repair of the limits adds slew buffers and timing repeaters, most
+       of them at x = 110 to 120 um of the spine edge, where the ECC logic's
+       full adders meet a row of port pins one track apart and an M5 strap's
+       via stacks: 648 cells in a 20 x 10 um corner against 406 in release
+       1.1. Detailed routing either closed and left a short to the routed
+       repair there, or stopped with 66 to 901 violations. Padding, a lower
+       density, shorter clock wires and moving the scan and clock edits
+       ahead of routing did not close it.
+   * - Clock-path limit
+     - Held by the project's clock-slew check at every pin of both levels'
+       clock networks at SS, TT and FF, since the sign-off's electrical check
+       does not hold ``set_max_transition -clock_path`` (``tool:`` row).
+   * - Release run 04 and hand-off
+     - Not made; the hand-off views, the layout pictures and the figures of
+       release 1.2 wait for the bank's layout.
+
+=============
+3 Release 1.1
+=============
+
+3.1 What changed
 ----------------
 
 * The bank's SRAM clock lead is built to a window that holds at both corners,
@@ -71,11 +155,11 @@ the Tilapia-LDU Integration Notes.
   section 11.1; design review R30).
 * A proof harness states that no write of a store slot is sent between the
   slot's take and its release (``formal/store_flits/``, ``make
-  proof-store-flits``); it is not decided (section 2.4).
+  proof-store-flits``); it is not decided (section 3.4).
 * Three floorplans were tried for the bank's routing margin (bank runs 12 to
   14); none met the target and none was adopted.
 
-2.2 Source of the figures
+3.2 Source of the figures
 -------------------------
 
 Every figure of this section comes from release run 03: ``make signoff``
@@ -92,7 +176,7 @@ Both runs are recorded in ``release_03``; release runs 01 and 02 and bank
 runs 11 to 14 in their own records. The bank's layout equals release run
 02's byte for byte.
 
-2.3 Release 1.0 and 1.1
+3.3 Release 1.0 and 1.1
 -----------------------
 
 The figures of both releases are given in the following table. Those of
@@ -134,11 +218,11 @@ DRC and LVS                                clean                   clean
 Views check                                passes                  passes
 =========================================  ======================  ======================
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The open items of release 1.1 are given in the following table; those of
-release 1.0 that are not named here stand as section 3.3 gives them.
+release 1.0 that are not named here stand as section 4.3 gives them.
 
 .. list-table::
    :header-rows: 1
@@ -201,13 +285,13 @@ release 1.0 that are not named here stand as section 3.3 gives them.
        holds the 60 ps limit at TT (48.0 and 45.0 ps).
 
 =============
-3 Release 1.0
+4 Release 1.0
 =============
 
 The rest of these notes are those of release 1.0, whose figures come from
 release run 01 at commit ``b208776``.
 
-3.1 Source of the figures
+4.1 Source of the figures
 -------------------------
 
 Every figure below comes from release run 01, which rebuilt both levels from
@@ -230,7 +314,7 @@ the layout flow, so the layouts of the clean run are those of the release.
 The runs and their report lines are recorded in the run record
 ``release_01``.
 
-3.2 Signed-off results
+4.2 Signed-off results
 ----------------------
 
 Both levels give SIGNOFF PASS from the installed sign-off command, with 28
@@ -266,7 +350,7 @@ The views check of ``make handoff`` passes at both levels. The bank's Liberty
 arcs agree with its routed timing within 1.1 ps and the top's within 1.6 ps,
 with no arc optimistic by more than the Liberty's rounding of 0.01 ps.
 
-3.3 Open items
+4.3 Open items
 --------------
 
 The open items and limitations of release 1.0 are given in the following

@@ -32,3 +32,8 @@ release_02_clean,eab2240,both,sign-off (clean checkout),23.0,0.0,6.0,136% tighte
 top_08_scan_end_buffer,2b25c26,tilapia_ldu,routed repair (scratch on release run 02),21.9,0.0,5.3,n/r,n/r,n/r,4 scan-out ports given a buffer beside their far end flop; sign-off --only electrical slack equiv passes (was 15 slew pins over at SS); whole sign-off and own checks not run; no clean run with the change
 release_03_first_fc1dc37,fc1dc37,both,sign-off (clean checkout),35.3 flat,0.0,-7.7 flat at FF,136% tightest and 6.3% above 100% in the bank,0 router markers; deck clean,n/r,SIGNOFF PASS at both levels (top slew mended by the far scan-end buffers); flat timing failed: hold -7.7 ps on 161 top input paths at FF (-3.6 ps on 18 in shift) against the unit's mean clock arrival 27 ps ahead of the top's own; outline drop-sum clock-slew and SLVT checks not run; mended at d0afae1
 release_03_clean,d0afae1,both,sign-off (clean checkout),20.5,0.0,8.0,136% tightest and 6.3% above 100% in the bank; 112% and 1.3% at the top,0 router markers; deck clean,2029 and 8123,SIGNOFF PASS ldu_bank and tilapia_ldu; flat timing setup +19.1 ps at SS and hold +10.2 ps at FF; scan flush outline channels drop sum and SLVT pass and clock slew skips; views check passes; hold buffers 1016 (7.7%) a bank and 4026 (7.2%) at the top; mutants 30/30 20/20 and 29/30 19/20 (survivors 20 and 98)
+limits_01_release_03_layouts,c546632,both,sign-off of release run 03's layouts with trial limits (scratch),20.5 top,0.0,-9.7 bank shift at FF,n/r,n/r,n/r,160 ps data and 84/60/48 ps clock limits and fanout 32: bank 2463/824/566 pins over at SS/TT/FF (SRAM wd_in 548 ps) and 73 over fanout; top 27 pins over (gated clock branch 268 ps); bank scan_en hold -9.7 ps at FF with scan_en free in shift; a 10 ps clock-path limit changed no count (tool row)
+limits_01_top_t7,b565249,tilapia_ldu,routed on release 1.1 bank views (scratch; edits after the tree),n/r,0.0,n/r,111% tightest and 0.9% above 100%,0 router markers,n/r,limits 160/88-60-60/49 and scan_en timed in shift: sign-off slack and electrical pass at every corner in both modes; clock slew 70.6/46.8/44.7 ps at SS/TT/FF within 88/60/60; 4543 hold buffers (7.6%)
+limits_01_bank_x7,95cc372,ldu_bank,routed repair (scratch; stopped),n/r,n/r,n/r,139% tightest and 7.4% above 100%,1 short left by the routed repair's reroute,n/r,detailed route closed in 12.5 min; the scan-end reroute in the routed repair left one M4 short at (119.15 2.30) against a via stack after 13 rounds; 401 pins at or over limits after 11 repair rounds
+limits_01_bank_x12,b565249,ldu_bank,detailed route (scratch; edits after the tree),n/r,n/r,n/r,142% tightest and 7.3% above 100%,66 violations after 28 min,n/r,scan ends and clock leaves edited after the tree; the corner at x 110 to 120 um of the spine edge held 648 cells (406 in release 1.1) with 219 slew buffers and 60 repeaters from the repair at global routing; final report stopped on shorts
+limits_01_bank_s1,95cc372,ldu_bank,detailed route (scratch; no repair at global routing),n/r,n/r,n/r,139% tightest and 7.4% above 100%,57 violations after 19 min,n/r,x7's flow without the repair at global routing; detailed routing stopped with 57 violations

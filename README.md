@@ -17,6 +17,41 @@ the east end.
 
 ## Status
 
+### Release 1.2: not made
+
+Release 1.2 closes two gaps of release 1.1's constraints. Every constraint
+file of both levels and both modes now sets the design-rule limits derived in
+section 11.6 of the Tilapia-LDU Specification: 160 ps of transition on data,
+88, 60 and 60 ps on clock paths at SS, TT and FF, and a fanout of 49. The
+shift mode of both levels times `scan_en` as an input 0 to 3 ns after the
+mean clock arrival, instead of holding it at 1 (section 8.1), and flat timing
+counts its endpoints. The sign-off's electrical check holds the data limit
+and the fanout but not the clock-path limit, so the project's clock-slew
+check measures every pin of both levels' clock networks at each corner
+against it (a `tool:` row in `signoff/pending`).
+
+The top builds to the limits. Rebuilt on release 1.1's bank views (run t7 of
+`runs/limits_01_layouts.rst`), its sign-off slack and electrical checks pass
+at every corner in both modes, with `scan_en` timed in shift, and the
+clock-slew check passes (worst 44.7, 46.8 and 70.6 ps at FF, TT and SS). The
+bank does not yet: the limits add repair buffers to a bank whose routing
+margin was already open, its global route reads 139 to 143% at the tightest
+area, and no layout of it routed and repaired clean in the runs of that
+record, which end on one crowded corner of its spine edge. No clean run was
+made, so release 1.1 (tag `v1.1`) stays the signed-off release and there is
+no tag `v1.2`. The figures of release 1.1 below still stand for its layouts.
+
+Open items of release 1.2:
+
+- The bank's layout under the limits: detailed routing or the routed repair
+  leaves shorts at x = 110 to 120 um of the spine edge, where the ECC
+  logic's full adders meet a row of port pins one track apart and an M5
+  strap's via stacks (`runs/limits_01_layouts.rst`, `signoff/pending`).
+- The clean run (release run 04), `make handoff` on it, the layout pictures
+  and the release notes' table of release 1.2 wait for that layout.
+- The clock-path limit rests on the project's own check, since the sign-off
+  command's electrical check does not hold it.
+
 ### Release 1.1: signed off
 
 Release 1.1 is signed off (git tag `v1.1`, commit cee9e94). Its clean run, release run 03
@@ -264,6 +299,8 @@ random start states, the SLVT count, the part-select check behind the
 | `make signoff` | every level rebuilt to GDS and signed off, with the own checks |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, checked to agree |
 | `make LEVEL-clock-report` | clock insertion, skew and hold buffers by class of a routed level |
+| `make clock-slew`, `make clock-slew-cases` | the transition at every pin of both levels' clock networks at SS, TT and FF against the constraints' clock-path limit, and its two cases |
+| `make design-rules` | the figures from which the Tilapia-LDU Specification, section 11.6, derives the constraints' design-rule limits |
 | `make proof-store-flits`, `make proof-store-flits-cases` | the store-slot proof behind mutant 98 (undecided: prints STORE FLITS NOT PROVED) and its bad case |
 | `make congestion-map` | the bank's global-route congestion map with its hot spot (`CONGESTION_PNG`, `CONGESTION_RUN`) |
 | `make pins`, `make floorplan-note`, `make integration-figures` | the generated tables of the pin assignment, the floorplan note and the integration notes |
@@ -277,7 +314,10 @@ exactly.
 
 The project needs these installed tools:
 
-- `signoff`, the project's sign-off command, configured in `signoff/`;
+- `signoff`, the project's sign-off command, configured in `signoff/`; its
+  electrical check does not hold the constraints' clock-path transition
+  limit (a `tool:` row in `signoff/pending`), so `make clock-slew` measures
+  it in its place;
 - the synthesis, layout, simulation and equivalence tools named in
   `tools/README.rst`, which holds their versions and the step each one runs;
 - OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD,
