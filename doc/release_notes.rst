@@ -110,10 +110,12 @@ release 1.1 stand as section 3.4 gives them.
        of them at x = 110 to 120 um of the spine edge, where the ECC logic's
        full adders meet a row of port pins one track apart and an M5 strap's
        via stacks: 648 cells in a 20 x 10 um corner against 406 in release
-       1.1. Detailed routing either closed and left a short to the routed
-       repair there, or stopped with 66 to 901 violations. Padding, a lower
-       density, shorter clock wires and moving the scan and clock edits
-       ahead of routing did not close it.
+       1.1. Detailed routing either stopped with 57 to 901 violations, or
+       closed, and then every reroute of the routed repair's edits failed:
+       the scan-end edit's with one short there, the leaf split's with 20
+       violations. Padding, a lower density, shorter clock wires, no repair
+       at global routing and moving the scan and clock edits ahead of
+       routing did not close it.
    * - Clock-path limit
      - Held by the project's clock-slew check at every pin of both levels'
        clock networks at SS, TT and FF, since the sign-off's electrical check

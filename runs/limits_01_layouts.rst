@@ -92,6 +92,8 @@ x10, x11    scan ends and leaves edited ahead of detailed routing     901 and 36
 x12         the edits after the tree                                  66 violations after 28 min; final report stopped
                                                                       on shorts
 s1          x7 without the repair at global routing                   57 violations after 19 min
+v3          x7's route, routed repair without the scan-end edit       the reroute of 15 split leaves left 20
+                                                                      violations
 ==========  ========================================================  =================================================
 
 In x12 the 20 x 10 um corner held 648 cells against 406 in release 1.1,
@@ -100,5 +102,6 @@ global routing.
 
 The committed flow is that of x7, whose detailed route closes; the scan ends,
 split leaves and far scan ends are edited in the routed repair as in
-release 1.1, and the short that the first of those reroutes leaves at the
-spine edge is what stays open.
+release 1.1. Every reroute of an edit on that closed route has failed so
+far, the scan-end edit's with one short at the spine edge and the leaf
+split's with 20 violations, and that is what stays open.
