@@ -58,6 +58,26 @@ t6, t7      chain trace to 30 repeaters; edits ahead of detailed      slack, ele
             routing or after the tree                                 4,543 hold buffers
 ==========  ========================================================  =================================================
 
+On t7 with release 1.1's bank (its DEF, netlist and extraction), flat
+timing passes in both modes, and in the shift mode it times ``scan_en`` to
+every one of the 20,781 scan flip-flops' SE pins and the 44 clock gates'
+test enables:
+
+    func   slow  extracted   propagated        20.6        0.0      0       11.8        0.0      0
+    func   fast  extracted   propagated       229.9        0.0      0       10.6        0.0      0
+    shift  slow  extracted   propagated      6018.5        0.0      0       11.8        0.0      0
+    shift  fast  extracted   propagated      6389.4        0.0      0       10.6        0.0      0
+    shift  slow        20781          44     20825     6018.5       73.5
+    shift  fast        20781          44     20825     6389.4       29.3
+    FLAT TIMING PASS
+
+The clock-slew check on release 1.1's bank fails at every corner (39 pins
+over 60 ps at TT, worst 116.0 ps at the input of a split leaf's copy, which
+stood at its registers' centre), which the split leaf halfway now avoids at
+the top. The sign-off's clocks check, whose audit sessions time ``scan_en``
+in the shift mode now, took 50 minutes at the top (t6), against about four
+before; a release run takes that much longer.
+
 Bank
 ====
 

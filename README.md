@@ -33,8 +33,10 @@ against it (a `tool:` row in `signoff/pending`).
 The top builds to the limits. Rebuilt on release 1.1's bank views (run t7 of
 `runs/limits_01_layouts.rst`), its sign-off slack and electrical checks pass
 at every corner in both modes, with `scan_en` timed in shift, and the
-clock-slew check passes (worst 44.7, 46.8 and 70.6 ps at FF, TT and SS). The
-bank does not yet: the limits add repair buffers to a bank whose routing
+clock-slew check passes (worst 44.7, 46.8 and 70.6 ps at FF, TT and SS).
+Flat timing of that top with release 1.1's bank passes in both modes (setup
++20.6 ps at SS, hold +10.6 ps at FF) and times `scan_en` to all 20,825 SE
+and test-enable pins in shift (hold +29.3 ps at FF). The bank does not yet: the limits add repair buffers to a bank whose routing
 margin was already open, its global route reads 139 to 143% at the tightest
 area, and no layout of it routed and repaired clean in the runs of that
 record, which end on one crowded corner of its spine edge. No clean run was
