@@ -19,8 +19,8 @@ the east end.
 
 ### Release 1.2: not made
 
-Release 1.2 closes two gaps of release 1.1's constraints. Every constraint
-file of both levels and both modes now sets the design-rule limits derived in
+Release 1.2 is to close two gaps of release 1.1's constraints. Every
+constraint file of both levels and both modes now sets the design-rule limits derived in
 section 11.6 of the Tilapia-LDU Specification: 160 ps of transition on data,
 88, 60 and 60 ps on clock paths at SS, TT and FF, and a fanout of 49. The
 shift mode of both levels times `scan_en` as an input 0 to 3 ns after the
@@ -36,10 +36,13 @@ at every corner in both modes, with `scan_en` timed in shift, and the
 clock-slew check passes (worst 44.7, 46.8 and 70.6 ps at FF, TT and SS).
 Flat timing of that top with release 1.1's bank passes in both modes (setup
 +20.6 ps at SS, hold +10.6 ps at FF) and times `scan_en` to all 20,825 SE
-and test-enable pins in shift (hold +29.3 ps at FF). The bank does not yet: the limits add repair buffers to a bank whose routing
-margin was already open, its global route reads 139 to 143% at the tightest
-area, and no layout of it routed and repaired clean in the runs of that
-record, which end on one crowded corner of its spine edge. No clean run was
+and test-enable pins in shift (hold +29.3 ps at FF). The bank does not yet.
+The limits add repair buffers to a bank whose routing margin was already
+open, its global route reads 139 to 143% at the tightest area, and no
+layout of it routed and repaired clean in the runs of that record, which
+end on one crowded corner of its spine edge. These figures come from
+scratch runs of the working tree between commits 95cc372 and 3d1e21c, not
+from a clean run. No clean run was
 made, so release 1.1 (tag `v1.1`) stays the signed-off release and there is
 no tag `v1.2`. The figures of release 1.1 below still stand for its layouts.
 
