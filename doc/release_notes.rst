@@ -114,8 +114,8 @@ release 1.1 stand as section 3.4 gives them.
        closed, and then every reroute of the routed repair's edits failed:
        the scan-end edit's with one short there, the leaf split's with 20
        violations. Padding, a lower density, shorter clock wires, no repair
-       at global routing and moving the scan and clock edits ahead of
-       routing did not close it.
+       at global routing, a synthesis without full adders and moving the
+       scan and clock edits ahead of routing did not close it.
    * - Clock-path limit
      - Held by the project's clock-slew check at every pin of both levels'
        clock networks at SS, TT and FF, since the sign-off's electrical check

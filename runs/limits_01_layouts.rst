@@ -114,6 +114,7 @@ x12         the edits after the tree                                  66 violati
 s1          x7 without the repair at global routing                   57 violations after 19 min
 v3          x7's route, routed repair without the scan-end edit       the reroute of 15 split leaves left 20
                                                                       violations
+x13         full adders barred in synthesis and layout                global route 145%; 984 violations after 6 min
 ==========  ========================================================  =================================================
 
 In x12 the 20 x 10 um corner held 648 cells against 406 in release 1.1,

@@ -38,3 +38,4 @@ limits_01_bank_x7,95cc372,ldu_bank,routed repair (scratch; stopped),n/r,n/r,n/r,
 limits_01_bank_x12,b565249,ldu_bank,detailed route (scratch; edits after the tree),n/r,n/r,n/r,142% tightest and 7.3% above 100%,66 violations after 28 min,n/r,scan ends and clock leaves edited after the tree; the corner at x 110 to 120 um of the spine edge held 648 cells (406 in release 1.1) with 219 slew buffers and 60 repeaters from the repair at global routing; final report stopped on shorts
 limits_01_bank_s1,95cc372,ldu_bank,detailed route (scratch; no repair at global routing),n/r,n/r,n/r,139% tightest and 7.4% above 100%,57 violations after 19 min,n/r,x7's flow without the repair at global routing; detailed routing stopped with 57 violations
 limits_01_bank_v3,3d1e21c,ldu_bank,routed repair on x7's route without the scan-end edit (scratch; stopped),n/r,n/r,n/r,139% tightest and 7.4% above 100%,20 violations left by the leaf-split reroute,n/r,the reroute of the 15 split clock leaves left 20 violations and extraction stopped on 30 faults: every edit rerouted on the bank's closed route so far failed
+limits_01_bank_x13,3cd67ca,ldu_bank,detailed route (scratch; FAx1 barred in synthesis and layout),n/r,n/r,n/r,145% tightest and 6.5% above 100%,984 violations after 6 rounds,n/r,the bank synthesized without full adders (9318 cells against 8931); detailed routing stopped with 984 violations after 6 min
