@@ -107,11 +107,11 @@ release 1.1 stand as section 3.4 gives them.
      - Figure and reason
    * - The bank's layout under the limits
      - The repair of the limits adds slew buffers and timing repeaters, most
-       of them at x = 110 to 120 um of the spine edge, where the ECC logic's
-       full adders meet a row of port pins one track apart and an M5 strap's
-       via stacks: 648 cells in a 20 x 10 um corner against 406 in release
-       1.1. Detailed routing either stopped with 57 to 901 violations, or
-       closed, and then every reroute of the routed repair's edits failed:
+       of them at x = 110 to 120 um of the spine edge, beside a row of port
+       pins one track apart and an M5 strap's via stacks: 648 cells in a
+       20 x 10 um corner against 406 in release 1.1. Detailed routing either
+       stopped with 57 to 984 violations, or closed, and then every reroute
+       of the routed repair's edits failed:
        the scan-end edit's with one short there, the leaf split's with 20
        violations. Padding, a lower density, shorter clock wires, no repair
        at global routing, a synthesis without full adders and moving the

@@ -83,9 +83,10 @@ Bank
 
 The bank did not close. Its global route read 136% at the tightest area in
 release 1.1; the added repair buffers take it to 139 to 143%, and most runs
-ended on a crowded corner of the spine edge at x = 110 to 120 um, where the
-ECC logic's full adders meet a row of port pins one track apart and an M5
-strap's via stacks.
+ended on a crowded corner of the spine edge at x = 110 to 120 um, beside a
+row of port pins one track apart and an M5 strap's via stacks. The ECC
+logic's full adders stood there too in most runs, but without them (x13)
+631 of the 984 violations still lay in that corner.
 
 ==========  ========================================================  =================================================
 Run         Change                                                    Result

@@ -48,11 +48,11 @@ no tag `v1.2`. The figures of release 1.1 below still stand for its layouts.
 
 Open items of release 1.2:
 
-- The bank's layout under the limits: detailed routing stops with 57 to 901
+- The bank's layout under the limits: detailed routing stops with 57 to 984
   violations, or closes and then the routed repair's reroutes fail, at
-  x = 110 to 120 um of the spine edge, where the ECC logic's full adders
-  meet a row of port pins one track apart and an M5 strap's via stacks
-  (`runs/limits_01_layouts.rst`, `signoff/pending`).
+  x = 110 to 120 um of the spine edge, where the repair buffers of the port
+  nets crowd a row of port pins one track apart and an M5 strap's via
+  stacks (`runs/limits_01_layouts.rst`, `signoff/pending`).
 - The clean run (release run 04), `make handoff` on it, the layout pictures
   and the release notes' table of release 1.2 wait for that layout.
 - The clock-path limit rests on the project's own check, since the sign-off
