@@ -16,6 +16,7 @@ LEVELS    := ldu_bank tilapia_ldu
 
 include $(sort $(wildcard tools/*.mk))
 include mk/docs.mk
+include mk/crossing.mk
 -include protocol/model.mk
 
 # ------------------------------------------------------------------------------
