@@ -64,7 +64,12 @@ export PLACE_DENSITY                 = 0.45
 export GPL_KEEP_OVERFLOW             = 0.18
 export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M5
-export PLACE_PINS_ARGS               = -min_distance 1 -min_distance_in_tracks
+# Pins stand two M5 tracks apart and clear of the M5 straps. At one track
+# the response and request pins filled every free track of the spine edge
+# beside the way 2 check-bit macro, whose band then held the routed repair's
+# last shorts (limits run 01).
+export PLACE_PINS_ARGS               = -min_distance 2 -min_distance_in_tracks
+export BANK_PIN_STRAP_CLEARANCE      = 0.4
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_SCRIPTS)/bank_pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
@@ -82,8 +87,12 @@ export LAYER_PARASITICS_FILE  = $(FLOW_SCRIPTS)/layer_rc.tcl
 CLOCK_BUFFERS                 = $(foreach size,4 6f 8 12f 16f,BUFx$(size)_ASAP7_75t_SL)
 # Leaf clusters span at most 25 um. Wider, the leaves of the B4 registers
 # in the crowded way channels stood far from their registers, whose clock
-# pins then came out over the 60 ps slew limit at TT.
-export CTS_ARGS               = -max_skew 25 -sink_clustering_max_diameter 25 -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_SL
+# pins then came out over the 60 ps slew limit at TT. The tree aims at 60 ps,
+# the clock-path limit at TT and FF, and its cells stand at most 25 um apart:
+# a clock wire's transition is nearly the same at every corner, and at 50 um
+# or with the SS limit of 88 ps the nets that cross the way 2 check-bit
+# macro came out at 100 to 150 ps (bank run 15).
+export CTS_ARGS               = -max_skew 25 -max_slew 60 -distance_between_buffers 25 -sink_clustering_max_diameter 25 -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_SL
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/sram_clock_pre.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/sram_clock_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -93,7 +102,7 @@ export LEVEL_SDC             := $(SDC_FILE)
 # SS.
 SRAM_BUFFERS                  = $(foreach size,4 6f 8 12f 16f,BUFx$(size)_ASAP7_75t_R)
 export SRAM_CLOCK_ROOT_CELL   = BUFx12f_ASAP7_75t_R
-export SRAM_CTS_ARGS          = -max_skew 10 -max_slew 40 -buf_list {$(SRAM_BUFFERS)}
+export SRAM_CTS_ARGS          = -max_skew 10 -max_slew 40 -distance_between_buffers 50 -buf_list {$(SRAM_BUFFERS)}
 export SRAM_CLOCK_LEAD        = 60
 export SRAM_CLOCK_LEAD_MARGIN = 5
 export SRAM_CLOCK_LEAD_SPAN   = 40
@@ -104,9 +113,11 @@ export SRAM_CLOCK_DELAY_MAX   = 16
 # the aim from SRAM_CLOCK_TRIM_RESERVE ps above it (section 8.3 of the
 # specification). A trim may leave the macro's clock pin at the constraints'
 # clock-path transition limit at the slow corner (section 11.6), no more.
+# The trims are chosen on estimated wires, and the routed trims came out at
+# up to 103 ps where the estimate held 88, so they are chosen at 75 ps.
 export SRAM_CLOCK_TRIM_CELLS   = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 export SRAM_CLOCK_TRIM_RESERVE = 40
-export SRAM_CLOCK_TRIM_SLEW    = 88
+export SRAM_CLOCK_TRIM_SLEW    = 75
 export SRAM_CLOCK_TRIM_MAX     = 4
 # The B4 clock gate takes its clock two stages short of the register tree's
 # root. Three stages take about 22 ps more off the skew of the SRAM read data
@@ -141,3 +152,11 @@ export MAX_ROUTING_LAYER     = M6
 # -----------------------------------------------------------------------------
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN  = 5
+
+# Clock nets with a load within 10% of the clock-path limit at SS or FF get
+# the strongest clock buffer as their driver and are routed again.
+export CLOCK_NET_SLEW_SLOW = 88
+export CLOCK_NET_SLEW_FAST = 60
+export CLOCK_NET_MARGIN    = 10
+export CLOCK_NET_ROUNDS    = 3
+export CLOCK_NET_BUFFER    = BUFx16f_ASAP7_75t_SL

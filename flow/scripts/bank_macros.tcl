@@ -147,3 +147,17 @@ for { set way 0 } { $way < 4 } { incr way } {
     [[$high getBBox] xMin] [expr { [[$low getBBox] yMin] + [read_pins_top $low] }]
   foreach inst [dict get $groups $way] { $region addInst $inst }
 }
+
+# Crossing lanes under the check-bit macros
+# The band below each check-bit macro holds no cells, so that its M2 and M4
+# tracks are left to the nets that cross the macro between a way's channel
+# and its neighbour. With cells there, those nets took M6 over the macro,
+# whose free tracks the top's stripes thin to two thirds, and detailed
+# routing led some of them round the macro at up to 17 times their length.
+foreach inst [$block getInsts] {
+  if { ![regexp {^u_check_w} [$inst getName]] } { continue }
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block [$box xMin] [[$block getDieArea] yMin] [$box xMax] [$box yMin]
+  puts [format "Crossing lane under %s: x %.3f to %.3f um" [$inst getName] \
+    [expr { [$box xMin] / double($dbu) }] [expr { [$box xMax] / double($dbu) }]]
+}

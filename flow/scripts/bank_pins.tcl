@@ -36,3 +36,40 @@ set_io_pin_constraint -pin_names [port_names {clk}] \
   -region [format "bottom:%.3f-%.3f" [expr { $half - 1.0 }] [expr { $half + 1.0 }]]
 set_io_pin_constraint -pin_names [port_names {rst_n scan_* ecc_* cfg_*}] \
   -region [format "bottom:%.3f-%.3f" [expr { $half + 2.0 }] $width]
+
+# Pins clear of the M5 straps
+# Each strap drops a via stack to the rails in every row. A pin one track
+# from it leaves its wire no room to turn onto M4 beside the stack's landing
+# pads, so the pins keep BANK_PIN_STRAP_CLEARANCE um from every strap that
+# comes within 1 um of the spine edge.
+set m5        [[[ord::get_db] getTech] findLayer M5]
+set clearance [expr { round($::env(BANK_PIN_STRAP_CLEARANCE) * $dbu) }]
+set excluded  {}
+set edge_reach [expr { [[$block getDieArea] yMin] + $dbu }]
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } { continue }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box isVia] || [$box getTechLayer] != $m5 || [$box yMin] > $edge_reach } { continue }
+      lappend excluded [list [expr { [$box xMin] - $clearance }] [expr { [$box xMax] + $clearance }]]
+    }
+  }
+}
+if { [llength $excluded] == 0 } {
+  utl::error FLW 912 "No M5 strap reaches the spine edge; the power grid must come before the pins."
+}
+set spans {}
+foreach span [lsort -integer -index 0 $excluded] {
+  lassign $span low high
+  if { [llength $spans] && $low <= [lindex $spans end 1] } {
+    lset spans end 1 [expr { max($high, [lindex $spans end 1]) }]
+  } else {
+    lappend spans $span
+  }
+}
+foreach span $spans {
+  lassign $span low high
+  append ::env(PLACE_PINS_ARGS) [format " -exclude bottom:%.3f-%.3f" \
+    [expr { max(0.0, $low / double($dbu)) }] [expr { min($width, $high / double($dbu)) }]]
+}
+puts "Spine edge: [llength $spans] spans beside M5 straps kept free of pins"

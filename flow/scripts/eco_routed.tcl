@@ -16,6 +16,9 @@ source $::env(FLOW_SCRIPTS)/clock_leaf_split.tcl
 # Far scan-chain ends
 source $::env(FLOW_SCRIPTS)/scan_end_buffer.tcl
 
+# Clock nets over the clock-path limit
+source $::env(FLOW_SCRIPTS)/clock_net_repair.tcl
+
 # Port budgets on the routed layout
 # The budgets count from the mean clock arrival, which routing moves. They
 # are read again on extracted parasitics, as sign-off reads them.

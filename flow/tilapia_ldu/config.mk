@@ -149,3 +149,11 @@ export ECO_HOLD_MARGIN  = 5
 # inputs' hold is repaired with 25 ps more in hand (flat hold at FF was
 # -7.7 ps on 161 input paths with none).
 export ECO_INPUT_HOLD_EXTRA = 25
+
+# Clock nets with a load within 10% of the clock-path limit at SS or FF get
+# the strongest clock buffer as their driver and are routed again.
+export CLOCK_NET_SLEW_SLOW = 88
+export CLOCK_NET_SLEW_FAST = 60
+export CLOCK_NET_MARGIN    = 10
+export CLOCK_NET_ROUNDS    = 3
+export CLOCK_NET_BUFFER    = BUFx16f_ASAP7_75t_SL
