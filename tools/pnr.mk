@@ -132,7 +132,8 @@ $(call pnr_results,$(1))/5_route.odb: $(call pnr_results,$(1))/5_1_grt.odb
 # Final database: the ECO on the routed level, reports and the merged GDS
 $(call pnr_results,$(1))/6_final.odb: $(call pnr_results,$(1))/5_route.odb $(SCRIPTS_PNR)/eco_routed.tcl \
                                       $(SCRIPTS_PNR)/scan_end.tcl $(SCRIPTS_PNR)/scan_chains.tcl \
-                                      $(SCRIPTS_PNR)/clock_leaf_split.tcl $(SCRIPTS_PNR)/scan_end_buffer.tcl
+                                      $(SCRIPTS_PNR)/clock_leaf_split.tcl $(SCRIPTS_PNR)/scan_end_buffer.tcl \
+                                      $(SCRIPTS_PNR)/clock_net_repair.tcl
 	$(call pnr_flow,$(1)) do-6_1_fill do-6_1_fill.sdc
 	$(call pnr_flow,$(1)) run RUN_SCRIPT=$(SCRIPTS_PNR)/eco_routed.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(call pnr_flow,$(1)) do-6_final.sdc do-6_report elapsed
