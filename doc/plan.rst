@@ -680,6 +680,14 @@ the 65 ps aim as the cells allow; every ps of FF lead so moved from the chain
 into trims takes 0.5 to 1.1 ps off the lead at SS. The clock gate of the B4
 registers takes its clock two chain stages short of the register tree's root.
 
+The bank's tree aims at 60 ps, the clock-path limit at TT and FF of section
+11.6, with its cells at most 25 um apart, because a clock wire's transition is
+nearly the same at every corner. A clock net between a way channel and the
+middle of the bank crosses a check-bit macro, and the router can lead it round
+the macro. On the routed level of both levels, each clock net with a load
+within 10% of the clock-path limit at SS or FF therefore gets the strongest
+clock buffer as its driver and is routed again, for up to three rounds.
+
 =====================
 9 Floorplan
 =====================
@@ -738,6 +746,16 @@ channel. The two tag macros stand under the high data macros of ways 1 and 2
 and face those ways' channels. Every row piece in the check-bit row is then at
 least 22 um long. The datapath and port registers fill the band along the spine
 edge.
+
+The band below each check-bit macro, 8.4 um wide and 9 um high, holds no cells.
+It is a crossing lane whose M2 and M4 tracks are left to the nets that pass
+the macro between a way's channel and the middle of the bank: the read data of
+the far ways, the write data and the response logic. Without the lanes those
+nets took M6 over the macro, where the top's stripes leave two thirds of the
+tracks, and the router led some of them round the macro at up to 17 times
+their length. The crossing count (``make crossing-count``) gives, at every
+macro edge, the crossing nets by group against the free tracks of M2, M4 and
+M6, and its figures for each floorplan tried are in the bank's run records.
 
 The height is set from the cells at the 54% starting utilization that the
 Tilapia-LDU requirements give. Utilization is counted as sign-off counts it, as
@@ -831,8 +849,11 @@ bank, spine      691      every bank port, ``req_`` and ``rsp_`` in the west hal
 ===============  =======  =============================================================
 
 The west pins are spread over the spine's 80 um on M4 and M6 and take 47% of
-those layers' tracks there. The bank's 644 request and response pins use 30% of
-the M5 tracks of the west half of its spine edge.
+those layers' tracks there. The bank's pins stand at least two M5 tracks apart
+and 0.4 um clear of every M5 strap that reaches the spine edge, since a strap's
+via stacks leave a pin beside it no room to turn onto M4. The bank's 644
+request and response pins then take 76% of the places that the west half of
+its spine edge leaves at that spacing.
 
 ============================
 10 Power grid and IR drop
