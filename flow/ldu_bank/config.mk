@@ -87,12 +87,15 @@ export LAYER_PARASITICS_FILE  = $(FLOW_SCRIPTS)/layer_rc.tcl
 CLOCK_BUFFERS                 = $(foreach size,4 6f 8 12f 16f,BUFx$(size)_ASAP7_75t_SL)
 # Leaf clusters span at most 25 um. Wider, the leaves of the B4 registers
 # in the crowded way channels stood far from their registers, whose clock
-# pins then came out over the 60 ps slew limit at TT. The tree aims at 60 ps,
-# the clock-path limit at TT and FF, and its cells stand at most 25 um apart:
-# a clock wire's transition is nearly the same at every corner, and at 50 um
-# or with the SS limit of 88 ps the nets that cross the way 2 check-bit
-# macro came out at 100 to 150 ps (bank run 15).
-export CTS_ARGS               = -max_skew 25 -max_slew 60 -distance_between_buffers 25 -sink_clustering_max_diameter 25 -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_SL
+# pins then came out over the 60 ps slew limit at TT. No wire of the tree
+# runs over 50 um between two of its cells, and the tree's nets take no
+# non-default rule: with double spacing, the clock nets across the way 2
+# check-bit macro found no room over it and were led round it at up to six
+# times their length (bank run 15). A tree aimed at the 60 ps limit of TT and
+# FF was deeper and put the timing view's clock-tree path 54 ps after the
+# port registers' mean, which the top's balance then carried into flat
+# timing; the routed repair of clock nets holds the limit instead.
+export CTS_ARGS               = -max_skew 25 -distance_between_buffers 50 -apply_ndr none -sink_clustering_max_diameter 25 -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_SL
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/sram_clock_pre.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/sram_clock_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -154,9 +157,13 @@ export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN  = 5
 
 # Clock nets with a load within 10% of the clock-path limit at SS or FF get
-# the strongest clock buffer as their driver and are routed again.
+# the strongest clock buffer as their driver and are routed again, ahead of
+# the timing repair; other nets that the repair leaves within 10% of the data
+# limit get a BUFx8 after it.
 export CLOCK_NET_SLEW_SLOW = 88
 export CLOCK_NET_SLEW_FAST = 60
 export CLOCK_NET_MARGIN    = 10
 export CLOCK_NET_ROUNDS    = 3
 export CLOCK_NET_BUFFER    = BUFx16f_ASAP7_75t_SL
+export DATA_NET_SLEW       = 160
+export DATA_NET_BUFFER     = BUFx8_ASAP7_75t_R

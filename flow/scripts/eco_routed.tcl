@@ -17,6 +17,7 @@ source $::env(FLOW_SCRIPTS)/clock_leaf_split.tcl
 source $::env(FLOW_SCRIPTS)/scan_end_buffer.tcl
 
 # Clock nets over the clock-path limit
+set ::net_repair_kinds clock
 source $::env(FLOW_SCRIPTS)/clock_net_repair.tcl
 
 # Port budgets on the routed layout
@@ -67,6 +68,10 @@ if { [info exists ::env(ECO_INPUT_HOLD_EXTRA)] && $::env(ECO_INPUT_HOLD_EXTRA) >
   read_sdc $::env(LEVEL_SDC)
   set_propagated_clock [all_clocks]
 }
+
+# Other nets that the repair left over the limit
+set ::net_repair_kinds data
+source $::env(FLOW_SCRIPTS)/clock_net_repair.tcl
 
 # Fillers and supplies again
 filler_placement $::env(FILL_CELLS)

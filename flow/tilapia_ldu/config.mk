@@ -151,9 +151,13 @@ export ECO_HOLD_MARGIN  = 5
 export ECO_INPUT_HOLD_EXTRA = 25
 
 # Clock nets with a load within 10% of the clock-path limit at SS or FF get
-# the strongest clock buffer as their driver and are routed again.
+# the strongest clock buffer as their driver and are routed again, ahead of
+# the timing repair; other nets that the repair leaves within 10% of the data
+# limit get a BUFx8 after it.
 export CLOCK_NET_SLEW_SLOW = 88
 export CLOCK_NET_SLEW_FAST = 60
 export CLOCK_NET_MARGIN    = 10
 export CLOCK_NET_ROUNDS    = 3
 export CLOCK_NET_BUFFER    = BUFx16f_ASAP7_75t_SL
+export DATA_NET_SLEW       = 160
+export DATA_NET_BUFFER     = BUFx8_ASAP7_75t_R
