@@ -87,8 +87,14 @@ c17     c9 with cells 25 um apart, no rules, no aim      129%, 6.0%       1.1 mi
 c18     c9 with cells 50 um apart, no rules, no aim      127%, 6.2%       1.0 min, 0   2 pins at 180 ps; clock-slew 1, 7 and 6
                                                                                        over; 2,404 hold buffers (13.2%)
 c14r    c14 with the routed repair of clock nets         135%, 5.4%       1.5 min, 0   slack, electrical and clock-slew pass;
-        (committed at 5e28c5e)                                                         setup +9.0 ps, hold +3.0 ps; 1,872 hold
-                                                                                       buffers (10.1%)
+                                                                                       setup +9.0 ps, hold +3.0 ps; 1,872 hold
+                                                                                       buffers (10.1%); the top built on it passed
+                                                                                       its slack and electrical checks, but flat
+                                                                                       timing put the banks' port registers up to
+                                                                                       61.9 ps from the mean of both sides (53.3)
+c18r    c18 with the routed repair of clock and data     127%, 6.2%       1.0 min, 0   slack (setup +46.8 ps, hold +9.0 ps),
+        nets (committed at bb85ba9)                                                    electrical and clock-slew pass; 2,396 hold
+                                                                                       buffers (13.2%)
 ======  ===============================================  ===============  ===========  =============================================
 
 Cause and fix
@@ -106,13 +112,20 @@ tenth of the time, the routed repair left 16 pins at its limits instead of
 over their tracks to one.
 
 The clock nets that cross the way 2 check-bit macro still came out at 100 to
-205 ps. A tree aimed at 60 ps (the limit at TT and FF, which a clock wire's
-transition nearly reaches at every corner) with its cells at most 25 um apart
-took most of them below the limit, and the routed repair now gives each
-clock net with a load within 10% of the limit at SS or FF the strongest
-clock buffer and routes it again (flow/scripts/clock_net_repair.tcl). On c14
-that took three nets and left none over; the same repair on c18 left one net
-at 56 ps at FF, under the 60 ps limit and over the 54 ps aim.
+205 ps. A tree aimed at 60 ps with its cells at most 25 um apart (c14) took
+most of them below the limit, but it was deeper: its timing view put the
+clock-tree path at 601 ps at SS against a mean of 547 ps at the port
+registers (508 against 471 in release 1.1), and the top, which balances its
+own port registers to the view, then stood up to 62 ps after the east banks'
+port registers in flat timing. Without that aim, with wires of at most 50 um
+and without non-default rules on the tree (c18), the gap is 30 ps. The
+routed repair now takes what is left (flow/scripts/clock_net_repair.tcl): each
+clock net with a load within 10% of the clock-path limit at SS or FF gets the
+strongest clock buffer as its driver and is routed again ahead of the timing
+repair, and each other net that the timing repair leaves within 10% of the
+160 ps limit gets a BUFx8 and a new route after it. On c18 that took 7 clock
+nets, left 4 under the limit and over the aim (the SRAM trims, which are
+held, at 82 to 84 ps at SS), and took all 25 data nets under the aim.
 
 A per-pair way select in the RTL (c3) cut the raw read data of ways 2 and 3
 that crossed the middle of the bank, but its pair outputs and 1,350 more
@@ -125,16 +138,15 @@ Open
 ====
 
 - The routing-margin target of release 1.1 (at most 100% at the tightest
-  global-route area and at most 2% of the die over 100%) is missed: 135% and
-  5.4% on the committed floorplan, 127% and 6.2% at best (c18). Three
-  distinct floorplans were tried in this run (pins, check-bit macros moved,
-  crossing lanes), with the way select per pair as a fourth, so the item
-  stays in signoff/pending with the committed figure.
-- Hold buffers are 10.1% of the bank's standard cells on c14r, against at
-  most 10%. The SRAM read data take 626 of them (skew 148 to 197 ps at SS)
-  and register-to-register paths 317, mostly from B4 to B5. The tree aimed
-  at 60 ps adds about 90 ps of mean insertion at SS over release 1.1 (592
-  against 503 ps), and the B4 registers' early tap leaves the B5 registers
-  about 100 ps later.
+  global-route area and at most 2% of the die over 100%) is missed: 127% and
+  6.2% on the committed floorplan (c18r); the best figures were 127% (c12,
+  c18) and 5.4% (c14). Three distinct
+  floorplans were tried in this run (pins, check-bit macros moved, crossing
+  lanes), with the way select per pair as a fourth, so the item stays in
+  signoff/pending with the committed figure.
+- Hold buffers are 13.2% of the bank's standard cells on c18r (10.1% on
+  c14r), against at most 10%. The bank's inputs take 1,460 of them at FF, the
+  SRAM read data 607 (skew 155 to 217 ps at SS) and register-to-register
+  paths 265, mostly from B4 to B5. Release 1.1 had 1,016 (7.7%).
 - These are scratch runs. The release run repeats the committed flow from a
   clean checkout.
