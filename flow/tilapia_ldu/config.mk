@@ -142,7 +142,11 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_layer_rc.tcl
 # -----------------------------------------------------------------------------
 # Routed repair
 # -----------------------------------------------------------------------------
-export ECO_SETUP_MARGIN = 5
+# Flat timing counts the input budgets from the mean arrival over the banks'
+# registers too, which at SS lies 8 ps after the top's own, so setup is
+# repaired with 15 ps in hand (flat setup at SS was -9.2 ps on input paths
+# into the scoreboard and the issue registers with 5).
+export ECO_SETUP_MARGIN = 15
 export ECO_HOLD_MARGIN  = 5
 # The flat analysis counts the port budgets from the mean arrival over the
 # banks' registers too, which at FF lies 27 ps ahead of the top's own: the
