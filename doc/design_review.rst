@@ -7,7 +7,8 @@ before any design work, by working concrete cases through it. Findings R1 to
 R12 come from that review and R13 to R17 from the review of the changes that
 followed. R18 to R22 were found while the specification was written, R23 to R25 in
 the hold repair of the routed levels, R26 to R28 in the preparation of
-the release, and R31 and R32 when release 1.1's constraints were read for the hand-off. Every fix
+the release, R31 and R32 when release 1.1's constraints were read for the hand-off,
+and R33 to R36 when the bank's floorplan was fitted to those constraints. Every fix
 below is part of the Tilapia-LDU Specification and the Tilapia-LDU Interface.
 Bench runs are named by their plusargs. The protocol models are run by
 ``make model`` outside CI. The floorplan check is the project's own script
@@ -342,3 +343,46 @@ The findings are given in the following table.
        and FF) and ``make flat-timing-cases`` (case ``scan_en_held``); the
        bank's layout under the limits is open, so no clean run shows the
        item closed
+   * - R33
+     - The read data of the far ways, the write data and the response logic
+       cross the low macro row beside each way's check-bit macro, where only
+       the 9 um band below the macro and two thirds of M6 over it are free.
+       Every layout of the bank under the design-rule limits ended there,
+       with nets led round the macro at up to 17 times their length.
+     - high
+     - The band below each check-bit macro holds no cells and is left to the
+       crossing nets as a lane of M2 and M4 tracks (section 9.2 of the
+       Tilapia-LDU Specification). The crossing count compares the nets at
+       every macro edge with the free tracks there.
+     - ``make crossing-count`` on the placed bank and ``make
+       crossing-count-cases``; detailed routing of the bank closing at the
+       first try and sign-off's electrical check on release run 04 (bank
+       run 15 for the floorplans tried)
+   * - R34
+     - The bank's pins stand one M5 track apart and up to the M5 straps,
+       whose via stacks leave a pin beside them no room to turn onto M4.
+     - medium
+     - Pins stand at least two M5 tracks apart and 0.4 um clear of every M5
+       strap that reaches the spine edge (section 9.6 of the Tilapia-LDU
+       Specification).
+     - the crossing count's spine-edge windows and the routed bank with no
+       violation on release run 04
+   * - R35
+     - The layouts tried under the new limits changed settings of the flow,
+       not the geometry that the failing corner pointed at.
+     - medium
+     - Each floorplan candidate is judged by the crossing count and at global
+       route before a detailed route: pins, check-bit macros moved, a way
+       select per pair and crossing lanes were tried, and the lanes kept.
+     - bank run 15 and release run 04
+   * - R36
+     - A clock net that crosses a check-bit macro can be routed round it,
+       and its far loads then come out at 100 to 205 ps against the 60 ps
+       clock-path limit at TT and FF, which the sign-off's electrical check
+       does not hold.
+     - medium
+     - The bank's tree aims at 60 ps with its cells at most 25 um apart, and
+       the routed repair gives each clock net with a load within 10% of the
+       limit at SS or FF the strongest clock buffer and routes it again
+       (section 8.3 of the Tilapia-LDU Specification).
+     - ``make clock-slew`` on release run 04 and ``make clock-slew-cases``

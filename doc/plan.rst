@@ -680,13 +680,20 @@ the 65 ps aim as the cells allow; every ps of FF lead so moved from the chain
 into trims takes 0.5 to 1.1 ps off the lead at SS. The clock gate of the B4
 registers takes its clock two chain stages short of the register tree's root.
 
-The bank's tree aims at 60 ps, the clock-path limit at TT and FF of section
-11.6, with its cells at most 25 um apart, because a clock wire's transition is
-nearly the same at every corner. A clock net between a way channel and the
+No wire of the bank's tree runs over 50 um between two of its cells, and its
+nets take no non-default rule. A clock net between a way channel and the
 middle of the bank crosses a check-bit macro, and the router can lead it round
-the macro. On the routed level of both levels, each clock net with a load
-within 10% of the clock-path limit at SS or FF therefore gets the strongest
-clock buffer as its driver and is routed again, for up to three rounds.
+the macro; with double spacing there was no room over the macro for it. Such
+a wire's transition is nearly the same at every corner, so it meets the 60 ps
+limit of TT and FF (section 11.6) before the 88 ps of SS. On the routed level of
+both levels, each clock net with a load within 10% of the clock-path limit at
+SS or FF therefore gets the strongest clock buffer as its driver and is routed
+again, for up to three rounds, ahead of the timing repair. Each other net that
+the timing repair leaves within 10% of the 160 ps data limit then gets a BUFx8
+as its driver and is routed again. A tree aimed at 60 ps instead was deeper,
+and its timing view put the bank's clock-tree path 54 ps after the mean
+arrival of its port registers, which the top's balance then carried into flat
+timing.
 
 =====================
 9 Floorplan
