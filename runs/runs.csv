@@ -39,3 +39,10 @@ limits_01_bank_x12,b565249,ldu_bank,detailed route (scratch; edits after the tre
 limits_01_bank_s1,95cc372,ldu_bank,detailed route (scratch; no repair at global routing),n/r,n/r,n/r,139% tightest and 7.4% above 100%,57 violations after 19 min,n/r,x7's flow without the repair at global routing; detailed routing stopped with 57 violations
 limits_01_bank_v3,3d1e21c,ldu_bank,routed repair on x7's route without the scan-end edit (scratch; stopped),n/r,n/r,n/r,139% tightest and 7.4% above 100%,20 violations left by the leaf-split reroute,n/r,the reroute of the 15 split clock leaves left 20 violations and extraction stopped on 30 faults: every edit rerouted on the bank's closed route so far failed
 limits_01_bank_x13,3cd67ca,ldu_bank,detailed route (scratch; FAx1 barred in synthesis and layout),n/r,n/r,n/r,145% tightest and 6.5% above 100%,984 violations after 6 rounds,n/r,the bank synthesized without full adders (9318 cells against 8931); detailed routing stopped with 984 violations after 6 min
+bank_15_c1,62488d1,ldu_bank,sign-off (slack electrical; scratch),n/r,n/r,n/r,134% tightest and 5.6% above 100%,0 after detailed routing (3.0 min),n/r,pins two M5 tracks apart and 0.4 um from the straps' assumed places; 50 pins over 160 ps at SS (worst 440 ps) on nets led round the check-bit macros at up to 17 times their length
+bank_15_c2,62488d1,ldu_bank,global route (floorplan trial),n/r,n/r,n/r,144% tightest and 6.1% above 100%; GRT-0232,n/r,n/r,check-bit macros of ways 2 and 3 under the high data macros with c1's pins; crossing count fails at x 68.2 (1.04); not adopted
+bank_15_c3,62488d1,ldu_bank,global route (RTL trial),n/r,n/r,n/r,135% tightest and 7.1% above 100%,n/r,n/r,way select per way pair kept as a module; 10280 cells against 8931; not adopted and the RTL not changed
+bank_15_c5,62488d1,ldu_bank,routed repair (scratch; stopped),n/r,n/r,n/r,136% tightest and 6.8% above 100%,0 after detailed routing (16.6 min),n/r,pins as committed without lanes; 580 pins at or over the limits after 12 repair rounds
+bank_15_c9,62488d1,ldu_bank,sign-off (slack electrical clock-slew; scratch),10.6,0.0,9.9,130% tightest and 6.5% above 100%,0 after detailed routing (1.2 min),n/r,crossing lanes under the check-bit macros; crossing count passes; 3 clock pins over 160 ps; clock-slew 16/60/27 pins over at SS/TT/FF; 3296 hold buffers (17.2%)
+bank_15_c14r,5e28c5e,ldu_bank,sign-off (slack electrical clock-slew; scratch),9.0,0.0,3.0,135% tightest and 5.4% above 100%,0 after detailed routing (1.5 min),n/r,tree aimed at 60 ps with cells 25 um apart and the routed repair of clock nets; all three pass; 1872 hold buffers (10.1%); top on it failed flat port-register skew (61.9 against 53.3 ps)
+bank_15_c18r,bb85ba9,ldu_bank,sign-off (slack electrical clock-slew; scratch),46.8,0.0,9.0,127% tightest and 6.2% above 100%,0 after detailed routing (1.0 min),n/r,tree wires at most 50 um and no non-default rule; routed repair of clock and data nets; all three pass; 2396 hold buffers (13.2%); top on it passed slack and electrical and failed flat setup at SS by 9.2 ps before ea862d2
