@@ -37,6 +37,7 @@ export GDS_ALLOW_EMPTY   = fakeram.*
 # Floorplan
 # -----------------------------------------------------------------------------
 export BANK_UTILIZATION    = 54
+export BANK_DIE_AREA_MAX   = 27790
 export BANK_CHANNEL_ROWS   = 14
 export BANK_BAND_MIN       = 8
 export BANK_M6_PERIOD      = 9.6

@@ -45,9 +45,19 @@ set channel [expr { $column - 2 * $data_w }]
 set width   [expr { 4 * $column }]
 
 # Height at the starting utilization
+# The die may not pass the area that the RTL freeze set (BANK_DIE_AREA_MAX).
+# The design-rule limits grew the netlist by a row's worth of cells, and the
+# rounded-up height then gave 205.848 x 135.27 um, 27,845 um2; the height is
+# held to the last whole row within that area, which keeps the utilization
+# within 0.2% of its target.
 set utilization [expr { $::env(BANK_UTILIZATION) / 100.0 }]
 set height [expr { ($cell_area + $macro_area) / $utilization / $width }]
 set height [expr { ceil($height / $row_height) * $row_height }]
+set most   [expr { floor($::env(BANK_DIE_AREA_MAX) / $width / $row_height) * $row_height }]
+if { $height > $most } {
+  puts [format "Bank height %.3f um held to %.3f um, the last row within %.1f um2" $height $most $::env(BANK_DIE_AREA_MAX)]
+  set height $most
+}
 
 # Data row, check-bit row and the datapath band must fit
 set check   [$db findMaster fakeram7_256x32]
