@@ -356,8 +356,9 @@ The findings are given in the following table.
        every macro edge with the free tracks there.
      - ``make crossing-count`` on the placed bank and ``make
        crossing-count-cases``; detailed routing of the bank closing at the
-       first try and sign-off's electrical check on release run 04 (bank
-       run 15 for the floorplans tried)
+       first try and sign-off's electrical check on bank run 15 and the
+       first run of release run 04; the bank at the locked outline is open
+       (release run 04's second run), so no clean run shows the item closed
    * - R34
      - The bank's pins stand one M5 track apart and up to the M5 straps,
        whose via stacks leave a pin beside them no room to turn onto M4.
@@ -365,8 +366,9 @@ The findings are given in the following table.
      - Pins stand at least two M5 tracks apart and 0.4 um clear of every M5
        strap that reaches the spine edge (section 9.6 of the Tilapia-LDU
        Specification).
-     - the crossing count's spine-edge windows and the routed bank with no
-       violation on release run 04
+     - the crossing count's spine-edge windows (0.44 at most) and the
+       routed bank with no violation at the edge (bank run 15, release run
+       04); no clean run shows the item closed
    * - R35
      - The layouts tried under the new limits changed settings of the flow,
        not the geometry that the failing corner pointed at.
@@ -374,7 +376,7 @@ The findings are given in the following table.
      - Each floorplan candidate is judged by the crossing count and at global
        route before a detailed route: pins, check-bit macros moved, a way
        select per pair and crossing lanes were tried, and the lanes kept.
-     - bank run 15 and release run 04
+     - bank run 15 (crossing counts of seven floorplans, 18 layouts)
    * - R36
      - A clock net that crosses a check-bit macro can be routed round it,
        and its far loads then come out at 100 to 205 ps against the 60 ps
@@ -385,4 +387,6 @@ The findings are given in the following table.
        the routed repair gives each clock net with a load within 10% of the
        limit at SS or FF the strongest clock buffer and routes it again
        (section 8.3 of the Tilapia-LDU Specification).
-     - ``make clock-slew`` on release run 04 and ``make clock-slew-cases``
+     - ``make clock-slew`` on bank run 15's layouts c14r and c18r and ``make
+       clock-slew-cases``; release run 04's second run left one clock leaf
+       input at 78.5 ps at FF, so no clean run shows the item closed

@@ -776,6 +776,10 @@ rounded up to the 0.27 um row, where 13,362.6 um\ :sup:`2` is the area of the
 may not be less than the data row (84 um) and the check-bit row (42 um) with a
 band of logic along the spine edge, and the floorplan script warns where the
 cells alone would give less.
+The die may not pass the 27,790 um\ :sup:`2` that the RTL freeze locked, so the
+height is held to the last whole row within that area, 135.0 um, where the
+rounded-up height would pass it (the netlist built to the design-rule limits
+gave 135.27 um); the utilization then stays at 54.0%.
 
 The first outline is 205.9 x 160 um, which holds 4,427 um\ :sup:`2` of cells at
 54% (an estimate of 0.21 um\ :sup:`2` a cell, with the scan flip-flops at

@@ -47,7 +47,7 @@ Release 1.2 is to close two gaps of release 1.1's constraints: no
 constraint file set a transition, fanout or capacitance limit, and
 ``scan_en`` was a constant in both modes (design review R31 and R32). The
 changes below are in, and the top builds to them, but the bank's layout
-under the limits did not close, so no clean run was made and release 1.1
+under the limits did not close at the locked outline, so no clean run passed and release 1.1
 stays the signed-off release.
 
 2.1 What changed
@@ -79,19 +79,47 @@ stays the signed-off release.
   check, which only skipped before, measures every pin of both levels' clock
   networks at SS, TT and FF against it.
 
+* The bank's floorplan is fitted to the nets that cross it (bank run 15):
+  the band below each check-bit macro holds no cells and is a crossing lane,
+  pins stand two M5 tracks apart and 0.4 um clear of the M5 straps, the
+  bank's tree has wires of at most 50 um and no non-default rule, and the
+  routed repair drives again and reroutes the clock and data nets that stay
+  within 10% of their limits. ``make crossing-count`` counts the crossing
+  nets at every macro edge against the free tracks. The bank's height is held
+  within the area that the RTL freeze locked.
+
 2.2 State of the layouts
 ------------------------
 
-The figures of this section come from the scratch runs of limits run 01,
-not from a clean run. On release 1.1's layouts the new constraints found the
-bank's SRAM write data at 548 ps of transition at SS, 2,463 pins over 160 ps
-at SS in the bank and 27 at the top, the worst of them a gated clock branch
-at 268 ps. The top, rebuilt to the limits on release 1.1's bank views, passes
-the sign-off's slack and electrical checks at every corner in both modes and
-the clock-slew check (worst 70.6 ps at SS, 46.8 ps at TT, 44.7 ps at FF), with
-4,543 hold buffers (7.6%). The bank's global route reads 139 to 143% at its
-tightest area (136% in release 1.1), and in no run did detailed routing and
-the routed repair both close.
+No clean run passed, so the figures of this section come from the scratch
+runs of bank run 15 and the two clean runs of release run 04. They are set
+against release 1.1 (release run 03) in the following table.
+
+=========================================  ======================  ==================================
+Figure                                     Release 1.1             Release 1.2 work
+=========================================  ======================  ==================================
+Bank outline                               205.848 x 135.0 um      205.848 x 135.27 um (c18r, first
+                                                                   run of release run 04), 135.0 um
+                                                                   (second run)
+Global route, tightest area                136%                    127% (c18r), 134% at 135.0 um
+Global route, die above 100%               6.3%                    6.2% (c18r), 6.6% at 135.0 um
+Crossing count, tightest full cut          0.93 (x = 119.6 um)     0.95 (x = 68.2 um)
+Crossing count, band cuts over tracks      6 (worst 1.25)          1 (1.07)
+Spine edge, pins over free M5 tracks       0.99 at most            0.44 at most
+Bank detailed route                        closes, first try       closes, first try, 1.0 to 10.2 min
+Bank setup and hold slack (sign-off)       +29.5 and +9.1 ps       +46.8 and +9.0 ps (c18r)
+Bank transition limit                      none set                160 ps data, 88/60/60 ps clock;
+                                                                   met on c18r
+Bank hold buffers                          1,016 (7.7%)            2,396 (13.2%, c18r)
+Top on the new bank (sign-off)             +20.5 and +8.0 ps       +5.5 and +10.7 ps (c18r's bank)
+Flat setup at SS                           +19.1 ps                -9.2 ps (c18r's bank, inputs)
+=========================================  ======================  ==================================
+
+The first clean run (commit ea862d2) rebuilt c18r's bank byte for byte, and
+its sign-off passed every check but the die-area goal (27,845 against 27,790
+um2). The second (commit 9dc2eeb), with the height held to 135.0 um, closed
+detailed routing, but the routed repair left 9 opens and one clock leaf input
+at 78.5 ps at FF, and the final report stopped.
 
 2.3 Open items
 --------------
@@ -105,24 +133,28 @@ release 1.1 stand as section 3.4 gives them.
 
    * - Item
      - Figure and reason
-   * - The bank's layout under the limits
-     - The repair of the limits adds slew buffers and timing repeaters, most
-       of them at x = 110 to 120 um of the spine edge, beside a row of port
-       pins one track apart and an M5 strap's via stacks: 648 cells in a
-       20 x 10 um corner against 406 in release 1.1. Detailed routing either
-       stopped with 57 to 984 violations, or closed, and then every reroute
-       of the routed repair's edits failed:
-       the scan-end edit's with one short there, the leaf split's with 20
-       violations. Padding, a lower density, shorter clock wires, no repair
-       at global routing, a synthesis without full adders and moving the
-       scan and clock edits ahead of routing did not close it.
+   * - The bank at the locked outline
+     - The data-net repair's last reroute left 9 opens beside the way 2
+       check-bit macro, since the repair keeps a round whose reroute does not
+       close; one clock leaf input stayed at 78.5 ps at FF (limit 60).
+   * - Routing margin
+     - 127% and 6.2% (c18r), 134% and 6.6% at 135.0 um, against 100% and 2%,
+       after three floorplans in this release and three in release 1.1.
+   * - Hold buffers
+     - 2,396 of 18,144 standard cells (13.2%) against at most 10%; 1,460 on
+       the bank's inputs at FF, 607 on the SRAM read data.
+   * - The top on the new bank
+     - Flat setup at SS -9.2 ps on input paths with c18r's bank; the top's
+       layout flow now gives ``scan_en``'s setup into the banks two core
+       clocks and repairs setup with 15 ps in hand, not yet built.
    * - Clock-path limit
      - Held by the project's clock-slew check at every pin of both levels'
        clock networks at SS, TT and FF, since the sign-off's electrical check
-       does not hold ``set_max_transition -clock_path`` (``tool:`` row).
+       does not hold ``set_max_transition -clock_path`` (``tool:`` row, tried
+       again with sign-off 1.6d).
    * - Release run 04 and hand-off
-     - Not made; the hand-off views, the layout pictures and the figures of
-       release 1.2 wait for the bank's layout.
+     - Not passed; the hand-off views, the layout pictures and the figures of
+       release 1.2 wait for a bank that closes at the locked outline.
 
 =============
 3 Release 1.1

@@ -1,6 +1,6 @@
-===================================================
+======================================================
 Bank run 15: crossing lanes under the check-bit macros
-===================================================
+======================================================
 
 Target: under the design-rule limits of section 11.6 of the Tilapia-LDU
 Specification, a bank whose detailed route closes at the first try and whose

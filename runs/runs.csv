@@ -46,3 +46,5 @@ bank_15_c5,62488d1,ldu_bank,routed repair (scratch; stopped),n/r,n/r,n/r,136% ti
 bank_15_c9,62488d1,ldu_bank,sign-off (slack electrical clock-slew; scratch),10.6,0.0,9.9,130% tightest and 6.5% above 100%,0 after detailed routing (1.2 min),n/r,crossing lanes under the check-bit macros; crossing count passes; 3 clock pins over 160 ps; clock-slew 16/60/27 pins over at SS/TT/FF; 3296 hold buffers (17.2%)
 bank_15_c14r,5e28c5e,ldu_bank,sign-off (slack electrical clock-slew; scratch),9.0,0.0,3.0,135% tightest and 5.4% above 100%,0 after detailed routing (1.5 min),n/r,tree aimed at 60 ps with cells 25 um apart and the routed repair of clock nets; all three pass; 1872 hold buffers (10.1%); top on it failed flat port-register skew (61.9 against 53.3 ps)
 bank_15_c18r,bb85ba9,ldu_bank,sign-off (slack electrical clock-slew; scratch),46.8,0.0,9.0,127% tightest and 6.2% above 100%,0 after detailed routing (1.0 min),n/r,tree wires at most 50 um and no non-default rule; routed repair of clock and data nets; all three pass; 2396 hold buffers (13.2%); top on it passed slack and electrical and failed flat setup at SS by 9.2 ps before ea862d2
+release_04_clean_first,ea862d2,both,sign-off (clean checkout; stopped in the top's sign-off),46.8,0.0,9.0,127% tightest and 6.2% above 100%,0 after detailed routing (1.1 min); deck passes,27845,bank equal to bank run 15 c18r; SIGNOFF FAIL ldu_bank on goals only (die area 27845 against 27790 um2); the top's routed repair read hold -977 ps from scan_en's early input delay in the flow
+release_04_clean_second,9dc2eeb,ldu_bank,routed repair (clean checkout; make signoff stopped),n/r,n/r,n/r,134% tightest and 6.6% above 100%,0 after detailed routing (10.2 min); 9 opens left by the data-net repair's last reroute,27789,height held to 135.0 um; setup +33.0 ps and hold +10.2 ps in the routed repair; one clock leaf input at 78.5 ps at FF; final report stopped on 9 faults

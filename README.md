@@ -26,37 +26,61 @@ section 11.6 of the Tilapia-LDU Specification: 160 ps of transition on data,
 shift mode of both levels times `scan_en` as an input 0 to 3 ns after the
 mean clock arrival, instead of holding it at 1 (section 8.1), and flat timing
 counts its endpoints. The sign-off's electrical check holds the data limit
-and the fanout but not the clock-path limit, so the project's clock-slew
-check measures every pin of both levels' clock networks at each corner
-against it (a `tool:` row in `signoff/pending`).
+and the fanout but not the clock-path limit (tried again with sign-off 1.6d:
+a 10 ps clock-path limit still passes), so the project's clock-slew check
+measures every pin of both levels' clock networks at each corner against it
+(a `tool:` row in `signoff/pending`).
 
-The top builds to the limits. Rebuilt on release 1.1's bank views (run t7 of
-`runs/limits_01_layouts.rst`), its sign-off slack and electrical checks pass
-at every corner in both modes, with `scan_en` timed in shift, and the
-clock-slew check passes (worst 44.7, 46.8 and 70.6 ps at FF, TT and SS).
-Flat timing of that top with release 1.1's bank passes in both modes (setup
-+20.6 ps at SS, hold +10.6 ps at FF) and times `scan_en` to all 20,825 SE
-and test-enable pins in shift (hold +29.3 ps at FF). The bank does not yet.
-The limits add repair buffers to a bank whose routing margin was already
-open, its global route reads 139 to 143% at the tightest area, and no
-layout of it routed and repaired clean in the runs of that record, which
-end on one crowded corner of its spine edge. These figures come from
-scratch runs of the working tree between commits 95cc372 and 3d1e21c, not
-from a clean run. No clean run was
-made, so release 1.1 (tag `v1.1`) stays the signed-off release and there is
+Under the limits the bank did not route clean on release 1.1's floorplan
+(limits run 01). Its floorplan is now fitted to what crosses it
+(`runs/bank_15_crossing_lanes.rst`, Specification sections 8.3, 9.2 and 9.6):
+
+- The band below each check-bit macro holds no cells, so that its M2 and M4
+  tracks are a crossing lane for the nets between a way channel and the
+  middle of the bank. `make crossing-count` counts those nets at every macro
+  edge against the free tracks; on the committed floorplan every full cut
+  fits (tightest 0.95 of its tracks) and one band cut does not (1.07).
+- Pins stand two M5 tracks apart and 0.4 um clear of the M5 straps (the
+  spine edge at 0.44 of its tracks at most, against 0.99).
+- The bank's clock tree has wires of at most 50 um and no non-default rule,
+  and the routed repair gives clock nets within 10% of the clock-path limit
+  the strongest clock buffer, and data nets that the timing repair leaves
+  within 10% of the data limit a BUFx8, each with a new route.
+- The bank's height is held within the 27,790 um2 that the RTL freeze locked.
+
+With the lanes, detailed routing of the bank closed at the first try in
+every layout (1.0 to 10.2 min, against 12.5 min to not at all before), and
+on the scratch layout c18r of bank run 15 (commit bb85ba9) the bank passed
+sign-off's slack (setup +46.8 ps, hold +9.0 ps) and electrical checks and the
+clock-slew check. No clean run passed (`runs/release_04_clean.rst`). The
+first, at commit ea862d2, rebuilt that bank byte for byte and passed 27 of
+its sign-off checks but failed the die-area goal: the bank came out 135.27 um
+high, 27,845 um2 against 27,790, as every layout since the limits had. The
+second, at commit 9dc2eeb with the height held to 135.0 um, closed detailed
+routing but its routed repair left 9 opens, and the final report stopped.
+Release 1.1 (tag `v1.1`) therefore stays the signed-off release and there is
 no tag `v1.2`. The figures of release 1.1 below still stand for its layouts.
 
-Open items of release 1.2:
+Open items of release 1.2, each with its figure in `signoff/pending` or the
+run records:
 
-- The bank's layout under the limits: detailed routing stops with 57 to 984
-  violations, or closes and then the routed repair's reroutes fail, at
-  x = 110 to 120 um of the spine edge, where the repair buffers of the port
-  nets crowd a row of port pins one track apart and an M5 strap's via
-  stacks (`runs/limits_01_layouts.rst`, `signoff/pending`).
-- The clean run (release run 04), `make handoff` on it, the layout pictures
-  and the release notes' table of release 1.2 wait for that layout.
-- The clock-path limit rests on the project's own check, since the sign-off
-  command's electrical check does not hold it.
+- The bank at the locked outline: the data-net repair's last reroute left 9
+  opens beside the way 2 check-bit macro, and one clock leaf input stayed at
+  78.5 ps at FF (limit 60); the repair keeps a round whose reroute does not
+  close, which it must not.
+- The bank's routing margin: 127% and 6.2% on the committed floorplan at
+  135.27 um, 134% and 6.6% at 135.0 um, against 100% and 2%, after three
+  floorplans in release 1.2 and three in release 1.1.
+- The bank's hold buffers: 2,396 of 18,144 standard cells (13.2%) on c18r,
+  against at most 10%; 1,460 of them on the bank's inputs at FF.
+- The top on the new bank: on c18r's bank it passed sign-off's slack and
+  electrical checks, but flat timing read setup -9.2 ps at SS on input paths
+  (the top's routed repair stopped on `scan_en`'s setup into the banks' clock
+  gates, which its layout flow now gives two core clocks); the top with that
+  change was not built.
+- The clean run, `make handoff` on it, the layout pictures, the floorplan
+  note, the pin tables and the release notes' table of release 1.2 wait for
+  a bank that closes at the locked outline.
 
 ### Release 1.1: signed off
 
@@ -306,6 +330,7 @@ random start states, the SLVT count, the part-select check behind the
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, checked to agree |
 | `make LEVEL-clock-report` | clock insertion, skew and hold buffers by class of a routed level |
 | `make clock-slew`, `make clock-slew-cases` | the transition at every pin of both levels' clock networks at SS, TT and FF against the constraints' clock-path limit, and its two cases |
+| `make crossing-count`, `make crossing-count-cases` | the nets that cross each north-south cut of the placed bank against the free M2, M4 and M6 tracks there, and pins per window of the spine edge; and its eight bad layouts |
 | `make design-rules` | the figures from which the Tilapia-LDU Specification, section 11.6, derives the constraints' design-rule limits |
 | `make proof-store-flits`, `make proof-store-flits-cases` | the store-slot proof behind mutant 98 (undecided: prints STORE FLITS NOT PROVED) and its bad case |
 | `make congestion-map` | the bank's global-route congestion map with its hot spot (`CONGESTION_PNG`, `CONGESTION_RUN`) |
