@@ -76,14 +76,13 @@ set_input_delay  {*}$outside -min 0   $south_inputs
 set_output_delay {*}$outside -max 530 $south_outputs
 set_output_delay {*}$outside -min 0   $south_outputs
 
-# In the layout flow scan_en changes right at the mean arrival. Its hold is
-# then repaired as the shift mode times it, at the same edge, and its setup
-# takes two core clocks, still far tighter than the shift mode's 7 ns. Within
-# one core clock the banks' clock gates, whose test enables the bank's timing
-# view asks 390 ps ahead of its clock at SS, left 144 ps that no repair could
-# mend, and the top's routed repair stopped on it. Neither mode that signs off
-# reads this branch: func holds scan_en at 0 and shift times it at the scan
-# clock.
+# Layout target only: in the layout flow scan_en changes right at the mean
+# arrival, its hold is repaired at the same edge, and its setup gets two core
+# clocks. Within one core clock the banks' clock gates, whose test enables the
+# bank's timing view asks 390 ps ahead of its clock at SS, left 144 ps that no
+# repair could mend. Sign-off never reads this branch: func holds scan_en at 0,
+# and the shift mode times scan_en to every scan flip-flop and test enable at
+# the scan clock.
 if {[info exists scan_enable_free]} {
     set_input_delay {*}$outside -max 0 [get_ports scan_en]
     set_input_delay {*}$outside -min 0 [get_ports scan_en]

@@ -8,7 +8,8 @@ R12 come from that review and R13 to R17 from the review of the changes that
 followed. R18 to R22 were found while the specification was written, R23 to R25 in
 the hold repair of the routed levels, R26 to R28 in the preparation of
 the release, R31 and R32 when release 1.1's constraints were read for the hand-off,
-and R33 to R36 when the bank's floorplan was fitted to those constraints. Every fix
+R33 to R36 when the bank's floorplan was fitted to those constraints, and
+R37 and R38 from release run 04. Every fix
 below is part of the Tilapia-LDU Specification and the Tilapia-LDU Interface.
 Bench runs are named by their plusargs. The protocol models are run by
 ``make model`` outside CI. The floorplan check is the project's own script
@@ -383,10 +384,30 @@ The findings are given in the following table.
        clock-path limit at TT and FF, which the sign-off's electrical check
        does not hold.
      - medium
-     - The bank's tree aims at 60 ps with its cells at most 25 um apart, and
-       the routed repair gives each clock net with a load within 10% of the
-       limit at SS or FF the strongest clock buffer and routes it again
-       (section 8.3 of the Tilapia-LDU Specification).
-     - ``make clock-slew`` on bank run 15's layouts c14r and c18r and ``make
-       clock-slew-cases``; release run 04's second run left one clock leaf
-       input at 78.5 ps at FF, so no clean run shows the item closed
+     - The bank's tree keeps its wires within 50 um, and the routed repair
+       gives each clock net with a load within 10% of the limit at SS or FF
+       the strongest clock buffer, or splits it where its driver is that
+       already, and routes it again (section 8.3 of the Tilapia-LDU
+       Specification).
+     - ``make clock-slew`` and ``make clock-slew-cases`` on release run 05
+   * - R37
+     - A round of the routed net repair that left the layout worse was kept:
+       release run 04's data-net repair rerouted 9 nets across the way 2
+       check-bit macro in its third round, the router left them open, and
+       the final report stopped on the opens.
+     - high
+     - Each round of the net repair runs in a session of its own and writes
+       its database only if the router leaves no violation and fewer nets
+       are over their limits, with none newly over; else the database stays
+       as it was and the round's culprits are not tried again (section 8.3
+       of the Tilapia-LDU Specification).
+     - the round verdicts in the routed repair's logs of release run 05
+   * - R38
+     - The die area was read against its goal only in the clean run: every
+       layout since the design-rule limits was 135.27 um high, 27,845 um2
+       against the 27,790 um2 of the RTL freeze, and release run 04's first
+       run failed on it.
+     - medium
+     - The bank's height is held to the last row within the goal, and every
+       candidate layout's sign-off run includes the goals check.
+     - the scratch sign-off runs before release run 05 and release run 05

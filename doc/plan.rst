@@ -686,14 +686,31 @@ middle of the bank crosses a check-bit macro, and the router can lead it round
 the macro; with double spacing there was no room over the macro for it. Such
 a wire's transition is nearly the same at every corner, so it meets the 60 ps
 limit of TT and FF (section 11.6) before the 88 ps of SS. On the routed level of
-both levels, each clock net with a load within 10% of the clock-path limit at
-SS or FF therefore gets the strongest clock buffer as its driver and is routed
-again, for up to three rounds, ahead of the timing repair. Each other net that
-the timing repair leaves within 10% of the 160 ps data limit then gets a BUFx8
-as its driver and is routed again. A tree aimed at 60 ps instead was deeper,
-and its timing view put the bank's clock-tree path 54 ps after the mean
-arrival of its port registers, which the top's balance then carried into flat
-timing.
+both levels, each net with a load within 10% of its transition limit at SS or
+FF is therefore repaired, clock nets ahead of the timing repair and other nets
+after it. A buffer that drives such a net becomes the strongest of its kind
+(BUFx16f for clock nets, BUFx8 for data nets). A clock net whose driver is that
+buffer already, and is itself driven by a buffer, is split: a copy of its
+driver on the same input takes the farther half of the loads, halfway towards
+them. A data net gets a BUFx8 ahead of its farther half of loads. Only the
+changed nets are routed again. A tree aimed at 60 ps instead was deeper, and
+its timing view put the bank's clock-tree path 54 ps after the mean arrival of
+its port registers, which the top's balance then carried into flat timing.
+
+Each round of this repair runs in a session of its own and is kept only if
+the router leaves no violation, no net comes over its limit that was within it,
+and fewer nets are over their limits or within 10% of them; on data nets,
+setup and hold slack must also not fall below the lower of zero and their value
+before the round. A round that is not kept leaves the database as it was, and
+the nets whose edits touched a net that came over its limit are not tried
+again; where no such net shows the cause, the round's nets are tried one at a
+time from then on. Each kind gets at most eight rounds. The SRAM clock trims
+are held, since their delays set each macro's clock lead; a trim that drives
+its macro's clock pin over the limit becomes the BUFx12f of its threshold
+voltage. A root buffer below a clock gate, which a copy would overload, moves
+halfway to the centre of its loads instead. Before this repair, the scan-chain edits are routed again
+up to twice while the router leaves a violation, and the flow stops if one is
+still left.
 
 =====================
 9 Floorplan

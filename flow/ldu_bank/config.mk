@@ -157,14 +157,18 @@ export MAX_ROUTING_LAYER     = M6
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN  = 5
 
-# Clock nets with a load within 10% of the clock-path limit at SS or FF get
-# the strongest clock buffer as their driver and are routed again, ahead of
-# the timing repair; other nets that the repair leaves within 10% of the data
-# limit get a BUFx8 after it.
+# Nets with a load within 10% of their transition limit at SS or FF are
+# repaired round by round (net_repair_round.tcl), clock nets ahead of the
+# timing repair and other nets after it: a buffer driver becomes the strongest
+# of its kind, a clock net whose driver is that already is split in two, and a
+# data net gets a repeater before its farther loads. A round is kept only if
+# the router leaves no violation and fewer nets are over their aims or limits;
+# CLOCK_NET_ROUNDS sessions of each kind at most; after a round that failed
+# for no net of its own, one net a round.
 export CLOCK_NET_SLEW_SLOW = 88
 export CLOCK_NET_SLEW_FAST = 60
 export CLOCK_NET_MARGIN    = 10
-export CLOCK_NET_ROUNDS    = 3
+export CLOCK_NET_ROUNDS    = 8
 export CLOCK_NET_BUFFER    = BUFx16f_ASAP7_75t_SL
 export DATA_NET_SLEW       = 160
 export DATA_NET_BUFFER     = BUFx8_ASAP7_75t_R

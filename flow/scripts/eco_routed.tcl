@@ -2,23 +2,12 @@
 # eco_routed.tcl : timing and slew repair on the routed level
 # =============================================================================
 
+# The routed level after its edits and the repair of its clock nets
+# (eco_edits.tcl, net_repair_round.tcl): ECO_CLOCKS names the database that
+# the last kept round of the clock-net repair wrote.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_1_fill.odb 6_1_fill.sdc
+load_design $::env(ECO_CLOCKS).odb $::env(ECO_CLOCKS).sdc
 set_propagated_clock [all_clocks]
-
-# Scan chain ends
-source $::env(FLOW_SCRIPTS)/scan_end.tcl
-
-# Clock leaves
-remove_fillers
-source $::env(FLOW_SCRIPTS)/clock_leaf_split.tcl
-
-# Far scan-chain ends
-source $::env(FLOW_SCRIPTS)/scan_end_buffer.tcl
-
-# Clock nets over the clock-path limit
-set ::net_repair_kinds clock
-source $::env(FLOW_SCRIPTS)/clock_net_repair.tcl
 
 # Port budgets on the routed layout
 # The budgets count from the mean clock arrival, which routing moves. They
@@ -69,14 +58,5 @@ if { [info exists ::env(ECO_INPUT_HOLD_EXTRA)] && $::env(ECO_INPUT_HOLD_EXTRA) >
   set_propagated_clock [all_clocks]
 }
 
-# Other nets that the repair left over the limit
-set ::net_repair_kinds data
-source $::env(FLOW_SCRIPTS)/clock_net_repair.tcl
-
-# Fillers and supplies again
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db  $::env(RESULTS_DIR)/6_0_eco_timed.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_0_eco_timed.sdc
