@@ -77,6 +77,23 @@ CTS_tilapia_ldu       = $(addprefix $(SCRIPTS_PNR)/,layer_rc.tcl sram_clock_pre.
 ROUTE_ldu_bank        =
 ROUTE_tilapia_ldu     =
 
+# Each round of the net repair is a session of its own, which writes its
+# database only if the round is kept; the next round starts from the last one
+# kept, and a round that reports done ends the loop.
+define pnr_net_rounds
+	last=$(3); \
+	for round in 1 2 3 4 5 6 7 8 9; do \
+	  $(call pnr_flow,$(1)) run RUN_SCRIPT=$(SCRIPTS_PNR)/net_repair_round.tcl RUN_LOG_NAME_STEM=6_0_$(2)_$$$$round \
+	    NET_REPAIR_KIND=$(2) NET_REPAIR_ROUND=$$$$round NET_REPAIR_IN=$$$$last NET_REPAIR_OUT=6_0_$(2)_$$$$round \
+	    NET_REPAIR_SKIP=6_0_$(2)_skip.txt || exit 1; \
+	  status=$$$$(cat $(call pnr_results,$(1))/6_0_$(2)_$$$$round.status) || exit 1; \
+	  echo "Net repair ($(2)), round $$$$round: $$$$status"; \
+	  case "$$$$status" in kept*) last=6_0_$(2)_$$$$round ;; undone*) ;; done*) break ;; *) exit 1 ;; esac; \
+	done; \
+	cp $(call pnr_results,$(1))/$$$$last.odb $(call pnr_results,$(1))/6_0_$(2).odb; \
+	cp $(call pnr_results,$(1))/$$$$last.sdc $(call pnr_results,$(1))/6_0_$(2).sdc
+endef
+
 # -----------------------------------------------------------------------------
 # Stages of one level
 # -----------------------------------------------------------------------------
@@ -132,10 +149,17 @@ $(call pnr_results,$(1))/5_route.odb: $(call pnr_results,$(1))/5_1_grt.odb
 # Final database: the ECO on the routed level, reports and the merged GDS
 $(call pnr_results,$(1))/6_final.odb: $(call pnr_results,$(1))/5_route.odb $(SCRIPTS_PNR)/eco_routed.tcl \
                                       $(SCRIPTS_PNR)/scan_end.tcl $(SCRIPTS_PNR)/scan_chains.tcl \
-                                      $(SCRIPTS_PNR)/clock_leaf_split.tcl $(SCRIPTS_PNR)/scan_end_buffer.tcl \
-                                      $(SCRIPTS_PNR)/clock_net_repair.tcl
+                                      $(SCRIPTS_PNR)/scan_end_buffer.tcl \
+                                      $(SCRIPTS_PNR)/eco_edits.tcl $(SCRIPTS_PNR)/net_repair_round.tcl \
+                                      $(SCRIPTS_PNR)/eco_finish.tcl
 	$(call pnr_flow,$(1)) do-6_1_fill do-6_1_fill.sdc
-	$(call pnr_flow,$(1)) run RUN_SCRIPT=$(SCRIPTS_PNR)/eco_routed.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(call pnr_flow,$(1)) run RUN_SCRIPT=$(SCRIPTS_PNR)/eco_edits.tcl RUN_LOG_NAME_STEM=6_0_eco_edits
+	$(call pnr_net_rounds,$(1),clock,6_0_eco_edits)
+	$(call pnr_flow,$(1)) run RUN_SCRIPT=$(SCRIPTS_PNR)/eco_routed.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_CLOCKS=6_0_clock
+	$(call pnr_net_rounds,$(1),data,6_0_eco_timed)
+	$(call pnr_flow,$(1)) run RUN_SCRIPT=$(SCRIPTS_PNR)/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish \
+	  ECO_LAST=6_0_data
 	$(call pnr_flow,$(1)) do-6_final.sdc do-6_report elapsed
 
 $(call pnr_results,$(1))/6_final.gds: $(call pnr_results,$(1))/6_final.odb $(GDS_$(1))
