@@ -693,9 +693,14 @@ after it. A buffer that drives such a net becomes the strongest of its kind
 buffer already, and is itself driven by a buffer, is split: a copy of its
 driver on the same input takes the farther half of the loads, halfway towards
 them. A data net gets a BUFx8 ahead of its farther half of loads. Only the
-changed nets are routed again. A tree aimed at 60 ps instead was deeper, and
-its timing view put the bank's clock-tree path 54 ps after the mean arrival of
-its port registers, which the top's balance then carried into flat timing.
+changed nets are routed again. The legalizer places only the new and changed
+cells; one that it carries more than 10 um from where it was meant to stand,
+out of a full band, is taken back with its edit, since its wires would come
+out longer than those it was to shorten (release run 04's third data-net round
+and a scratch round that moved 18 cells up to 40.6 um). A tree aimed at 60 ps
+instead was deeper, and its timing view put the bank's clock-tree path 54 ps
+after the mean arrival of its port registers, which the top's balance then
+carried into flat timing.
 
 Each round of this repair runs in a session of its own and is kept only if
 the router leaves no violation, no net comes over its limit that was within it,
@@ -705,12 +710,21 @@ before the round. A round that is not kept leaves the database as it was, and
 the nets whose edits touched a net that came over its limit are not tried
 again; where no such net shows the cause, the round's nets are tried one at a
 time from then on. Each kind gets at most eight rounds. The SRAM clock trims
-are held, since their delays set each macro's clock lead; a trim that drives
+are held, since their delays set each macro's clock lead. A trim that drives
 its macro's clock pin over the limit becomes the BUFx12f of its threshold
-voltage. A root buffer below a clock gate, which a copy would overload, moves
-halfway to the centre of its loads instead. Before this repair, the scan-chain edits are routed again
-up to twice while the router leaves a violation, and the flow stops if one is
-still left.
+voltage, and one that is that buffer already moves halfway to the pin. A root
+buffer below a clock gate, which a copy would overload, moves halfway to the
+centre of its loads instead.
+
+The repair reads SS and FF only, and TT, whose clock-path limit is that of FF,
+reads higher: on the scratch layout c23 of bank run 16 the worst clock pin read
+58.5 ps at FF and 62.6 ps at TT. A leaf that drives 16 registers or more, the
+farthest of them over 20 um away, is therefore split ahead of the rounds: a
+copy of its buffer on the same input takes the farther half of the registers.
+Without the split, 14 register clock pins of c23 read 60.3 to 60.7 ps at TT.
+These edits and the scan-chain
+edits are routed again up to twice while the router leaves a violation, and
+the flow stops if one is still left.
 
 =====================
 9 Floorplan

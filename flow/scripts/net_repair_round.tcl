@@ -15,12 +15,16 @@
 #   - else, with a buffer as its driver on a clock net of two loads or more,
 #     and another buffer ahead of it, a copy of the driver on the same input
 #     takes the farther half of the loads, halfway from the driver to them;
+#   - else, for an SRAM clock trim that is the BUFx12f of its Vt already,
+#     the trim moves halfway to its macro's clock pin;
 #   - else, below a clock gate and over the limit itself, the driver moves
 #     halfway to the centre of its loads;
 #   - else, on a data net, a new DATA_NET_BUFFER takes the farther half of the
-#     loads (a net of one load: that load), halfway from the driver to them;
+#     loads (a net of one load: that load), halfway from the driver to them,
+#     or, where the wire goes far round, at the far side of its detour;
 #   - else the net is reported and left.
-# Only the changed nets are routed again.
+# Only the changed nets are routed again, and an edit whose cell the legalizer
+# carries more than NET_REPAIR_REACH um (10) is taken back first.
 #
 # Each round runs in a session of its own, on the database that the last kept
 # round wrote (NET_REPAIR_IN), and writes NET_REPAIR_OUT only if the round is
@@ -147,11 +151,37 @@ proc far_loads { net driver } {
   return $far
 }
 
+# Where a routed net goes far round, for its repeater: the middle of the edge
+# of its wire's box that lies farthest from its pins, or none where the wire is
+# less than twice the pins' half perimeter
+proc detour_point { net driver } {
+  set wire [$net getWire]
+  if { $wire == "NULL" } { return {} }
+  set pins [loads_box $net ""]
+  lassign $pins px0 py0 px1 py1
+  if { [$wire getLength] < 2 * (($px1 - $px0) + ($py1 - $py0)) } { return {} }
+  set box [$wire getBBox]
+  set cx [expr { ($px0 + $px1) / 2 }]
+  set cy [expr { ($py0 + $py1) / 2 }]
+  set mx [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set my [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set best {}
+  set best_distance -1
+  foreach point [list [list $mx [$box yMin]] [list $mx [$box yMax]] [list [$box xMin] $my] [list [$box xMax] $my]] {
+    set distance [expr { abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy) }]
+    if { $distance > $best_distance } {
+      set best $point
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # The box round a net's loads
 proc loads_box { net driver } {
   set box {}
   foreach iterm [$net getITerms] {
-    if { $iterm == $driver } { continue }
+    if { $driver != "" && $iterm == $driver } { continue }
     lassign [[$iterm getInst] getLocation] x y
     if { $box == {} } {
       set box [list $x $y $x $y]
@@ -165,7 +195,7 @@ proc loads_box { net driver } {
 
 # A new buffer of master whose input is on input_net and which takes loads,
 # halfway from the driver to them
-proc buffer_loads { input_net driver loads master name } {
+proc buffer_loads { input_net driver loads master name { at {} } } {
   set block [ord::get_db_block]
   lassign [[$driver getInst] getLocation] dx dy
   set sx 0
@@ -177,7 +207,11 @@ proc buffer_loads { input_net driver loads master name } {
   }
   set n [llength $loads]
   set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation [expr { ($dx + $sx / $n) / 2 }] [expr { ($dy + $sy / $n) / 2 }]
+  if { $at != {} } {
+    $inst setLocation {*}$at
+  } else {
+    $inst setLocation [expr { ($dx + $sx / $n) / 2 }] [expr { ($dy + $sy / $n) / 2 }]
+  }
   $inst setPlacementStatus PLACED
   set input  ""
   set output ""
@@ -233,9 +267,16 @@ set added   {}
 set touched {}
 set tried   {}
 set edits   [dict create]
+set origin  [dict create]
+set aim_place [dict create]
 set left    {}
 set serial  0
-# Worst first; after a round that failed for no net of its own, one net a round
+# Worst first, and the nets over their limits alone while there are any to
+# try; after a round that failed for no net of its own, one net a round
+set over_first 0
+dict for {name entry} $limit_before {
+  if { [lsearch -exact $skip $name] < 0 } { set over_first 1 }
+}
 set order {}
 dict for {name entry} $aim_before { lappend order [list $name [lindex $entry 0]] }
 foreach pair [lsort -real -decreasing -index 1 $order] {
@@ -243,6 +284,7 @@ foreach pair [lsort -real -decreasing -index 1 $order] {
   set entry [dict get $aim_before $name]
   if { [lsearch -exact $skip $name] >= 0 } { continue }
   if { $single && $tried != {} } { break }
+  if { $over_first && ![dict exists $limit_before $name] } { continue }
   set net    [$block findNet $name]
   set driver "NULL"
   foreach iterm [$net getITerms] { if { [$iterm isOutputSignal] } { set driver $iterm } }
@@ -252,7 +294,8 @@ foreach pair [lsort -real -decreasing -index 1 $order] {
   set sinks  [expr { [llength [$net getITerms]] - 1 }]
   set text   [lindex $entry 1]
   set trim   [trim_master $inst]
-  if { ![$inst isDoNotTouch] && [regexp {^BUF} [$master getName]] && $master != $stronger
+  set at     [expr { $kind == "data" ? [detour_point $net $driver] : {} }]
+  if { $at == {} && ![$inst isDoNotTouch] && [regexp {^BUF} [$master getName]] && $master != $stronger
        && [$stronger getWidth] >= [$master getWidth] } {
     dict set resized $inst [list $master [$inst getLocation]]
     $inst swapMaster $stronger
@@ -265,11 +308,23 @@ foreach pair [lsort -real -decreasing -index 1 $order] {
     $inst setDoNotTouch 1
     dict set edits $name [list $name [[input_net $inst] getName]]
     puts "  $kind net $name: $text; trim [$inst getName] [$master getName] -> [$trim getName]"
+  } elseif { $kind == "clock" && $sinks == 1 && [$inst isDoNotTouch] && [string match sram_trim* [$inst getName]] } {
+    # A trim that is the strongest of its Vt already moves halfway to its macro
+    lassign [$inst getLocation] x y
+    set box [loads_box $net $driver]
+    dict set resized $inst [list $master [$inst getLocation]]
+    $inst setDoNotTouch 0
+    $inst setLocation [expr { ($x + [lindex $box 0]) / 2 }] [expr { ($y + [lindex $box 1]) / 2 }]
+    $inst setDoNotTouch 1
+    dict set aim_place $inst [$inst getLocation]
+    dict set edits $name [list $name [[input_net $inst] getName]]
+    puts "  $kind net $name: $text; trim [$inst getName] moved halfway to its macro"
   } elseif { $kind == "clock" && $sinks >= 2 && ![$inst isDoNotTouch] && [regexp {^BUF} [$master getName]]
              && [regexp {^BUF} [feed_driver $inst]] } {
     set far  [far_loads $net $driver]
     set feed [input_net $inst]
     lassign [buffer_loads $feed $driver $far $master "[$inst getName]_split"] copy copy_net
+    dict set origin $copy [list $name $net [$copy getLocation]]
     lappend added $copy
     lappend touched $feed $copy_net
     dict set edits $name [list $name [$feed getName] [$copy_net getName]]
@@ -283,12 +338,14 @@ foreach pair [lsort -real -decreasing -index 1 $order] {
     set cy [expr { ([lindex $box 1] + [lindex $box 3]) / 2 }]
     dict set resized $inst [list $master [$inst getLocation]]
     $inst setLocation [expr { ($x + $cx) / 2 }] [expr { ($y + $cy) / 2 }]
+    dict set aim_place $inst [$inst getLocation]
     lappend touched [input_net $inst]
     dict set edits $name [list $name [[input_net $inst] getName]]
     puts "  $kind net $name: $text; driver [$inst getName] moved halfway to the centre of its loads"
   } elseif { $kind == "data" } {
     set far [far_loads $net $driver]
-    lassign [buffer_loads $net $driver $far $stronger "net_repeater_${round}_[incr serial]"] repeater new_net
+    lassign [buffer_loads $net $driver $far $stronger "net_repeater_${round}_[incr serial]" $at] repeater new_net
+    dict set origin $repeater [list $name $net [$repeater getLocation]]
     lappend added $repeater
     lappend touched $new_net
     dict set edits $name [list $name [$new_net getName]]
@@ -309,27 +366,92 @@ if { $tried == {} } {
 }
 
 # Only the new and resized cells move while they are legalized
-set movers [concat $added [dict keys $resized]]
-set status [dict create]
-foreach inst [$block getInsts] {
-  if { [lsearch -exact $movers $inst] >= 0 } { continue }
-  dict set status [$inst getName] [$inst getPlacementStatus]
-  if { [$inst getPlacementStatus] == "PLACED" } { $inst setPlacementStatus LOCKED }
+proc legalize_movers { movers } {
+  set block  [ord::get_db_block]
+  set status [dict create]
+  foreach inst [$block getInsts] {
+    if { [lsearch -exact $movers $inst] >= 0 } { continue }
+    dict set status [$inst getName] [$inst getPlacementStatus]
+    if { [$inst getPlacementStatus] == "PLACED" } { $inst setPlacementStatus LOCKED }
+  }
+  detailed_placement
+  dict for {inst_name placement} $status {
+    [$block findInst $inst_name] setPlacementStatus $placement
+  }
 }
-detailed_placement
-dict for {inst_name placement} $status {
-  [$block findInst $inst_name] setPlacementStatus $placement
+
+proc distance { a b } {
+  return [expr { (abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / double($::dbu) }]
+}
+
+# An edit whose cell the legalizer carried more than NET_REPAIR_REACH um from
+# where it was meant to stand, in a crowded band, is taken back: its wires would
+# be longer than those it was to shorten.
+proc take_back { name } {
+  set ::tried [lsearch -all -inline -not -exact $::tried $name]
+  dict unset ::edits $name
+  lappend ::far_off $name
+}
+
+set reach [expr { [info exists ::env(NET_REPAIR_REACH)] ? $::env(NET_REPAIR_REACH) : 10 }]
+set far_off {}
+legalize_movers [concat $added [dict keys $resized]]
+dict for {inst entry} $resized {
+  lassign $entry old_master old_place
+  set aim [expr { [dict exists $aim_place $inst] ? [dict get $aim_place $inst] : $old_place }]
+  set moved [distance [$inst getLocation] $aim]
+  if { $moved <= $reach } { continue }
+  set name ""
+  foreach iterm [$inst getITerms] { if { [$iterm isOutputSignal] } { set name [[$iterm getNet] getName] } }
+  puts [format "  %s net %s: driver %s carried %.1f um away; taken back" $kind $name [$inst getName] $moved]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  if { [$inst getMaster] != $old_master } { $inst swapMaster $old_master }
+  $inst setLocation {*}$old_place
+  $inst setDoNotTouch $held
+  take_back $name
+}
+foreach inst $added {
+  lassign [dict get $origin $inst] name net aim
+  set moved [distance [$inst getLocation] $aim]
+  if { $moved <= $reach } { continue }
+  puts [format "  %s net %s: new buffer %s carried %.1f um away; taken back" $kind $name [$inst getName] $moved]
+  set out_net "NULL"
+  foreach iterm [$inst getITerms] { if { [$iterm isOutputSignal] } { set out_net [$iterm getNet] } }
+  foreach iterm [$out_net getITerms] {
+    if { [$iterm getInst] == $inst } { continue }
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  set added [lsearch -all -inline -not -exact $added $inst]
+  take_back $name
+}
+if { $far_off != {} } {
+  set f [open $skip_file a]
+  foreach name $far_off { puts $f $name }
+  close $f
+  legalize_movers [concat $added [dict keys $resized]]
 }
 global_connect
-foreach inst $movers {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && [$net getSigType] != "POWER" && [$net getSigType] != "GROUND" } { lappend touched $net }
+
+# The nets of the edits that stand are routed again
+set touched {}
+dict for {name nets} $edits {
+  foreach net_name $nets {
+    set net [$block findNet $net_name]
+    if { $net != "NULL" } { lappend touched $net }
   }
 }
 set touched [lsort -unique $touched]
 foreach net $touched {
   if { [$net getWire] != "NULL" } { odb::dbWire_destroy [$net getWire] }
+}
+if { $tried == {} } {
+  global_route -end_incremental
+  verdict "undone: every edit was carried over $reach um by the legalizer; [llength $far_off] nets not tried again"
+  exit
 }
 global_route -end_incremental
 
