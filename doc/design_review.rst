@@ -389,7 +389,10 @@ The findings are given in the following table.
        the strongest clock buffer, or splits it where its driver is that
        already, and routes it again (section 8.3 of the Tilapia-LDU
        Specification).
-     - ``make clock-slew`` and ``make clock-slew-cases`` on release run 05
+     - ``make clock-slew`` and ``make clock-slew-cases``; on bank run 16's
+       c23 the clock nets closed at SS and FF and 15 pins read up to 62.6 ps
+       at TT without the split of long clock leaves, which the flow has
+       again; no clean run shows the item closed
    * - R37
      - A round of the routed net repair that left the layout worse was kept:
        release run 04's data-net repair rerouted 9 nets across the way 2
@@ -401,13 +404,16 @@ The findings are given in the following table.
        are over their limits, with none newly over; else the database stays
        as it was and the round's culprits are not tried again (section 8.3
        of the Tilapia-LDU Specification).
-     - the round verdicts in the routed repair's logs of release run 05
+     - the round verdicts of bank run 16 (c21, c23): every undone round left
+       the database as it was; no clean run yet
    * - R38
      - The die area was read against its goal only in the clean run: every
        layout since the design-rule limits was 135.27 um high, 27,845 um2
        against the 27,790 um2 of the RTL freeze, and release run 04's first
        run failed on it.
      - medium
-     - The bank's height is held to the last row within the goal, and every
-       candidate layout's sign-off run includes the goals check.
-     - the scratch sign-off runs before release run 05 and release run 05
+     - The bank's height is held to the last row within the goal, and the
+       floorplan prints each layout's outline against it.
+     - the bank's outline line in every layout of bank run 16 (205.848 x
+       135.0 um, 27,789 um2); sign-off's goals check reads the area only in
+       a whole run, so no clean run shows the item closed

@@ -81,45 +81,62 @@ stays the signed-off release.
 
 * The bank's floorplan is fitted to the nets that cross it (bank run 15):
   the band below each check-bit macro holds no cells and is a crossing lane,
-  pins stand two M5 tracks apart and 0.4 um clear of the M5 straps, the
-  bank's tree has wires of at most 50 um and no non-default rule, and the
-  routed repair drives again and reroutes the clock and data nets that stay
-  within 10% of their limits. ``make crossing-count`` counts the crossing
-  nets at every macro edge against the free tracks. The bank's height is held
-  within the area that the RTL freeze locked.
+  pins stand two M5 tracks apart and 0.4 um clear of the M5 straps, and the
+  bank's tree has wires of at most 50 um and no non-default rule.
+  ``make crossing-count`` counts the crossing nets at every macro edge
+  against the free tracks. The bank's height is held within the area that
+  the RTL freeze locked.
+* The routed repair of both levels runs in rounds, each a session of its own
+  that is kept only when the router leaves no violation and fewer nets are
+  over their transition limits, with none newly over (bank run 16). A round
+  that is not kept leaves the database as it was, so a repair can no longer
+  leave opens as release run 04's did. Clock nets get the strongest buffer,
+  a split, a moved root buffer or a stronger SRAM trim; data nets a BUFx8 or
+  a repeater; a cell that the legalizer carries over 10 um is taken back.
+* The top's layout flow gives ``scan_en``'s setup into the banks two core
+  clocks by a multicycle path, a layout target only, and repairs setup with
+  15 ps in hand; sign-off times ``scan_en`` in the shift mode.
 
 2.2 State of the layouts
 ------------------------
 
 No clean run passed, so the figures of this section come from the scratch
-runs of bank run 15 and the two clean runs of release run 04. They are set
-against release 1.1 (release run 03) in the following table.
+runs of bank runs 15 and 16 and the two clean runs of release run 04. They are
+set against release 1.1 (release run 03) in the following table. c18r is bank
+run 15's layout at 135.27 um, c23 bank run 16's at the locked 135.0 um with
+the repair in rounds.
 
 =========================================  ======================  ==================================
 Figure                                     Release 1.1             Release 1.2 work
 =========================================  ======================  ==================================
-Bank outline                               205.848 x 135.0 um      205.848 x 135.27 um (c18r, first
-                                                                   run of release run 04), 135.0 um
-                                                                   (second run)
-Global route, tightest area                136%                    127% (c18r), 134% at 135.0 um
-Global route, die above 100%               6.3%                    6.2% (c18r), 6.6% at 135.0 um
-Crossing count, tightest full cut          0.93 (x = 119.6 um)     0.95 (x = 68.2 um)
-Crossing count, band cuts over tracks      6 (worst 1.25)          1 (1.07)
+Bank outline                               205.848 x 135.0 um      205.848 x 135.27 um (c18r),
+                                                                   135.0 um (c23)
+Global route, tightest area                136%                    127% (c18r), 134% (c23)
+Global route, die above 100%               6.3%                    6.2% (c18r), 6.6% (c23)
+Crossing count, tightest full cut          0.93 (x = 119.6 um)     0.95 (c18r), 1.00 at x = 119.6 um
+                                                                   (c23, fails)
+Crossing count, band cuts over tracks      6 (worst 1.25)          1 (c18r), 4 (c23, worst 1.17)
 Spine edge, pins over free M5 tracks       0.99 at most            0.44 at most
 Bank detailed route                        closes, first try       closes, first try, 1.0 to 10.2 min
-Bank setup and hold slack (sign-off)       +29.5 and +9.1 ps       +46.8 and +9.0 ps (c18r)
-Bank transition limit                      none set                160 ps data, 88/60/60 ps clock;
-                                                                   met on c18r
-Bank hold buffers                          1,016 (7.7%)            2,396 (13.2%, c18r)
-Top on the new bank (sign-off)             +20.5 and +8.0 ps       +5.5 and +10.7 ps (c18r's bank)
-Flat setup at SS                           +19.1 ps                -9.2 ps (c18r's bank, inputs)
+Bank setup and hold slack (sign-off)       +29.5 and +9.1 ps       +46.8 and +9.0 ps (c18r),
+                                                                   +44.7 and +8.4 ps (c23)
+Bank data transition, 160 ps               none set                met on c18r; 8 pins over at SS
+                                                                   on c23, worst 333.4 ps
+Bank clock transition, 88/60/60 ps         none set                met on c18r; 15 pins over at TT
+                                                                   on c23, worst 62.6 ps
+Bank hold buffers                          1,016 (7.7%)            2,396 (13.2%, c18r),
+                                                                   2,307 (12.6%, c23)
+Top on the new bank (sign-off)             +20.5 and +8.0 ps       +19.8 and +11.9 ps (c23's bank)
+Flat setup at SS, hold at FF               +19.1 and +10.2 ps      +21.8 and +10.2 ps (c23's bank)
 =========================================  ======================  ==================================
 
-The first clean run (commit ea862d2) rebuilt c18r's bank byte for byte, and
-its sign-off passed every check but the die-area goal (27,845 against 27,790
-um2). The second (commit 9dc2eeb), with the height held to 135.0 um, closed
-detailed routing, but the routed repair left 9 opens and one clock leaf input
-at 78.5 ps at FF, and the final report stopped.
+The first clean run of release run 04 (commit ea862d2) rebuilt c18r's bank
+byte for byte, and its sign-off passed every check but the die-area goal
+(27,845 against 27,790 um2). The second (commit 9dc2eeb), with the height held
+to 135.0 um, closed detailed routing, but the routed repair left 9 opens and
+the final report stopped. With the repair in rounds (c23), every round leaves
+the bank clean and the clock nets close, but six data nets that are led round
+the way 2 check-bit macro stay over the limit.
 
 2.3 Open items
 --------------
@@ -134,24 +151,29 @@ release 1.1 stand as section 3.4 gives them.
    * - Item
      - Figure and reason
    * - The bank at the locked outline
-     - The data-net repair's last reroute left 9 opens beside the way 2
-       check-bit macro, since the repair keeps a round whose reroute does not
-       close; one clock leaf input stayed at 78.5 ps at FF (limit 60).
+     - Six data nets over 160 ps at SS on c23 (worst 333.4 ps), led round the
+       way 2 check-bit macro, where the crossing count fails at 1.00 (1,617
+       nets on 1,610 tracks at x = 119.6 um); every repair round for them
+       moved other nets as far round and was undone. The floorplan at that
+       macro has to give them tracks. Without the split of long clock leaves
+       15 clock pins read up to 62.6 ps at TT on c23; the split is restored.
    * - Routing margin
      - 127% and 6.2% (c18r), 134% and 6.6% at 135.0 um, against 100% and 2%,
        after three floorplans in this release and three in release 1.1.
    * - Hold buffers
-     - 2,396 of 18,144 standard cells (13.2%) against at most 10%; 1,460 on
-       the bank's inputs at FF, 607 on the SRAM read data.
+     - 2,307 of 18,241 standard cells (12.6%, c23) against at most 10%; 1,137
+       on the SRAM read data, 716 on the bank's inputs at FF. A 45 ps
+       minimum input delay took the whole to 10.9% and was not adopted.
    * - The top on the new bank
-     - Flat setup at SS -9.2 ps on input paths with c18r's bank; the top's
-       layout flow now gives ``scan_en``'s setup into the banks two core
-       clocks and repairs setup with 15 ps in hand, not yet built.
+     - Built on c23's bank with the ``scan_en`` multicycle and 15 ps in hand:
+       sign-off's slack and electrical checks and flat timing pass, with the
+       eight register stages, ``scan_en`` at all 20,825 endpoints in shift
+       and port skew within 24.2 of 53.3 ps.
    * - Clock-path limit
      - Held by the project's clock-slew check at every pin of both levels'
        clock networks at SS, TT and FF, since the sign-off's electrical check
        does not hold ``set_max_transition -clock_path`` (``tool:`` row, tried
-       again with sign-off 1.6d).
+       again with sign-off 1.6d on c23).
    * - Release run 04 and hand-off
      - Not passed; the hand-off views, the layout pictures and the figures of
        release 1.2 wait for a bank that closes at the locked outline.

@@ -48,3 +48,8 @@ bank_15_c14r,5e28c5e,ldu_bank,sign-off (slack electrical clock-slew; scratch),9.
 bank_15_c18r,bb85ba9,ldu_bank,sign-off (slack electrical clock-slew; scratch),46.8,0.0,9.0,127% tightest and 6.2% above 100%,0 after detailed routing (1.0 min),n/r,tree wires at most 50 um and no non-default rule; routed repair of clock and data nets; all three pass; 2396 hold buffers (13.2%); top on it passed slack and electrical and failed flat setup at SS by 9.2 ps before ea862d2
 release_04_clean_first,ea862d2,both,sign-off (clean checkout; stopped in the top's sign-off),46.8,0.0,9.0,127% tightest and 6.2% above 100%,0 after detailed routing (1.1 min); deck passes,27845,bank equal to bank run 15 c18r; SIGNOFF FAIL ldu_bank on goals only (die area 27845 against 27790 um2); the top's routed repair read hold -977 ps from scan_en's early input delay in the flow
 release_04_clean_second,9dc2eeb,ldu_bank,routed repair (clean checkout; make signoff stopped),n/r,n/r,n/r,134% tightest and 6.6% above 100%,0 after detailed routing (10.2 min); 9 opens left by the data-net repair's last reroute,27789,height held to 135.0 um; setup +33.0 ps and hold +10.2 ps in the routed repair; one clock leaf input at 78.5 ps at FF; final report stopped on 9 faults
+bank_16_c21,25a9d82,ldu_bank,routed repair (scratch; stopped),n/r,n/r,n/r,134% tightest and 6.6% above 100%,0 after detailed routing (9.5 min),27789,routed repair in rounds with the split of 28 clock leaves; the edits' reroute took about 25 min and closed on its first retry; clock round 1 undone (a copy below a clock gate at 100.4 ps)
+bank_16_c23,25a9d82,ldu_bank,sign-off (slack electrical; scratch),44.7,0.0,8.4,134% tightest and 6.6% above 100%,0 after detailed routing (9.5 min); 0 after every kept round,27789,no leaf split; clock nets over their limits 6 -> 0; 6 data nets over 160 ps (worst 333.4 ps at SS) round the way 2 check-bit macro; electrical fails; clock-slew fails at TT (15 pins up to 62.6 ps); crossing count fails at 1.00 (cut 119.644); 2307 hold buffers (12.6%)
+bank_16_c25,25a9d82,ldu_bank,routed repair (scratch; hold attempt),24.3,0.0,10.1,n/r,0 after every kept round,27789,minimum input delay 45 ps instead of 25 (not adopted); 1983 hold buffers (10.9%): port inputs 321 against 716 on c23; clock rounds undone
+top_09_c22,25a9d82,tilapia_ldu,sign-off (slack electrical; flat; scratch),17.9,0.0,11.4,n/r,n/r,n/r,on bank run 15's c18r bank; scan_en multicycle in the layout flow and 15 ps setup in hand; flat timing passes (SS setup +25.4 ps; FF hold +10.1 ps)
+top_09_c23,25a9d82,tilapia_ldu,sign-off (slack electrical; flat; clock-slew; scratch),19.8,0.0,11.9,n/r,n/r,n/r,on bank run 16's c23 bank; flat timing passes (SS setup +21.8 ps; FF hold +10.2 ps; port skew 24.2 of 53.3 ps; scan_en 20825 endpoints); top clock-slew passes

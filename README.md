@@ -38,46 +38,65 @@ Under the limits the bank did not route clean on release 1.1's floorplan
 - The band below each check-bit macro holds no cells, so that its M2 and M4
   tracks are a crossing lane for the nets between a way channel and the
   middle of the bank. `make crossing-count` counts those nets at every macro
-  edge against the free tracks; on the committed floorplan every full cut
-  fits (tightest 0.95 of its tracks) and one band cut does not (1.07).
+  edge against the free tracks. On the committed floorplan at 135.27 um every
+  full cut fits (tightest 0.95 of its tracks); at the locked 135.0 um the cut
+  at the way 2 check-bit macro does not (1.00, layout c23 of bank run 16).
 - Pins stand two M5 tracks apart and 0.4 um clear of the M5 straps (the
   spine edge at 0.44 of its tracks at most, against 0.99).
-- The bank's clock tree has wires of at most 50 um and no non-default rule,
-  and the routed repair gives clock nets within 10% of the clock-path limit
-  the strongest clock buffer, and data nets that the timing repair leaves
-  within 10% of the data limit a BUFx8, each with a new route.
-- The bank's height is held within the 27,790 um2 that the RTL freeze locked.
+- The bank's clock tree has wires of at most 50 um and no non-default rule.
+- The bank's height is held within the 27,790 um2 that the RTL freeze locked
+  (205.848 x 135.0 um).
+- The routed repair of both levels runs in rounds, each a session of its own
+  that is kept only when the router leaves no violation and fewer nets are
+  over their transition limits, with none newly over; a failed round leaves
+  the database as it was (`runs/bank_16_repair_rounds.rst`, Specification
+  section 8.3).
+- The top's layout flow gives `scan_en`'s setup into the banks two core
+  clocks by a multicycle path, a layout target only, and repairs setup with
+  15 ps in hand; sign-off times `scan_en` in the shift mode.
 
-With the lanes, detailed routing of the bank closed at the first try in
-every layout (1.0 to 10.2 min, against 12.5 min to not at all before), and
-on the scratch layout c18r of bank run 15 (commit bb85ba9) the bank passed
-sign-off's slack (setup +46.8 ps, hold +9.0 ps) and electrical checks and the
-clock-slew check. No clean run passed (`runs/release_04_clean.rst`). The
-first, at commit ea862d2, rebuilt that bank byte for byte and passed 27 of
-its sign-off checks but failed the die-area goal: the bank came out 135.27 um
-high, 27,845 um2 against 27,790, as every layout since the limits had. The
-second, at commit 9dc2eeb with the height held to 135.0 um, closed detailed
-routing but its routed repair left 9 opens, and the final report stopped.
+No clean run has passed. Release run 04 (`runs/release_04_clean.rst`) failed
+twice: at commit ea862d2 the bank passed 27 of its sign-off checks but came
+out 135.27 um high, 27,845 um2 against the 27,790 um2 goal; at commit 9dc2eeb,
+with the height held to 135.0 um, the routed repair kept a round that left 9
+opens. Bank run 16 then rebuilt the bank at 135.0 um in scratch folders with
+the repair in rounds (layout c23, from the flow of commit 25a9d82):
+
+- Every round left the bank clean, and the clock nets over their limits went
+  from 6 to 0 in two rounds. Sign-off's slack check passed (setup +44.7 ps,
+  hold +8.4 ps).
+- Its electrical check failed on 8 data pins at SS (worst 333.4 ps against
+  160 ps), 5 at TT and 4 at FF. Six nets between the way 1 and way 2 channels
+  are led round the way 2 check-bit macro, where `make crossing-count` fails
+  at 135.0 um (1,617 nets on 1,610 tracks at x = 119.6 um). Each repair round
+  for them moved other nets as far round and was undone.
+- The clock-slew check passed at SS and FF and failed at TT on 15 pins (up to
+  62.6 ps against 60 ps) without the split of long clock leaves, which the
+  flow has again.
+- The top built on that bank passed sign-off's slack and electrical checks
+  (setup +19.8 ps, hold +11.9 ps) and the clock-slew check, and flat timing
+  passed in both modes at SS and FF (setup +21.8 ps at SS, hold +10.2 ps at
+  FF, the eight register stages on every bank's path, `scan_en` timed to all
+  20,825 scan flip-flops and clock gates in shift, port registers within
+  24.2 ps of their mean against 53.3 ps).
+
 Release 1.1 (tag `v1.1`) therefore stays the signed-off release and there is
 no tag `v1.2`. The figures of release 1.1 below still stand for its layouts.
 
 Open items of release 1.2, each with its figure in `signoff/pending` or the
 run records:
 
-- The bank at the locked outline: the data-net repair's last reroute left 9
-  opens beside the way 2 check-bit macro, and one clock leaf input stayed at
-  78.5 ps at FF (limit 60); the repair keeps a round whose reroute does not
-  close, which it must not.
+- The bank at the locked outline: six data nets over the 160 ps limit round
+  the way 2 check-bit macro (c23, worst 333.4 ps at SS); the floorplan at
+  that macro has to give them tracks, since the crossing count fails there at
+  1.00.
 - The bank's routing margin: 127% and 6.2% on the committed floorplan at
   135.27 um, 134% and 6.6% at 135.0 um, against 100% and 2%, after three
   floorplans in release 1.2 and three in release 1.1.
-- The bank's hold buffers: 2,396 of 18,144 standard cells (13.2%) on c18r,
-  against at most 10%; 1,460 of them on the bank's inputs at FF.
-- The top on the new bank: on c18r's bank it passed sign-off's slack and
-  electrical checks, but flat timing read setup -9.2 ps at SS on input paths
-  (the top's routed repair stopped on `scan_en`'s setup into the banks' clock
-  gates, which its layout flow now gives two core clocks); the top with that
-  change was not built.
+- The bank's hold buffers: 2,307 of 18,241 standard cells (12.6%) on c23,
+  against at most 10%. Its inputs hold for 25 ps after the mean clock
+  arrival, which the early B4 registers pull ahead of the port registers;
+  a 45 ps budget took the bank to 10.9% and was not adopted.
 - The clean run, `make handoff` on it, the layout pictures, the floorplan
   note, the pin tables and the release notes' table of release 1.2 wait for
   a bank that closes at the locked outline.
