@@ -695,9 +695,10 @@ driver on the same input takes the farther half of the loads, halfway towards
 them. A data net gets a BUFx8 ahead of its farther half of loads. Only the
 changed nets are routed again. The legalizer places only the new and changed
 cells; one that it carries more than 10 um from where it was meant to stand,
-out of a full band, is taken back with its edit, since its wires would come
-out longer than those it was to shorten (release run 04's third data-net round
-and a scratch round that moved 18 cells up to 40.6 um). A tree aimed at 60 ps
+out of a full band, is taken back with its edit, except a clock net's copy of
+its driver, since its wires would come out longer than those it was to
+shorten (release run 04's third data-net round and a scratch round that moved
+18 cells up to 40.6 um). A tree aimed at 60 ps
 instead was deeper, and its timing view put the bank's clock-tree path 54 ps
 after the mean arrival of its port registers, which the top's balance then
 carried into flat timing.
@@ -718,13 +719,12 @@ centre of its loads instead.
 
 The repair reads SS and FF only, and TT, whose clock-path limit is that of FF,
 reads higher: on the scratch layout c23 of bank run 16 the worst clock pin read
-58.5 ps at FF and 62.6 ps at TT. A leaf that drives 16 registers or more, the
-farthest of them over 20 um away, is therefore split ahead of the rounds: a
-copy of its buffer on the same input takes the farther half of the registers.
-Without the split, 14 register clock pins of c23 read 60.3 to 60.7 ps at TT.
-These edits and the scan-chain
-edits are routed again up to twice while the router leaves a violation, and
-the flow stops if one is still left.
+58.5 ps at FF and 62.6 ps at TT, and 14 register clock pins 60.3 to 60.7 ps at
+TT. Splitting every leaf of 16 registers or more whose farthest register
+stood over 20 um away, as the flow did until now, hung the copies on the branch nets
+above and took one of them to 97.7 ps at FF, so no leaf is split ahead of the
+rounds. The scan-chain edits are routed again up to twice while the router
+leaves a violation, and the flow stops if one is still left.
 
 =====================
 9 Floorplan

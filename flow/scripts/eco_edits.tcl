@@ -1,9 +1,9 @@
 # =============================================================================
-# eco_edits.tcl : scan ends and clock leaves edited on the routed level
+# eco_edits.tcl : scan-chain ends edited on the routed level
 # =============================================================================
 
-# The first session of the routed repair: scan-chain ends moved, long clock
-# leaves split and far scan-chain ends buffered, each routed again. The session writes its
+# The first session of the routed repair: scan-chain ends moved and far
+# scan-chain ends buffered, each routed again. The session writes its
 # database only when the router leaves no violation; it gets two more tries. The nets over their transition limit are then repaired round by
 # round (net_repair_round.tcl), clock nets before the timing repair
 # (eco_routed.tcl), which sees their new arrivals, and other nets after it.
@@ -15,11 +15,8 @@ set_propagated_clock [all_clocks]
 # Scan chain ends
 source $::env(FLOW_SCRIPTS)/scan_end.tcl
 
-# Clock leaves
-remove_fillers
-source $::env(FLOW_SCRIPTS)/clock_leaf_split.tcl
-
 # Far scan-chain ends
+remove_fillers
 source $::env(FLOW_SCRIPTS)/scan_end_buffer.tcl
 
 if { [catch { detailed_route_num_drvs } drvs] } {

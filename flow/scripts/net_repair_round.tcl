@@ -24,7 +24,8 @@
 #     or, where the wire goes far round, at the far side of its detour;
 #   - else the net is reported and left.
 # Only the changed nets are routed again, and an edit whose cell the legalizer
-# carries more than NET_REPAIR_REACH um (10) is taken back first.
+# carries more than NET_REPAIR_REACH um (10) is taken back first, except a
+# clock net's copy of its driver.
 #
 # Each round runs in a session of its own, on the database that the last kept
 # round wrote (NET_REPAIR_IN), and writes NET_REPAIR_OUT only if the round is
@@ -386,7 +387,9 @@ proc distance { a b } {
 
 # An edit whose cell the legalizer carried more than NET_REPAIR_REACH um from
 # where it was meant to stand, in a crowded band, is taken back: its wires would
-# be longer than those it was to shorten.
+# be longer than those it was to shorten. A clock net's copy of its driver is
+# judged by the round's own checks instead, since a copy carried 19 um took
+# its branch under the limit on the scratch layout c23.
 proc take_back { name } {
   set ::tried [lsearch -all -inline -not -exact $::tried $name]
   dict unset ::edits $name
@@ -414,7 +417,7 @@ dict for {inst entry} $resized {
 foreach inst $added {
   lassign [dict get $origin $inst] name net aim
   set moved [distance [$inst getLocation] $aim]
-  if { $moved <= $reach } { continue }
+  if { $moved <= $reach || $kind == "clock" } { continue }
   puts [format "  %s net %s: new buffer %s carried %.1f um away; taken back" $kind $name [$inst getName] $moved]
   set out_net "NULL"
   foreach iterm [$inst getITerms] { if { [$iterm isOutputSignal] } { set out_net [$iterm getNet] } }
