@@ -149,7 +149,7 @@ $(call pnr_results,$(1))/5_route.odb: $(call pnr_results,$(1))/5_1_grt.odb
 # Final database: the ECO on the routed level, reports and the merged GDS
 $(call pnr_results,$(1))/6_final.odb: $(call pnr_results,$(1))/5_route.odb $(SCRIPTS_PNR)/eco_routed.tcl \
                                       $(SCRIPTS_PNR)/scan_end.tcl $(SCRIPTS_PNR)/scan_chains.tcl \
-                                      $(SCRIPTS_PNR)/clock_leaf_split.tcl $(SCRIPTS_PNR)/scan_end_buffer.tcl \
+                                      $(SCRIPTS_PNR)/scan_end_buffer.tcl \
                                       $(SCRIPTS_PNR)/eco_edits.tcl $(SCRIPTS_PNR)/net_repair_round.tcl \
                                       $(SCRIPTS_PNR)/eco_finish.tcl
 	$(call pnr_flow,$(1)) do-6_1_fill do-6_1_fill.sdc
