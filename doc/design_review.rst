@@ -391,8 +391,8 @@ The findings are given in the following table.
        Specification).
      - ``make clock-slew`` and ``make clock-slew-cases``; on bank run 16's
        c23 the clock nets closed at SS and FF and 15 pins read up to 62.6 ps
-       at TT without the split of long clock leaves, which the flow has
-       again; no clean run shows the item closed
+       at TT, which the repair does not read; no clean run shows the item
+       closed
    * - R37
      - A round of the routed net repair that left the layout worse was kept:
        release run 04's data-net repair rerouted 9 nets across the way 2

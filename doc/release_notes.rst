@@ -155,8 +155,9 @@ release 1.1 stand as section 3.4 gives them.
        way 2 check-bit macro, where the crossing count fails at 1.00 (1,617
        nets on 1,610 tracks at x = 119.6 um); every repair round for them
        moved other nets as far round and was undone. The floorplan at that
-       macro has to give them tracks. Without the split of long clock leaves
-       15 clock pins read up to 62.6 ps at TT on c23; the split is restored.
+       macro has to give them tracks. 15 clock pins read up to 62.6 ps at TT
+       on c23, since the repair reads SS and FF only; splitting every long
+       clock leaf ahead of it took a branch net to 97.7 ps at FF instead.
    * - Routing margin
      - 127% and 6.2% (c18r), 134% and 6.6% at 135.0 um, against 100% and 2%,
        after three floorplans in this release and three in release 1.1.

@@ -51,14 +51,14 @@ Fix: rounds that leave nothing worse
 ====================================
 
 The repair now runs as a chain of sessions (section 8.3 of the Tilapia-LDU
-Specification). The scan-chain and clock-leaf edits are routed again up to
-twice while the router leaves a violation, and the flow stops if one is still
-left. Each round of the net repair then runs in a session of its own on the
+Specification). The scan-chain edits are routed again up to twice while the
+router leaves a violation, and the flow stops if one is still left. Each round of the net repair then runs in a session of its own on the
 last database kept, and writes its own only if the router leaves no
 violation, no net comes over its limit, and fewer nets are over their limits
 or within 10% of them (on data nets, setup and hold may not fall below zero
 either). A cell that the legalizer carries more than 10 um from where it was
-meant to stand is taken back with its edit. Each round prints its verdict::
+meant to stand is taken back with its edit, except a clock net's copy of its
+driver. Each round prints its verdict::
 
     Net repair (clock), round 1: kept: 6 resized, 0 buffers added, 12 nets routed again; nets over their aims 10 -> 5, over their limits 6 -> 1
     Net repair (clock), round 2: kept: 0 resized, 1 buffers added, 3 nets routed again; nets over their aims 5 -> 4, over their limits 1 -> 0
@@ -96,8 +96,14 @@ c23     c21 without the leaf split; skip only the nets that    edits 2 min; cloc
         caused an undone round, then one net a round; trims,   repair setup +43.4 ps, hold +10.2 ps; 6 data nets over 160 ps
         moves; cells carried over 10 um taken back             left; sign-off slack passes, electrical fails; clock-slew
                                                                fails at TT
-c23     c23 with the leaf split restored and a trim that is    see the note below the table
-(2)     the BUFx12f of its Vt moved halfway to its macro
+c23     c23 with the leaf split restored, a trim that is the   the edits' reroute closed on its first retry; the branch net
+(2)     BUFx12f of its Vt moved halfway to its macro, and      above four split leaves stayed at 96.4 ps at FF (its copy was
+        cells carried over 10 um taken back                    carried 19.1 um and taken back); clock-slew fails at SS, TT
+                                                               and FF (97.7 ps at FF); data as c23 (8 pins at SS, worst
+                                                               296.1 ps); slack passes; the top on it passes sign-off's slack
+                                                               and electrical checks and flat timing
+c26     c23 (2) without the leaf split, a clock net's copy     clock nets over their limits 6 -> 1 -> 0, as on c23; trim
+        of its driver kept wherever it lands                   moves undone (one trim came over 88 ps at SS)
 c22     the top with the repair in rounds and the scan_en      sign-off slack and electrical pass (+17.9 ps, +11.4 ps); flat
         multicycle, on bank run 15's c18r bank                 timing passes (SS setup +25.4 ps, FF hold +10.1 ps); 9 clock
                                                                nets over their limits -> 0
@@ -176,7 +182,9 @@ Open
   round the way 2 check-bit macro, where the crossing count fails at 1.00.
   The repair cannot mend them without moving others as far round; the
   floorplan at that macro has to give them tracks.
-- The clock-slew check at TT on c23 (15 pins up to 62.6 ps), without the leaf
-  split; c23 (2) restores it.
+- The clock-slew check at TT on c23 (15 pins up to 62.6 ps): the rounds read
+  SS and FF only, and splitting every long leaf ahead of them (c23 (2)) hung
+  more copies on the branch nets and failed every corner, so the flow does
+  not split leaves ahead of the rounds.
 - The bank's hold buffers, 12.6% on c23, against at most 10%.
 - No clean run was made, so release 1.2 is not made.

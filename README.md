@@ -71,8 +71,10 @@ the repair in rounds (layout c23, from the flow of commit 25a9d82):
   at 135.0 um (1,617 nets on 1,610 tracks at x = 119.6 um). Each repair round
   for them moved other nets as far round and was undone.
 - The clock-slew check passed at SS and FF and failed at TT on 15 pins (up to
-  62.6 ps against 60 ps) without the split of long clock leaves, which the
-  flow has again.
+  62.6 ps against 60 ps): the repair reads SS and FF only. Splitting every
+  long clock leaf ahead of the rounds, as the flow did before, took a branch
+  net to 97.7 ps at FF on a second build (c23 (2)), so the flow no longer
+  does it.
 - The top built on that bank passed sign-off's slack and electrical checks
   (setup +19.8 ps, hold +11.9 ps) and the clock-slew check, and flat timing
   passed in both modes at SS and FF (setup +21.8 ps at SS, hold +10.2 ps at
@@ -93,6 +95,8 @@ run records:
 - The bank's routing margin: 127% and 6.2% on the committed floorplan at
   135.27 um, 134% and 6.6% at 135.0 um, against 100% and 2%, after three
   floorplans in release 1.2 and three in release 1.1.
+- The bank's clock pins at TT: 15 pins up to 62.6 ps on c23, against 60 ps,
+  since the repair reads SS and FF only.
 - The bank's hold buffers: 2,307 of 18,241 standard cells (12.6%) on c23,
   against at most 10%. Its inputs hold for 25 ps after the mean clock
   arrival, which the early B4 registers pull ahead of the port registers;
