@@ -102,8 +102,13 @@ c23     c23 with the leaf split restored, a trim that is the   the edits' rerout
                                                                and FF (97.7 ps at FF); data as c23 (8 pins at SS, worst
                                                                296.1 ps); slack passes; the top on it passes sign-off's slack
                                                                and electrical checks and flat timing
-c26     c23 (2) without the leaf split, a clock net's copy     clock nets over their limits 6 -> 1 -> 0, as on c23; trim
-        of its driver kept wherever it lands                   moves undone (one trim came over 88 ps at SS)
+c26     c23 (2) without the leaf split, a clock net's copy     the committed flow (8ed2557): clock nets over their limits
+        of its driver kept wherever it lands                   6 -> 1 -> 0, as on c23; trim moves undone (one trim came over
+                                                               88 ps at SS); five data rounds kept on nets within 10% of
+                                                               the limit, the six over it left; sign-off slack passes
+                                                               (+44.7 ps, +8.3 ps), electrical fails as on c23 (worst
+                                                               333.5 ps at SS); clock-slew as on c23 (TT: 15 pins up to
+                                                               62.6 ps)
 c22     the top with the repair in rounds and the scan_en      sign-off slack and electrical pass (+17.9 ps, +11.4 ps); flat
         multicycle, on bank run 15's c18r bank                 timing passes (SS setup +25.4 ps, FF hold +10.1 ps); 9 clock
                                                                nets over their limits -> 0

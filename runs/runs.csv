@@ -53,3 +53,5 @@ bank_16_c23,25a9d82,ldu_bank,sign-off (slack electrical; scratch),44.7,0.0,8.4,1
 bank_16_c25,25a9d82,ldu_bank,routed repair (scratch; hold attempt),24.3,0.0,10.1,n/r,0 after every kept round,27789,minimum input delay 45 ps instead of 25 (not adopted); 1983 hold buffers (10.9%): port inputs 321 against 716 on c23; clock rounds undone
 top_09_c22,25a9d82,tilapia_ldu,sign-off (slack electrical; flat; scratch),17.9,0.0,11.4,n/r,n/r,n/r,on bank run 15's c18r bank; scan_en multicycle in the layout flow and 15 ps setup in hand; flat timing passes (SS setup +25.4 ps; FF hold +10.1 ps)
 top_09_c23,25a9d82,tilapia_ldu,sign-off (slack electrical; flat; clock-slew; scratch),19.8,0.0,11.9,n/r,n/r,n/r,on bank run 16's c23 bank; flat timing passes (SS setup +21.8 ps; FF hold +10.2 ps; port skew 24.2 of 53.3 ps; scan_en 20825 endpoints); top clock-slew passes
+bank_16_c23_second,2c3541a,ldu_bank,sign-off (slack electrical; clock-slew; scratch),44.1,0.0,7.2,134% tightest and 6.6% above 100%,0 after every kept round,27789,blanket split of long clock leaves restored; the branch net above four split leaves at 96.4 ps at FF; clock-slew fails at SS TT and FF (97.7 ps at FF); 8 data pins over at SS (worst 296.1 ps); slack passes
+bank_16_c26,8ed2557,ldu_bank,sign-off (slack electrical; clock-slew; scratch),44.7,0.0,8.3,134% tightest and 6.6% above 100%,0 after every kept round,27789,the committed flow: no leaf split; clock nets over their limits 6 -> 0; 6 data nets over 160 ps (worst 333.5 ps at SS); clock-slew fails at TT only (15 pins up to 62.6 ps)
