@@ -61,8 +61,8 @@ out 135.27 um high, 27,845 um2 against the 27,790 um2 goal; at commit 9dc2eeb,
 with the height held to 135.0 um, the routed repair kept a round that left 9
 opens. Bank run 16 then rebuilt the bank at 135.0 um in scratch folders with
 the repair in rounds (layout c23, from the flow of commit 25a9d82, and c26,
-from the committed flow of commit 8ed2557, which read the same figures to
-0.1 ps):
+from the committed flow of commit 8ed2557, which read the same figures within
+0.2 ps):
 
 - Every round left the bank clean, and the clock nets over their limits went
   from 6 to 0 in two rounds. Sign-off's slack check passed (setup +44.7 ps,
