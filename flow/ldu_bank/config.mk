@@ -157,8 +157,8 @@ export MAX_ROUTING_LAYER     = M6
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN  = 5
 
-# Nets with a load within 10% of their transition limit at SS or FF are
-# repaired round by round (net_repair_round.tcl), clock nets ahead of the
+# Nets with a load within 10% of their transition limit at SS or FF (clock
+# nets at TT too, whose limit there is FF's) are repaired round by round (net_repair_round.tcl), clock nets ahead of the
 # timing repair and other nets after it: a buffer driver becomes the strongest
 # of its kind, a clock net whose driver is that already is split in two, and a
 # data net gets a repeater before its farther loads. A round is kept only if
@@ -167,6 +167,7 @@ export ECO_HOLD_MARGIN  = 5
 # for no net of its own, one net a round.
 export CLOCK_NET_SLEW_SLOW = 88
 export CLOCK_NET_SLEW_FAST = 60
+export CLOCK_NET_SLEW_TYPICAL = 60
 export CLOCK_NET_MARGIN    = 10
 export CLOCK_NET_ROUNDS    = 8
 export CLOCK_NET_BUFFER    = BUFx16f_ASAP7_75t_SL

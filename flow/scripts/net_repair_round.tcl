@@ -8,7 +8,9 @@
 # macro, and the router can lead it round the macro at several times its
 # length. Its far loads then come out over the constraints' transition limit
 # (section 11.6 of the specification). Each net with a load over the limit of
-# a corner, less CLOCK_NET_MARGIN percent, is driven again:
+# a corner, less CLOCK_NET_MARGIN percent, is driven again (clock nets at each
+# corner that the session loads, TT too where it is loaded; data nets at SS and
+# FF):
 #   - a buffer that is not held and is weaker than the kind's buffer
 #     (CLOCK_NET_BUFFER for clock nets, DATA_NET_BUFFER for others) becomes
 #     that buffer;
@@ -58,8 +60,9 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set limits [dict create]
 foreach {k corner limit} [list clock slow $::env(CLOCK_NET_SLEW_SLOW) clock fast $::env(CLOCK_NET_SLEW_FAST) \
+                               clock typical $::env(CLOCK_NET_SLEW_TYPICAL) \
                                data slow $::env(DATA_NET_SLEW) data fast $::env(DATA_NET_SLEW)] {
-  if { $k == $kind } { dict set limits $corner $limit }
+  if { $k == $kind && $corner in $::env(CORNERS) } { dict set limits $corner $limit }
 }
 set margin [expr { 1.0 - $::env(CLOCK_NET_MARGIN) / 100.0 }]
 set buffer_name [expr { $kind == "clock" ? $::env(CLOCK_NET_BUFFER) : $::env(DATA_NET_BUFFER) }]

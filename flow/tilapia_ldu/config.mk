@@ -164,6 +164,7 @@ export ECO_INPUT_HOLD_EXTRA = 25
 # for no net of its own, one net a round.
 export CLOCK_NET_SLEW_SLOW = 88
 export CLOCK_NET_SLEW_FAST = 60
+export CLOCK_NET_SLEW_TYPICAL = 60
 export CLOCK_NET_MARGIN    = 10
 export CLOCK_NET_ROUNDS    = 8
 export CLOCK_NET_BUFFER    = BUFx16f_ASAP7_75t_SL
