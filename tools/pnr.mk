@@ -77,6 +77,10 @@ CTS_tilapia_ldu       = $(addprefix $(SCRIPTS_PNR)/,layer_rc.tcl sram_clock_pre.
 ROUTE_ldu_bank        =
 ROUTE_tilapia_ldu     =
 
+# The bank's clock-net rounds load TT as well, whose clock-path limit (60 ps)
+# its clock pins reach first; the top's pass there with SS and FF alone.
+PNR_CLOCK_ROUND_CORNERS_ldu_bank = CORNERS='slow typical fast'
+
 # Each round of the net repair is a session of its own, which writes its
 # database only if the round is kept; the next round starts from the last one
 # kept, and a round that reports done ends the loop.
@@ -85,7 +89,7 @@ define pnr_net_rounds
 	for round in 1 2 3 4 5 6 7 8 9; do \
 	  $(call pnr_flow,$(1)) run RUN_SCRIPT=$(SCRIPTS_PNR)/net_repair_round.tcl RUN_LOG_NAME_STEM=6_0_$(2)_$$$$round \
 	    NET_REPAIR_KIND=$(2) NET_REPAIR_ROUND=$$$$round NET_REPAIR_IN=$$$$last NET_REPAIR_OUT=6_0_$(2)_$$$$round \
-	    NET_REPAIR_SKIP=6_0_$(2)_skip.txt || exit 1; \
+	    NET_REPAIR_SKIP=6_0_$(2)_skip.txt $(if $(filter clock,$(2)),$(PNR_CLOCK_ROUND_CORNERS_$(1))) || exit 1; \
 	  status=$$$$(cat $(call pnr_results,$(1))/6_0_$(2)_$$$$round.status) || exit 1; \
 	  echo "Net repair ($(2)), round $$$$round: $$$$status"; \
 	  case "$$$$status" in kept*) last=6_0_$(2)_$$$$round ;; undone*) ;; done*) break ;; *) exit 1 ;; esac; \
