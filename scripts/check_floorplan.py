@@ -254,6 +254,11 @@ def check_bank(report, settings, design):
     width = design.die[2] - design.die[0]
 
     # Way pairs
+    # Check-bit macros stand under the low data macro facing the channel, or,
+    # for the ways of BANK_CHECK_IN_CHANNEL, in the channel below the data
+    # row, clear of the low data macro and turned as BANK_CHECK_CHANNEL_ORIENT.
+    in_channel = settings.get("BANK_CHECK_IN_CHANNEL", "").split()
+    channel_orient = settings.get("BANK_CHECK_CHANNEL_ORIENT", "R0")
     wrong = []
     channels = []
     for way in range(4):
@@ -270,6 +275,12 @@ def check_bank(report, settings, design):
                 way, design.cells[low][3], design.cells[high][3]))
         if not check:
             wrong.append("way %d check-bit macro missing" % way)
+        elif str(way) in in_channel:
+            cx1, _, cx2, cy2 = design.box(check)
+            if design.cells[check][3] != channel_orient or cy2 > ly1 + 1e-6 \
+                    or cx1 < lx2 + 1e-6 or cx2 > hx1 + 1e-6:
+                wrong.append("way %d check-bit macro not %s in its channel, clear of the low data macro" % (
+                    way, channel_orient))
         elif design.cells[check][3] != "MY" or design.box(check)[3] > ly1 + 1e-6:
             wrong.append("way %d check-bit macro not under the pair facing east" % way)
         channels.append(hx1 - lx2 - 2 * halo)
@@ -278,7 +289,9 @@ def check_bank(report, settings, design):
         if not tag or design.cells[tag][3] != "R0":
             wrong.append("tag %d missing or not R0" % half)
     report.item("macro orientation", not wrong, "; ".join(wrong) or
-                "way pairs MY/R0 facing their channels, check bits MY, tags R0")
+                "way pairs MY/R0 facing their channels, check bits MY under the pair%s, tags R0" % (
+                    " or %s in the channels of ways %s" % (channel_orient, ", ".join(in_channel))
+                    if in_channel else ""))
     narrow = [c for c in channels if c < CHANNEL_ROWS_UM - 1e-6]
     report.item("way channels", len(channels) == 4 and min(channels) > 0,
                 "rows between halos %s um%s" % (", ".join("%.2f" % c for c in channels),

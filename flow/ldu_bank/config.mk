@@ -42,6 +42,14 @@ export BANK_CHANNEL_ROWS   = 14
 export BANK_BAND_MIN       = 8
 export BANK_M6_PERIOD      = 9.6
 export BANK_MACRO_ROW_GAP  = 0.2
+# The check-bit macros of ways 1 and 2 stand in their channels, 4.83 um from
+# the low data macro (half of what the channel leaves beside them), pins west
+# (bank run 17: crossing count 0.60, global route 118% and 1.1% of the die
+# over 100%; at 2.7 um 140% and 1.7%; pins east, setup -106 ps at global
+# route).
+export BANK_CHECK_IN_CHANNEL     = 1 2
+export BANK_CHECK_CHANNEL_GAP    = 4.83
+export BANK_CHECK_CHANNEL_ORIENT = R0
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 export MACRO_PLACE_HALO    = 2 2

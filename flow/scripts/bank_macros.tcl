@@ -67,17 +67,33 @@ for { set way 0 } { $way < 4 } { incr way } {
 }
 
 # Check-bit row
-# Each way's check-bit macro sits under the low data macro, flush with the
-# channel, so its pins face the channel below the data macros. The pocket left
-# to the west keeps a row gap between neighbouring second-row macros, through
-# which the ways' buses cross the bank to the way select.
+# The check-bit macros of the end ways sit under their low data macro, flush
+# with the channel, so their pins face the channel below the data macros.
+# Those of the middle ways (BANK_CHECK_IN_CHANNEL) stand in their own channel,
+# BANK_CHECK_CHANNEL_GAP um clear of the low data macro, with their pins
+# facing west into the free area under it. Under a middle wall, such a macro
+# closed every north-south cut through it below the data row, and the write
+# data, the response logic and the far ways' read data that cross there had
+# only the band below it and M6 (crossing count 1.00 at x = 119.6 um). Flush
+# with the wall inside the channel, its corner met the data macro's and closed
+# the cut again (1.04 at x = 68.2 um); with the gap, the free area under the
+# low data macro opens into the channel above the macro.
 # The second row keeps a gap under the data macros. Abutted, the end pins of
 # the two rows lie closer to the other macro than M4 spacing allows a wire.
 set row_gap $::env(BANK_MACRO_ROW_GAP)
 for { set way 0 } { $way < 4 } { incr way } {
   set check [bank_macro "u_check_w${way}\[./\]"]
   lassign [macro_size $check] check_w check_h
-  put_macro $check [expr { $way * $column + $data_w - $check_w }] [on_track $check [expr { $y - $row_gap - $check_h }]] MY
+  set orient MY
+  if { $way in $::env(BANK_CHECK_IN_CHANNEL) } {
+    set site [expr { [[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu) }]
+    set gap  [expr { round($::env(BANK_CHECK_CHANNEL_GAP) / $site) * $site }]
+    set check_x [expr { $way * $column + $data_w + $gap }]
+    set orient $::env(BANK_CHECK_CHANNEL_ORIENT)
+  } else {
+    set check_x [expr { $way * $column + $data_w - $check_w }]
+  }
+  put_macro $check $check_x [on_track $check [expr { $y - $row_gap - $check_h }]] $orient
 }
 
 # Tag macros
@@ -90,15 +106,25 @@ foreach half {0 1} way {1 2} {
 }
 
 # The gap is for pin access alone: M1 to M4 are blocked across it, short of
-# the macros' pin edges, so no route is led through the sliver.
+# the macros' pin edges, so no route is led through the sliver. Only the part
+# under a data macro is blocked; above a check-bit macro in a channel the
+# channel is open.
 set tech [[ord::get_db] getTech]
 set inset [expr { round(0.3 * $dbu) }]
+set data_boxes {}
+foreach inst [$block getInsts] {
+  if { [regexp {^u_data_} [$inst getName]] } { lappend data_boxes [$inst getBBox] }
+}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] != "BLOCK" || [regexp {^u_data_} [$inst getName]] } { continue }
   set box [$inst getBBox]
-  foreach layer {M1 M2 M3 M4} {
-    odb::dbObstruction_create $block [$tech findLayer $layer] [expr { [$box xMin] + $inset }] [$box yMax] \
-      [expr { [$box xMax] - $inset }] [expr { round($y * $dbu) }]
+  foreach data $data_boxes {
+    set x1 [expr { max([$box xMin], [$data xMin]) + $inset }]
+    set x2 [expr { min([$box xMax], [$data xMax]) - $inset }]
+    if { $x2 <= $x1 } { continue }
+    foreach layer {M1 M2 M3 M4} {
+      odb::dbObstruction_create $block [$tech findLayer $layer] $x1 [$box yMax] $x2 [expr { round($y * $dbu) }]
+    }
   }
 }
 
@@ -148,14 +174,14 @@ for { set way 0 } { $way < 4 } { incr way } {
   foreach inst [dict get $groups $way] { $region addInst $inst }
 }
 
-# Crossing lanes under the check-bit macros
-# The band below each check-bit macro holds no cells, so that its M2 and M4
+# Crossing lanes under the check-bit macros of the end ways
+# The band below each such check-bit macro holds no cells, so that its M2 and M4
 # tracks are left to the nets that cross the macro between a way's channel
 # and its neighbour. With cells there, those nets took M6 over the macro,
 # whose free tracks the top's stripes thin to two thirds, and detailed
 # routing led some of them round the macro at up to 17 times their length.
 foreach inst [$block getInsts] {
-  if { ![regexp {^u_check_w} [$inst getName]] } { continue }
+  if { ![regexp {^u_check_w(\d)} [$inst getName] -> way] || $way in $::env(BANK_CHECK_IN_CHANNEL) } { continue }
   set box [$inst getBBox]
   odb::dbBlockage_create $block [$box xMin] [[$block getDieArea] yMin] [$box xMax] [$box yMin]
   puts [format "Crossing lane under %s: x %.3f to %.3f um" [$inst getName] \
