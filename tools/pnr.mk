@@ -294,13 +294,16 @@ check-floorplan-bad:
 	    --floorplan $(BAD_FLOORPLAN)/bank.def --placed $(BAD_FLOORPLAN)/bank.def \
 	    --lef $(PLATFORM_LEFS)/asap7_tech_1x_201209.lef \
 	    --lef $(PLATFORM_LEFS)/asap7sc7p5t_28_L_1x_220121a.lef \
-	    --lef $(PLATFORM_LEFS)/fakeram_256x128.lef > $(PNR_BUILD)/check_floorplan_bad.txt; \
+	    --lef $(PLATFORM_LEFS)/fakeram_256x128.lef \
+	    --lef $(PLATFORM_LEFS)/fakeram7_256x32.lef > $(PNR_BUILD)/check_floorplan_bad.txt; \
 	  status=$$?; cat $(PNR_BUILD)/check_floorplan_bad.txt; \
 	  for item in "routing layers" "utilization" "macro halos" "row taps" "macro orientation" \
 	              "pin sides" "scan flops" "scan chains"; do \
 	    grep -q "^FAIL   $$item" $(PNR_BUILD)/check_floorplan_bad.txt \
 	      || { echo "check_floorplan.py missed the bad layout's $$item"; exit 1; }; \
 	  done; \
+	  grep -q "way 0 check-bit macro not R0 in its channel" $(PNR_BUILD)/check_floorplan_bad.txt \
+	    || { echo "check_floorplan.py missed the check-bit macro turned and out of its channel"; exit 1; }; \
 	  test $$status -eq 1 || { echo "check_floorplan.py ended with $$status"; exit 1; }; \
 	  echo "check_floorplan.py failed the bad layout on every planted fault"
 
