@@ -9,7 +9,8 @@ followed. R18 to R22 were found while the specification was written, R23 to R25 
 the hold repair of the routed levels, R26 to R28 in the preparation of
 the release, R31 and R32 when release 1.1's constraints were read for the hand-off,
 R33 to R36 when the bank's floorplan was fitted to those constraints, and
-R37 and R38 from release run 04. Every fix
+R37 and R38 from release run 04, and R39 from the bank's crossing count at
+the locked outline. Every fix
 below is part of the Tilapia-LDU Specification and the Tilapia-LDU Interface.
 Bench runs are named by their plusargs. The protocol models are run by
 ``make model`` outside CI. The floorplan check is the project's own script
@@ -417,3 +418,18 @@ The findings are given in the following table.
      - the bank's outline line in every layout of bank run 16 (205.848 x
        135.0 um, 27,789 um2); sign-off's goals check reads the area only in
        a whole run, so no clean run shows the item closed
+   * - R39
+     - A second-row macro under each middle wall closed every north-south cut
+       through the wall below the data row: with the check-bit macros of
+       ways 1 and 2 there, the cut at x = 119.6 um held 1,617 crossing nets
+       on 1,610 free tracks at the locked outline, and the router led six
+       data nets round the way 2 check-bit macro, over the 160 ps transition
+       limit.
+     - high
+     - The check-bit macros of ways 1 and 2 stand in their own channels,
+       4.83 um clear of the low data macro, so the area under each middle
+       wall opens into the channel above them (section 9.2 of the
+       Tilapia-LDU Specification).
+     - ``make crossing-count`` and ``make crossing-count-cases``; bank run 17
+       (six floorplans; the chosen one 0.60 at its tightest full cut, global
+       route 118% and 1.1%, sign-off's electrical check passing on scratch)

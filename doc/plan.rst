@@ -778,22 +778,38 @@ therefore at least 14 + 2 x 2 = 18 um. A way column, 2 x 16.72 + 18 = 51.44 um,
 is rounded up to a whole number of 0.054 um sites, 51.462 um, which leaves a
 channel of 18.022 um, and the bank is 4 x 51.462 = 205.848 um wide.
 
-The check-bit macro of each way stands under its low data macro, flush with the
-column's west edge and mirrored, so its pins face the pocket that opens into the
-channel. The two tag macros stand under the high data macros of ways 1 and 2
-and face those ways' channels. Every row piece in the check-bit row is then at
-least 22 um long. The datapath and port registers fill the band along the spine
+The check-bit macros of ways 0 and 3 stand under their low data macro, flush
+with the channel and mirrored, so their pins face the channel below the data
+row. Those of ways 1 and 2 stand in their own channel below the data row,
+4.83 um clear of the low data macro and not mirrored, so their pins face west
+into the free area under the low data macro, which opens into the channel
+above them. The two tag macros stand under the high data macros of ways 1 and
+2 and face those ways' channels, 4.86 um from the back of the check-bit macro
+in the channel. The datapath and port registers fill the band along the spine
 edge.
 
-The band below each check-bit macro, 8.4 um wide and 9 um high, holds no cells.
-It is a crossing lane whose M2 and M4 tracks are left to the nets that pass
-the macro between a way's channel and the middle of the bank: the read data of
-the far ways, the write data and the response logic. Without the lanes those
-nets took M6 over the macro, where the top's stripes leave two thirds of the
-tracks, and the router led some of them round the macro at up to 17 times
-their length. The crossing count (``make crossing-count``) gives, at every
-macro edge, the crossing nets by group against the free tracks of M2, M4 and
-M6, and its figures for each floorplan tried are in the bank's run records.
+Between the way channels stand walls of two abutted data macros. A
+second-row macro under a wall closes every north-south cut through it below
+the data row, and the nets that cross the wall there (the write data, the
+response logic with the way select and the ECC logic, and the read data of the
+far ways) have only the 9 um band below it and M6, whose free tracks the top's
+stripes thin to two thirds. With the check-bit macros of ways 1 and 2 under the
+middle walls, the cuts at their pin edges (x = 68.2 and 119.6 um) held 1,600
+and 1,617 crossing nets on 1,610 free tracks at the 135.0 um outline, and the
+router led nets round the way 2 check-bit macro at up to twelve times their
+length. A check-bit macro in a channel that meets the data macro at a corner
+closes the cut as well (1.04 of the free tracks at x = 68.2 um); with the gap
+the tightest full cut takes 0.60 of its free tracks (Tilapia-LDU bank run 17).
+
+The band below each check-bit macro of ways 0 and 3, 8.4 um wide and 9 um
+high, holds no cells. It is a crossing lane whose M2 and M4 tracks are left to
+the nets that pass the macro between a way's channel and the middle of the
+bank. Without the lanes those nets took M6 over the macro and the router led
+some of them round it at up to 17 times their length. The check-bit macros in
+the channels have no lane: the area on either side of them is open. The
+crossing count (``make crossing-count``) gives, at every macro edge, the
+crossing nets by group against the free tracks of M2, M4 and M6, and its
+figures for each floorplan tried are in the bank's run records.
 
 The height is set from the cells at the 54% starting utilization that the
 Tilapia-LDU requirements give. Utilization is counted as sign-off counts it, as
