@@ -84,8 +84,12 @@ scan-flush-rewired: $(CHECKS_BUILD)/cells.v
 # ------------------------------------------------------------------------------
 # All project checks of the layout, and their failing inputs
 # ------------------------------------------------------------------------------
-signoff-own: scan-flush flat-timing check-outline ir-drop-sum clock-slew slvt-layout
+# The crossing count of the placed bank and the clock reports of both levels,
+# with their hold buffers by class, print their figures with the checks.
+signoff-own: scan-flush flat-timing check-outline ir-drop-sum clock-slew slvt-layout crossing-count \
+             ldu_bank-clock-report tilapia_ldu-clock-report
 
-signoff-own-cases: scan-flush-cases flat-timing-cases check-outline-cases ir-drop-sum-cases clock-slew-cases
+signoff-own-cases: scan-flush-cases flat-timing-cases check-outline-cases ir-drop-sum-cases clock-slew-cases \
+                   crossing-count-cases
 
 .PHONY: signoff-own signoff-own-cases
