@@ -781,11 +781,15 @@ channel of 18.022 um, and the bank is 4 x 51.462 = 205.848 um wide.
 The check-bit macros of ways 0 and 3 stand under their low data macro, flush
 with the channel and mirrored, so their pins face the channel below the data
 row. Those of ways 1 and 2 stand in their own channel below the data row,
-4.83 um clear of the low data macro and not mirrored, so their pins face west
+about 4.8 um clear of the low data macro and not mirrored, so their pins face west
 into the free area under the low data macro, which opens into the channel
 above them. The two tag macros stand under the high data macros of ways 1 and
-2 and face those ways' channels, 4.86 um from the back of the check-bit macro
-in the channel. The datapath and port registers fill the band along the spine
+2 and face those ways' channels, 4.86 and 4.91 um from the back of the
+check-bit macro in the channel. The gap is half of what the channel leaves
+beside the macro, moved by whole sites until the macro's pin edge is clear of
+the M5 straps: a strap within 0.1 um inside the pin edge drops its via onto
+the macro's supply bars, which begin 0.048 um inside that edge, within M4
+spacing of the signal pins (4.806 um for way 1 and 4.752 um for way 2). The datapath and port registers fill the band along the spine
 edge.
 
 Between the way channels stand walls of two abutted data macros. A

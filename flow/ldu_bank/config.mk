@@ -42,14 +42,20 @@ export BANK_CHANNEL_ROWS   = 14
 export BANK_BAND_MIN       = 8
 export BANK_M6_PERIOD      = 9.6
 export BANK_MACRO_ROW_GAP  = 0.2
-# The check-bit macros of ways 1 and 2 stand in their channels, 4.83 um from
-# the low data macro (half of what the channel leaves beside them), pins west
-# (bank run 17: crossing count 0.60, global route 118% and 1.1% of the die
-# over 100%; at 2.7 um 140% and 1.7%; pins east, setup -106 ps at global
-# route).
+# The check-bit macros of ways 1 and 2 stand in their channels, about 4.83 um
+# from the low data macro (half of what the channel leaves beside them), pins
+# west (bank run 17: crossing count 0.60, global route 118% and 1.1% of the
+# die over 100%; at 2.7 um 140% and 1.7%; pins east, setup -106 ps at global
+# route). Each is moved by whole sites until its pin edge is clear of the M5
+# straps (4.806 um for way 1, 4.752 um for way 2).
 export BANK_CHECK_IN_CHANNEL     = 1 2
 export BANK_CHECK_CHANNEL_GAP    = 4.83
 export BANK_CHECK_CHANNEL_ORIENT = R0
+# M5 straps of the core grid: width, spacing, pitch and offset (um). No strap
+# may lie within BANK_PIN_EDGE_CLEAR um inside the pin edge of a check-bit
+# macro in a channel.
+export BANK_M5_STRAPS      = 0.12 0.072 5.4 0.3
+export BANK_PIN_EDGE_CLEAR = 0.1
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 export MACRO_PLACE_HALO    = 2 2

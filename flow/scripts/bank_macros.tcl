@@ -78,6 +78,26 @@ for { set way 0 } { $way < 4 } { incr way } {
 # with the wall inside the channel, its corner met the data macro's and closed
 # the cut again (1.04 at x = 68.2 um); with the gap, the free area under the
 # low data macro opens into the channel above the macro.
+# A macro's supply pins are M4 bars that begin 0.048 um inside its pin edge,
+# 0.024 um from the signal pins, and the grid drops a via from each M5 strap
+# that crosses them. A strap within BANK_PIN_EDGE_CLEAR um inside the pin edge
+# puts its via's M4 pad within M4 spacing of the signal pins (M4.S.2, seen
+# at 32 nm on the way 2 check-bit macro at 4.806 um from the low data macro),
+# so a macro in a channel moves by whole sites until none is.
+proc strap_at_pins { edge inward } {
+  lassign $::env(BANK_M5_STRAPS) width spacing pitch offset
+  set clear $::env(BANK_PIN_EDGE_CLEAR)
+  set low  [expr { $inward > 0 ? $edge : $edge - $clear }]
+  set high [expr { $inward > 0 ? $edge + $clear : $edge }]
+  set k [expr { int(floor(($low - $offset) / $pitch)) - 1 }]
+  for { } { $k <= int(ceil(($high - $offset) / $pitch)) + 1 } { incr k } {
+    foreach start [list [expr { $offset + $k * $pitch }] [expr { $offset + $k * $pitch + $width + $spacing }]] {
+      if { $start < $high && $start + $width > $low } { return 1 }
+    }
+  }
+  return 0
+}
+
 # The second row keeps a gap under the data macros. Abutted, the end pins of
 # the two rows lie closer to the other macro than M4 spacing allows a wire.
 set row_gap $::env(BANK_MACRO_ROW_GAP)
@@ -86,10 +106,16 @@ for { set way 0 } { $way < 4 } { incr way } {
   lassign [macro_size $check] check_w check_h
   set orient MY
   if { $way in $::env(BANK_CHECK_IN_CHANNEL) } {
-    set site [expr { [[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu) }]
-    set gap  [expr { round($::env(BANK_CHECK_CHANNEL_GAP) / $site) * $site }]
-    set check_x [expr { $way * $column + $data_w + $gap }]
+    set site   [expr { [[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu) }]
     set orient $::env(BANK_CHECK_CHANNEL_ORIENT)
+    set sites  [expr { round($::env(BANK_CHECK_CHANNEL_GAP) / $site) }]
+    foreach step {0 -1 1 -2 2 -3 3 -4 4} {
+      set check_x [expr { $way * $column + $data_w + ($sites + $step) * $site }]
+      set edge    [expr { $orient == "R0" ? $check_x : $check_x + $check_w }]
+      if { ![strap_at_pins $edge [expr { $orient == "R0" ? 1 : -1 }]] } { break }
+    }
+    puts [format "Check-bit macro of way %d in its channel at x = %.3f um, %s, pin edge clear of the M5 straps" \
+      $way $check_x $orient]
   } else {
     set check_x [expr { $way * $column + $data_w - $check_w }]
   }

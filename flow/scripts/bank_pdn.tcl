@@ -37,7 +37,8 @@ set m6_offset [expr { $stripe + ($period - $stripe - 2 * $strap_w - $strap_sp) /
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+lassign $::env(BANK_M5_STRAPS) m5_width m5_spacing m5_pitch m5_offset
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width $strap_w -spacing $strap_sp -pitch $period \
   -offset [format %.3f $m6_offset]
 add_pdn_connect -grid core -layers {M1 M2}

@@ -80,6 +80,8 @@ if { [env_var_equals VIEW_LEF 1] } {
   set text      [split [read [set closed [open $views/$::env(DESIGN_NAME)_closed.lef]]] "\n"]
   close $closed
   set corridors [dict create]
+  set corridor_nets [dict create]
+  set pin_boxes [dict create]
   set pin ""
   set power 0
   foreach line $text {
@@ -98,6 +100,9 @@ if { [env_var_equals VIEW_LEF 1] } {
         north { lset box 3 [expr { $height_um + 1.0 }] }
       }
       dict lappend corridors $layer $box
+      set bterm [$block findBTerm $pin]
+      dict lappend corridor_nets $layer [expr { $bterm == "NULL" ? $pin : [[$bterm getNet] getName] }]
+      dict lappend pin_boxes $layer [list $x1 $y1 $x2 $y2]
     }
   }
 
@@ -115,6 +120,69 @@ if { [env_var_equals VIEW_LEF 1] } {
   }
   foreach layer [dict keys $corridors] {
     if { ![dict exists $supply_shapes $layer] } { dict set supply_shapes $layer {} }
+  }
+
+  # Other nets' wires stay closed inside the corridors
+  # A corridor is wider than its pin, and the bank's own wires of other nets
+  # may run in it up to 0.04 um from the edge; left open, the top's router
+  # put a wire on such a track at the edge, 36 nm from the bank's (M5.S.2).
+  # Every wire and via of a net other than the corridor's own is kept closed
+  # there, except over the pins themselves.
+  set reach [dict create]
+  foreach layer [dict keys $corridors] {
+    set ux1 1e9; set uy1 1e9; set ux2 -1e9; set uy2 -1e9
+    foreach box [dict get $corridors $layer] {
+      lassign $box bx1 by1 bx2 by2
+      set ux1 [expr { min($ux1, $bx1) }]; set uy1 [expr { min($uy1, $by1) }]
+      set ux2 [expr { max($ux2, $bx2) }]; set uy2 [expr { max($uy2, $by2) }]
+    }
+    dict set reach $layer [list $ux1 $uy1 $ux2 $uy2]
+  }
+  set signal_shapes [dict create]
+  set shape [odb::dbShape]
+  set shapes_itr [odb::dbWireShapeItr]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] == "NULL" } { continue }
+    $shapes_itr begin [$net getWire]
+    while { [$shapes_itr next $shape] } {
+      set boxes {}
+      if { [$shape isVia] } {
+        lassign [$shape getViaXY] vx vy
+        set via [$shape getTechVia]
+        if { $via == "NULL" } { continue }
+        foreach vbox [$via getBoxes] {
+          lappend boxes [list [[$vbox getTechLayer] getName] [expr { $vx + [$vbox xMin] }] [expr { $vy + [$vbox yMin] }] \
+            [expr { $vx + [$vbox xMax] }] [expr { $vy + [$vbox yMax] }]]
+        }
+      } else {
+        lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+      foreach item $boxes {
+        lassign $item layer sx1 sy1 sx2 sy2
+        if { ![dict exists $corridors $layer] } { continue }
+        set sx1 [expr { $sx1 / double($dbu) }]
+        set sy1 [expr { $sy1 / double($dbu) }]
+        set sx2 [expr { $sx2 / double($dbu) }]
+        set sy2 [expr { $sy2 / double($dbu) }]
+        lassign [dict get $reach $layer] ux1 uy1 ux2 uy2
+        if { $sx1 >= $ux2 || $sx2 <= $ux1 || $sy1 >= $uy2 || $sy2 <= $uy1 } { continue }
+        dict lappend signal_shapes $layer [list [$net getName] $sx1 $sy1 $sx2 $sy2]
+      }
+    }
+  }
+  set kept_signal [dict create]
+  foreach layer [dict keys $corridors] {
+    dict set kept_signal $layer {}
+    if { ![dict exists $signal_shapes $layer] } { continue }
+    foreach box [dict get $corridors $layer] owner [dict get $corridor_nets $layer] {
+      lassign $box bx1 by1 bx2 by2
+      foreach item [dict get $signal_shapes $layer] {
+        lassign $item name sx1 sy1 sx2 sy2
+        if { $name == $owner || $sx1 >= $bx2 || $sx2 <= $bx1 || $sy1 >= $by2 || $sy2 <= $by1 } { continue }
+        dict lappend kept_signal $layer [list [expr { max($sx1, $bx1) }] [expr { max($sy1, $by1) }] \
+          [expr { min($sx2, $bx2) }] [expr { min($sy2, $by2) }]]
+      }
+    }
   }
 
   proc carve { rects box } {
@@ -171,6 +239,10 @@ if { [env_var_equals VIEW_LEF 1] } {
       set rects [dict get $shapes $layer]
       if { [dict exists $corridors $layer] } {
         foreach box [dict get $corridors $layer] { set rects [carve $rects $box] }
+        set closed [dict get $kept_signal $layer]
+        foreach pin_box [dict get $pin_boxes $layer] { set closed [carve $closed $pin_box] }
+        puts "Abstract, $layer: [llength $closed] pieces of other nets' wires kept closed in the pin corridors"
+        lappend rects {*}$closed
         foreach box [dict get $corridors $layer] {
           foreach strap [dict get $supply_shapes $layer] {
             lassign $box bx1 by1 bx2 by2
