@@ -127,7 +127,10 @@ if { [env_var_equals VIEW_LEF 1] } {
   # may run in it up to 0.04 um from the edge; left open, the top's router
   # put a wire on such a track at the edge, 36 nm from the bank's (M5.S.2).
   # Every wire and via of a net other than the corridor's own is kept closed
-  # there, except over the pins themselves.
+  # there, except on the pins' own tracks: closed there, they stood within the
+  # end-of-line keep-out of the top's wires on the pins (Lef58EolKeepOut on
+  # M5, 4,368 of them in release run 05 at e4047b4). Only the pin's own net
+  # meets the top's wire on its track.
   set reach [dict create]
   foreach layer [dict keys $corridors] {
     set ux1 1e9; set uy1 1e9; set ux2 -1e9; set uy2 -1e9
@@ -240,9 +243,17 @@ if { [env_var_equals VIEW_LEF 1] } {
       if { [dict exists $corridors $layer] } {
         foreach box [dict get $corridors $layer] { set rects [carve $rects $box] }
         set closed [dict get $kept_signal $layer]
-        foreach pin_box [dict get $pin_boxes $layer] { set closed [carve $closed $pin_box] }
-        puts "Abstract, $layer: [llength $closed] pieces of other nets' wires kept closed in the pin corridors"
-        lappend rects {*}$closed
+        foreach pin_box [dict get $pin_boxes $layer] {
+          lassign $pin_box px1 py1 px2 py2
+          set closed [carve $closed [list $px1 -1.0 $px2 [expr { $height_um + 1.0 }]]]
+        }
+        set pieces {}
+        foreach piece $closed {
+          lassign $piece cx1 cy1 cx2 cy2
+          if { $cx2 > $cx1 && $cy2 > $cy1 && [lsearch -exact $pieces $piece] < 0 } { lappend pieces $piece }
+        }
+        puts "Abstract, $layer: [llength $pieces] pieces of other nets' wires kept closed in the pin corridors"
+        lappend rects {*}$pieces
         foreach box [dict get $corridors $layer] {
           foreach strap [dict get $supply_shapes $layer] {
             lassign $box bx1 by1 bx2 by2
