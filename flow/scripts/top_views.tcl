@@ -10,41 +10,7 @@ set staging $::env(OBJECTS_DIR)/staging_[lindex $::env(CORNERS) 0]
 file delete -force $staging
 file mkdir $staging $handoff
 set ::env(VIEWS_DIR) $staging
-
-# Constraints of the views
-# The layout flow's SDC gives scan_en's setup two core clocks, a layout target
-# only (the func constraints' scan_enable_free branch); sign-off and the
-# hand-off constraints time scan_en within one. Written with it, the views'
-# scan_en setup arcs stood one period (1066.67 ps) off the layout's in the
-# views check (release run 05), so the views are written from a copy of the
-# flow's SDC without scan_en's multicycle paths.
-set source  $::env(VIEW_SOURCE)
-set cleaned ${source}_views_[lindex $::env(CORNERS) 0]
-set in  [open $::env(RESULTS_DIR)/$source.sdc]
-set out [open $::env(RESULTS_DIR)/$cleaned.sdc w]
-set statement ""
-set dropped 0
-foreach line [split [read $in] "\n"] {
-  append statement $line
-  if { [regexp {\\$} $line] } { append statement "\n"; continue }
-  if { [regexp {^\s*set_multicycle_path\s} $statement] && [regexp {scan_en} $statement] } {
-    incr dropped
-  } else {
-    puts $out $statement
-  }
-  set statement ""
-}
-close $in
-close $out
-if { $dropped == 0 } {
-  utl::warn FLW 913 "No multicycle path on scan_en in $source.sdc; the views are written from it as it stands."
-}
-puts "Views from $cleaned.sdc: $dropped multicycle paths on scan_en left out"
-file delete -force $::env(RESULTS_DIR)/$cleaned.odb
-file link -symbolic $::env(RESULTS_DIR)/$cleaned.odb [file normalize $::env(RESULTS_DIR)/$source.odb]
-set ::env(VIEW_SOURCE) $cleaned
 source $::env(FLOW_SCRIPTS)/bank_views.tcl
-set ::env(VIEW_SOURCE) $source
 set ::env(VIEWS_DIR) $handoff
 
 # Arcs from output pins
