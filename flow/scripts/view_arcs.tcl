@@ -11,12 +11,22 @@ set corner [lindex $::env(CORNERS) 0]
 # Constraints as the timing views see them
 # Port budgets, loads, drivers and uncertainty are left out, so that every
 # port is timed from the clock edge at the clk port, as a view describes it.
+# The top's layout flow gives scan_en's setup two core clocks, a layout target
+# only (the func constraints' scan_enable_free branch); the model writer
+# carries no multicycle path, and sign-off times scan_en within one core
+# clock, so its multicycle paths are left out too. Kept, they put the layout's
+# scan_en setup arcs one period (1066.67 ps) from the views' (release run 05).
 set source [open $::env(RESULTS_DIR)/6_final.sdc]
 set kept   [open $::env(OBJECTS_DIR)/arcs_$corner.sdc w]
+set statement ""
 foreach line [split [read $source] "\n"] {
-  if { ![regexp {^\s*(set_driving_cell|set_input_delay|set_output_delay|set_load|set_clock_uncertainty)} $line] } {
-    puts $kept $line
+  append statement $line
+  if { [regexp {\\$} $line] } { append statement "\n"; continue }
+  if { ![regexp {^\s*(set_driving_cell|set_input_delay|set_output_delay|set_load|set_clock_uncertainty)} $statement] \
+       && !([regexp {^\s*set_multicycle_path\s} $statement] && [regexp {scan_en} $statement]) } {
+    puts $kept $statement
   }
+  set statement ""
 }
 close $source
 close $kept
