@@ -392,8 +392,9 @@ The findings are given in the following table.
        Specification).
      - ``make clock-slew`` and ``make clock-slew-cases``; on bank run 16's
        c23 the clock nets closed at SS and FF and 15 pins read up to 62.6 ps
-       at TT, which the repair does not read; no clean run shows the item
-       closed
+       at TT, which the repair then did not read; the bank's clock rounds now
+       read TT too, and release run 05's clock-slew check passed at both
+       levels (bank 81.6, 52.7 and 48.2 ps at SS, TT and FF)
    * - R37
      - A round of the routed net repair that left the layout worse was kept:
        release run 04's data-net repair rerouted 9 nets across the way 2
@@ -405,8 +406,9 @@ The findings are given in the following table.
        are over their limits, with none newly over; else the database stays
        as it was and the round's culprits are not tried again (section 8.3
        of the Tilapia-LDU Specification).
-     - the round verdicts of bank run 16 (c21, c23): every undone round left
-       the database as it was; no clean run yet
+     - the round verdicts of bank run 16 (c21, c23) and release run 05: every
+       undone round left the database as it was, and release run 05's
+       sign-off found no open or short at either level
    * - R38
      - The die area was read against its goal only in the clean run: every
        layout since the design-rule limits was 135.27 um high, 27,845 um2
@@ -416,8 +418,8 @@ The findings are given in the following table.
      - The bank's height is held to the last row within the goal, and the
        floorplan prints each layout's outline against it.
      - the bank's outline line in every layout of bank run 16 (205.848 x
-       135.0 um, 27,789 um2); sign-off's goals check reads the area only in
-       a whole run, so no clean run shows the item closed
+       135.0 um, 27,789 um2); sign-off's goals check passed in release run
+       05's whole run at 27,789 um2
    * - R39
      - A second-row macro under each middle wall closed every north-south cut
        through the wall below the data row: with the check-bit macros of
@@ -432,4 +434,5 @@ The findings are given in the following table.
        Tilapia-LDU Specification).
      - ``make crossing-count`` and ``make crossing-count-cases``; bank run 17
        (six floorplans; the chosen one 0.60 at its tightest full cut, global
-       route 118% and 1.1%, sign-off's electrical check passing on scratch)
+       route 118% and 1.1%); release run 05 (0.61, electrical check passing
+       at both levels with no data pin over 160 ps)

@@ -40,11 +40,11 @@ The placer keeps the miss unit's logic nearer the middle of the spine than
 the first plan had it (section 9.1 of the Tilapia-LDU Specification). The
 issue registers, the scoreboard, the store queue, the return crossbar, and
 most of the store write buffer (``u_miss.u_store``) and the fill staging
-(``u_miss.u_fill``) sit in the west third, near the west pins that they serve.
-Most of the arbiter, the register block, the miss wait queue and the miss file
-sit in the middle third, west of the channel. The east third holds the fill
-macros and 128 of the L2 link registers beside the east pins, and one other
-flip-flop.
+(``u_miss.u_fill``) sit in the west third, near the west pins that they serve,
+and so does the centroid of the arbiter (124.2 um), which spreads to 229.4 um.
+The register block, the miss wait queue and the miss file have their centroids
+in the middle third, west of the channel. The east third holds the fill macros
+and part of the L2 link registers beside the east pins.
 
 =====================
 4 Return-path stages
@@ -66,11 +66,12 @@ about as far as one from the west banks.
 
 .. include:: floorplan_wire.rst
 
-The response buses of the east banks cross about 250 to 310 um to R7, and
-those of the west banks 35 to 90 um. The traced bits of bank 1 have up to
-351 um of routed wire, within the estimate of about 375 um in section 11.2 of
-the Tilapia-LDU Specification. Cycle 7 meets setup from every bank, and its
-slack does not follow the distance, since the tightest bank is a west one.
+The response buses of the east banks cross about 255 to 310 um to R7, and
+those of the west banks 35 to 95 um. The traced bits of bank 3 have up to
+378.2 um of routed wire, 3 um over the estimate of about 375 um in section
+11.2 of the Tilapia-LDU Specification, and those of bank 1 up to 311.3 um.
+Cycle 7 meets setup from every bank; its least slack, 92.7 ps, is from bank 3,
+the farthest.
 
 =====================
 6 Picture
@@ -111,6 +112,6 @@ miss-file stage input   top        ``u_miss.u_queue.arrival_*[b]`` for bank b
 The cycle 7 slack is the worst setup and hold slack from the B6 registers of
 each bank instance to R7, as the flat timing check reports it for its session
 of the func mode at the slow corner. A routed length counts the wiring of the
-DEF, without vias. The tables in this checkout were read from the layouts of Bank run 10 and
-Top run 07, and their slack from the flat timing check of Checks run 04 on
-the same layouts, which passed in all four sessions.
+DEF, without vias. The tables in this checkout were read from the layouts of
+release run 05 (commit a1e7d7d), and their slack from that run's flat timing
+check, which passed in all four sessions.

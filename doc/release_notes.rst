@@ -2,18 +2,19 @@
 Tilapia-LDU Release Notes
 ############################
 
-Release 1.1 of Tilapia-LDU is the nonblocking load unit and 128 KB four-bank
+Release 1.2 of Tilapia-LDU is the nonblocking load unit and 128 KB four-bank
 L1 data cache of one VLIW DSP core, in ASAP7 at 937.5 MHz, as one hard block
 ``tilapia_ldu`` that holds four placements of the bank partition ``ldu_bank``.
-Release 1.1 is signed off (tag ``v1.1``, commit ``cee9e94``): its clean run at commit
-``d0afae1`` gave SIGNOFF PASS at both levels, and the project's own checks
-passed on its layouts (section 3.2). Release 1.0 (tag ``v1.0``, commit
-``ee92eb6``) was the release before it. Release 1.1 keeps the RTL, the
-outline, the locked limits and the constraints of release 1.0 and
-rebuilds both levels with a new clock tree in the bank. These notes give what
+Release 1.2 is signed off (tag ``v1.2``): its clean run at
+commit ``a1e7d7d`` gave SIGNOFF PASS at both levels, and the project's own
+checks passed on its layouts (section 2.2). Release 1.1 (tag ``v1.1``, commit
+``cee9e94``) was the release before it. Release 1.2 keeps the RTL, the
+outline and the locked limits, sets the design-rule limits in every
+constraint file, times ``scan_en`` in the shift mode, and rebuilds both levels
+on a bank floorplan fitted to the nets that cross it. These notes give what
 the release holds, what changed, the run that its figures come from, what is
-signed off, and what stays open. Section 2 gives the state of release 1.2,
-which is not made, and section 4 keeps the notes of release 1.0.
+signed off, and what stays open. Section 3 keeps the notes of release 1.1 and
+section 4 those of release 1.0.
 
 ==========
 1 Contents
@@ -39,16 +40,14 @@ The block's ports and registers are specified in the Tilapia-LDU Interface,
 its design in the Tilapia-LDU Specification, and its budgets and boundary in
 the Tilapia-LDU Integration Notes.
 
-=============================
-2 Release 1.2, not made
-=============================
+=============
+2 Release 1.2
+=============
 
-Release 1.2 is to close two gaps of release 1.1's constraints: no
-constraint file set a transition, fanout or capacitance limit, and
-``scan_en`` was a constant in both modes (design review R31 and R32). The
-changes below are in, and the top builds to them, but the bank's layout
-under the limits did not close at the locked outline, so no clean run passed and release 1.1
-stays the signed-off release.
+Release 1.2 closes two gaps of release 1.1's constraints: no constraint file
+set a transition, fanout or capacitance limit, and ``scan_en`` was a constant
+in both modes (design review R31 and R32). Its figures come from release run
+05 at commit ``a1e7d7d``.
 
 2.1 What changed
 ----------------
@@ -64,85 +63,86 @@ stays the signed-off release.
   flip-flop and clock gate are timed at SS and FF, at both levels and in
   flat timing, which now counts ``scan_en``'s endpoints.
 * The layout builds to the limits. The placer keeps only its second repair
-  pass, since the first, on cells still spread, buffered against wires that
-  legal placement shortens (placed wire up by 22% in the bank); the repair
-  after placement keeps no slew margin; every wire of the top's trees is
-  held to 50 um; a split clock leaf's copy stands halfway to its far
-  registers; the SRAM clock trims stop at the clock-path limit at SS.
-* The bank's timing views carry ``scan_en``'s setup and hold arcs, which the
-  views check compares with the routed bank's own; they did in release 1.1
-  too (714 setup and hold arcs compared at each corner), since the bank's
-  flow already timed ``scan_en``. The top's flow now times it as well,
-  instead of leaving its paths false, so the top's views carry its arcs.
+  pass; the repair after placement keeps no slew margin; every wire of the
+  top's trees is held to 50 um; the SRAM clock trims stop at the clock-path
+  limit at SS.
 * The sign-off's electrical check does not hold the constraints' clock-path
   limit (a ``tool:`` row in ``signoff/pending``), so the project's clock-slew
   check, which only skipped before, measures every pin of both levels' clock
   networks at SS, TT and FF against it.
-
-* The bank's floorplan is fitted to the nets that cross it (bank run 15):
-  the band below each check-bit macro holds no cells and is a crossing lane,
-  pins stand two M5 tracks apart and 0.4 um clear of the M5 straps, and the
-  bank's tree has wires of at most 50 um and no non-default rule.
-  ``make crossing-count`` counts the crossing nets at every macro edge
-  against the free tracks. The bank's height is held within the area that
-  the RTL freeze locked.
+* The bank's floorplan is fitted to the nets that cross it. The check-bit
+  macros of ways 1 and 2 stand in their own channels, about 4.8 um clear of
+  the low data macro and with their pins west, each moved by whole sites
+  until its pin edge is clear of the M5 straps (bank run 17, section 9.2 of
+  the specification); under the middle walls they had closed every
+  north-south cut below the data row. The band below the check-bit macros of
+  ways 0 and 3 holds no cells, pins stand two M5 tracks apart and 0.4 um
+  clear of the M5 straps, and the bank's tree has wires of at most 50 um and
+  no non-default rule (bank run 15). ``make crossing-count`` counts the
+  crossing nets at every macro edge against the free tracks, and runs with
+  the project's layout checks. The bank's height is held within the area
+  that the RTL freeze locked.
 * The routed repair of both levels runs in rounds, each a session of its own
   that is kept only when the router leaves no violation and fewer nets are
-  over their transition limits, with none newly over (bank run 16). A round
-  that is not kept leaves the database as it was, so a repair can no longer
-  leave opens as release run 04's did. Clock nets get the strongest buffer,
-  a split, a moved root buffer or a stronger SRAM trim; data nets a BUFx8 or
-  a repeater; a cell that the legalizer carries over 10 um is taken back.
+  over their transition limits, with none newly over (bank run 16); the
+  bank's clock rounds read TT as well as SS and FF.
+* The bank's abstract keeps the wires of other nets closed inside its pin
+  corridors, except on the pins' own tracks (release run 05).
 * The top's layout flow gives ``scan_en``'s setup into the banks two core
   clocks by a multicycle path, a layout target only, and repairs setup with
   15 ps in hand; sign-off times ``scan_en`` in the shift mode.
 
-2.2 State of the layouts
-------------------------
+2.2 Release run 05
+------------------
 
-No clean run passed, so the figures of this section come from the scratch
-runs of bank runs 15 and 16 and the two clean runs of release run 04. They are
-set against release 1.1 (release run 03) in the following table. c18r is bank
-run 15's layout at 135.27 um, c23 bank run 16's at the locked 135.0 um with
-the repair in rounds.
+``make signoff PNR_SO_JOBS="8 --record"`` from a fresh clone of commit
+``a1e7d7d``, into an empty build folder at four layout threads, ran 76 min
+41 s and ended with status 0::
 
-=========================================  ======================  ==================================
-Figure                                     Release 1.1             Release 1.2 work
-=========================================  ======================  ==================================
-Bank outline                               205.848 x 135.0 um      205.848 x 135.27 um (c18r),
-                                                                   135.0 um (c23)
-Global route, tightest area                136%                    127% (c18r), 134% (c23)
-Global route, die above 100%               6.3%                    6.2% (c18r), 6.6% (c23)
-Crossing count, tightest full cut          0.93 (x = 119.6 um)     0.95 (c18r), 1.00 at x = 119.6 um
-                                                                   (c23, fails)
-Crossing count, band cuts over tracks      6 (worst 1.25)          1 (c18r), 4 (c23, worst 1.17)
-Spine edge, pins over free M5 tracks       0.99 at most            0.44 at most
-Bank detailed route                        closes, first try       closes, first try, 1.0 to 10.2 min
-Bank setup and hold slack (sign-off)       +29.5 and +9.1 ps       +46.8 and +9.0 ps (c18r),
-                                                                   +44.7 and +8.4 ps (c23)
-Bank data transition, 160 ps               none set                met on c18r; 8 pins over at SS
-                                                                   on c23, worst 333.4 ps
-Bank clock transition, 88/60/60 ps         none set                met on c18r; 15 pins over at TT
-                                                                   on c23, worst 62.6 ps
-Bank hold buffers                          1,016 (7.7%)            2,396 (13.2%, c18r),
-                                                                   2,307 (12.6%, c23)
-Top on the new bank (sign-off)             +20.5 and +8.0 ps       +19.8 and +11.9 ps (c23's bank)
-Flat setup at SS, hold at FF               +19.1 and +10.2 ps      +21.8 and +10.2 ps (c23's bank)
-=========================================  ======================  ==================================
+    SIGNOFF PASS ldu_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tilapia_ldu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The first clean run of release run 04 (commit ea862d2) rebuilt c18r's bank
-byte for byte, and its sign-off passed every check but the die-area goal
-(27,845 against 27,790 um2). The second (commit 9dc2eeb), with the height held
-to 135.0 um, closed detailed routing, but the routed repair left 9 opens and
-the final report stopped. With the repair in rounds (c23), every round leaves
-the bank clean and the clock nets close, but six data nets that are led round
-the way 2 check-bit macro stay over the limit.
+Flat timing, the scan flush (4 and 20 chains), the outline, channel,
+drop-sum, SLVT, clock-slew and crossing-count checks passed on its layouts,
+and each of them failed its bad input. ``make handoff`` on that build first
+failed its views check at the top, on the ``scan_en`` setup arcs one period
+apart: the check timed the routed top with the layout flow's multicycle path
+on ``scan_en``, which the model writer leaves out of the views. Commit
+``b7d5d50`` leaves that path out of the check's timing as well, and changes no
+layout and no sign-off input; ``make handoff`` at ``b7d5d50`` on the same build
+passed its views check at both levels. Two clean runs before it failed at the top and
+are recorded in the run's record (runs/release_05_clean.rst). The figures are
+set against release 1.1 (release run 03) in the following table.
+
+=========================================  ======================  ======================
+Figure                                     Release 1.1 (run 03)    Release 1.2 (run 05)
+=========================================  ======================  ======================
+Bank outline                               205.848 x 135.0 um      205.848 x 135.0 um
+Crossing count, tightest full cut          0.93 (x = 119.6 um)     0.61 (x = 86.2 um)
+Crossing count, tightest band cut          1.25 (x = 137.7 um)     0.89 (x = 119.6 um)
+Global route, tightest area                136%                    139%
+Global route, die above 100%               6.3%                    1.4%
+Bank detailed route                        closes, first try       closes, first try
+Bank setup and hold slack (sign-off)       +29.5 and +9.1 ps       +29.6 and +3.9 ps
+Top setup and hold slack (sign-off)        +20.5 and +8.0 ps       +24.7 and +12.2 ps
+Flat setup at SS, hold at FF               +19.1 and +10.2 ps      +5.4 and +4.1 ps
+Port registers from their mean (flat)      37.6 ps (bank)          38.7 ps at SS
+Data transition, limit 160 ps              none set                154.5 ps (bank, SS)
+Clock transition, 88/60/60 ps              none set                81.6/52.7/48.2 ps (bank)
+Bank hold buffers                          1,016 (7.7%)            779 (4.8%)
+Bank SRAM read-data hold buffers           249                     0
+Top hold buffers                           4,026 (7.2%)            3,693 (6.4%)
+Static IR drop, sum of both levels         1.79% and 2.15%         1.78% and 2.00%
+SLVT share, bank and top                   16.2% and 12.4%         9.8% and 12.4%
+Mutants caught, top                        29 of 30, 19 of 20      29 of 30, 19 of 20
+=========================================  ======================  ======================
 
 2.3 Open items
 --------------
 
 The open items of release 1.2 are given in the following table; those of
-release 1.1 stand as section 3.4 gives them.
+release 1.1 stand as section 3.4 gives them, except that the bank's SRAM read
+data and register-to-register hold buffers are gone.
 
 .. list-table::
    :header-rows: 1
@@ -150,34 +150,26 @@ release 1.1 stand as section 3.4 gives them.
 
    * - Item
      - Figure and reason
-   * - The bank at the locked outline
-     - Six data nets over 160 ps at SS on c23 (worst 333.4 ps), led round the
-       way 2 check-bit macro, where the crossing count fails at 1.00 (1,617
-       nets on 1,610 tracks at x = 119.6 um); every repair round for them
-       moved other nets as far round and was undone. The floorplan at that
-       macro has to give them tracks. 15 clock pins read up to 62.6 ps at TT
-       on c23, since the repair reads SS and FF only; splitting every long
-       clock leaf ahead of it took a branch net to 97.7 ps at FF instead.
    * - Routing margin
-     - 127% and 6.2% (c18r), 134% and 6.6% at 135.0 um, against 100% and 2%,
-       after three floorplans in this release and three in release 1.1.
-   * - Hold buffers
-     - 2,307 of 18,241 standard cells (12.6%, c23) against at most 10%; 1,137
-       on the SRAM read data, 716 on the bank's inputs at FF. A 45 ps
-       minimum input delay took the whole to 10.9% and was not adopted.
-   * - The top on the new bank
-     - Built on c23's bank with the ``scan_en`` multicycle and 15 ps in hand:
-       sign-off's slack and electrical checks and flat timing pass, with the
-       eight register stages, ``scan_en`` at all 20,825 endpoints in shift
-       and port skew within 24.2 of 53.3 ps.
+     - 139% at the tightest global-route area, beside the way 1 check-bit
+       macro, against 100%; 1.4% of the die above 100% meets the 2%. The nets
+       from the west half cross that macro on M6 between the top's stripes;
+       a lane below it and a narrower gap moved the hot spot without lowering
+       it (bank run 17). Detailed routing closes at the first try.
    * - Clock-path limit
      - Held by the project's clock-slew check at every pin of both levels'
        clock networks at SS, TT and FF, since the sign-off's electrical check
        does not hold ``set_max_transition -clock_path`` (``tool:`` row, tried
-       again with sign-off 1.6d on c23).
-   * - Release run 04 and hand-off
-     - Not passed; the hand-off views, the layout pictures and the figures of
-       release 1.2 wait for a bank that closes at the locked outline.
+       again with sign-off 1.6d on bank run 17's layout).
+   * - DRC sample
+     - The sign-off's DRC runs its deck on a sample of windows (59 of the
+       bank's 294, 301 of the top's 1,505). The markers that failed the first
+       clean run lay outside the bank's own sample.
+   * - Flat timing margin
+     - Setup +5.4 ps at SS (B5 to B6 in every bank) and hold +4.1 ps at FF,
+       against +19.1 and +10.2 ps in release 1.1.
+   * - Mutants 98 and 20
+     - As release 1.1 lists them (section 3.4).
 
 =============
 3 Release 1.1

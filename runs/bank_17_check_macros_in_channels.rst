@@ -132,3 +132,17 @@ pin placer puts them within those regions by the cells behind them, so their
 places move from one layout to the next (686 of 693 by a median of 1.3 um
 between bank run 16's c25 and this layout).
 
+
+In the clean run
+================
+
+Release run 05's first clean run (commit 7fa0989) built this layout byte for
+byte and signed the bank off, but the top's DRC found a via of the bank's grid
+32 nm from the way 2 check-bit macro's pins: an M5 strap stood 0.05 um inside
+that macro's pin edge. The macros in the channels now move by whole sites
+until no strap lies within 0.1 um inside their pin edge (way 1 stays at
+4.806 um, way 2 moves to 4.752 um). On that layout (release run 05 at
+a1e7d7d) the crossing count's tightest full cut is 0.61 and the global route
+reads 139% at (73.0, 47.9) to (75.2, 50.2) um, beside the way 1 check-bit
+macro's top corner, with 1.4% of the die above 100%; both levels sign off
+(runs/release_05_clean.rst).

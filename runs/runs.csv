@@ -55,3 +55,13 @@ top_09_c22,25a9d82,tilapia_ldu,sign-off (slack electrical; flat; scratch),17.9,0
 top_09_c23,25a9d82,tilapia_ldu,sign-off (slack electrical; flat; clock-slew; scratch),19.8,0.0,11.9,n/r,n/r,n/r,on bank run 16's c23 bank; flat timing passes (SS setup +21.8 ps; FF hold +10.2 ps; port skew 24.2 of 53.3 ps; scan_en 20825 endpoints); top clock-slew passes
 bank_16_c23_second,2c3541a,ldu_bank,sign-off (slack electrical; clock-slew; scratch),44.1,0.0,7.2,134% tightest and 6.6% above 100%,0 after every kept round,27789,blanket split of long clock leaves restored; the branch net above four split leaves at 96.4 ps at FF; clock-slew fails at SS TT and FF (97.7 ps at FF); 8 data pins over at SS (worst 296.1 ps); slack passes
 bank_16_c26,8ed2557,ldu_bank,sign-off (slack electrical; clock-slew; scratch),44.7,0.0,8.3,134% tightest and 6.6% above 100%,0 after every kept round,27789,the committed flow: no leaf split; clock nets over their limits 6 -> 0; 6 data nets over 160 ps (worst 333.5 ps at SS); clock-slew fails at TT only (15 pins up to 62.6 ps)
+bank_17_f1,5df17a2,ldu_bank,3_place (scratch),n/r,n/r,n/r,not routed,not run,27789,check-bit macros of ways 1 and 2 flush inside their channels (MY): crossing count FAIL 1.04 at x = 68.182 um (1669 nets on 1610 tracks); the macro meets the low data macro at a corner
+bank_17_f2,5df17a2,ldu_bank,5_1_grt (scratch),-0.9,-0.9,n/r,118% tightest and 1.1% above 100%,not run,27789,check-bit macros of ways 1 and 2 in their channels 4.83 um clear of the low data macro pins west (R0) no lane: crossing count 0.60 at x = 86.204 um; chosen
+bank_17_f3,5df17a2,ldu_bank,5_1_grt (scratch),-105.7,-264.9,n/r,116% tightest and 1.4% above 100%,not run,27789,as f2 with pins east (MY): crossing count 0.62; not adopted (setup)
+bank_17_f4,5df17a2,ldu_bank,5_1_grt (scratch),5.3,0.0,n/r,140% tightest and 1.7% above 100%,not run,27789,as f2 at 2.7 um: crossing count 0.59; hot spot in the gap; not adopted
+bank_17_f5,5df17a2,ldu_bank,5_1_grt (scratch),43.5,0.0,n/r,119% tightest and 1.4% above 100%,not run,27789,as f2 with a soft lane below the two macros: crossing count 0.62; no better
+bank_17_f6,5df17a2,ldu_bank,5_1_grt (scratch),2.0,0.0,n/r,119% tightest and 1.0% above 100%,not run,27789,as f2 with a hard lane below the two macros (taps removed): crossing count 0.61; no better
+bank_17_c27,461f666,ldu_bank,sign-off (whole run; scratch),14.0,0.0,10.7,118% tightest and 1.1% above 100%,0 after detailed routing and every kept round; deck passes,27789,f2 with TT-aware clock rounds: 28 checks pass and record fails against release run 03's record; clock-slew passes at SS TT FF (86.6/55.1/46.8 ps); 1300 hold buffers (7.9%); top on it: slack and electrical pass (+16.1/+12.6 ps) and flat timing passes (SS setup +7.6 ps; FF hold +11.3 ps)
+release_05_clean_first,7fa0989,both,sign-off (clean checkout),14.0 bank,0.0,10.7 bank,118% tightest and 1.1% above 100% in the bank,bank deck passes; top deck fails M4.S.2 (2) and M5.S.2 (2),27789,SIGNOFF PASS ldu_bank; SIGNOFF FAIL tilapia_ldu on drc: PDN via 32 nm from the way 2 check-bit macro's pins and a top wire 36 nm from a bank wire in an abstract pin corridor; 56 min 23 s
+release_05_clean_second,2ad98f7,both,sign-off (clean checkout),29.6 bank,0.0,3.9 bank,139% tightest and 1.4% above 100% in the bank,decks pass; top routing check fails Lef58EolKeepOut/M5 (4368),27789,SIGNOFF PASS ldu_bank; SIGNOFF FAIL tilapia_ldu on routing: the abstract kept the pins' own-track wires closed within the end-of-line keep-out of the top's wires; 59 min 43 s
+release_05_clean,a1e7d7d,both,sign-off (clean checkout),24.7 top,0.0,12.2 top,139% tightest and 1.4% above 100% in the bank,0 router markers; decks pass on their windows,27789 and 148256,SIGNOFF PASS ldu_bank and tilapia_ldu (bank setup +29.6 ps and hold +3.9 ps); flat timing setup +5.4 ps at SS and hold +4.1 ps at FF; scan flush outline channels drop sum SLVT clock-slew and crossing count pass; views check passes at b7d5d50 on the same build; hold buffers 779 (4.8%) a bank and 3693 (6.4%) at the top; mutants 30/30 20/20 and 29/30 19/20 (survivors 20 and 98); 76 min 41 s

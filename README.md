@@ -11,101 +11,165 @@ spine of the top level `tilapia_ldu`, with 58 SRAM macros in all.
 
 ![Routed top level](doc/images/tilapia_ldu_routed.png)
 
-The top level after routing (release run 03): the four banks 2 x 2 around the west-to-east
+The top level after routing (release run 05): the four banks 2 x 2 around the west-to-east
 spine, the issue, scoreboard and arbiter at the west end, the fill macros at
 the east end.
 
 ## Status
 
-### Release 1.2: not made
+### Release 1.2: signed off
 
-Release 1.2 is to close two gaps of release 1.1's constraints. Every
-constraint file of both levels and both modes now sets the design-rule limits derived in
-section 11.6 of the Tilapia-LDU Specification: 160 ps of transition on data,
-88, 60 and 60 ps on clock paths at SS, TT and FF, and a fanout of 49. The
-shift mode of both levels times `scan_en` as an input 0 to 3 ns after the
-mean clock arrival, instead of holding it at 1 (section 8.1), and flat timing
-counts its endpoints. The sign-off's electrical check holds the data limit
-and the fanout but not the clock-path limit (tried again with sign-off 1.6d:
-a 10 ps clock-path limit still passes), so the project's clock-slew check
-measures every pin of both levels' clock networks at each corner against it
-(a `tool:` row in `signoff/pending`).
+Release 1.2 is signed off (git tag `v1.2`). It closes two gaps of
+release 1.1's constraints. Every constraint file of both levels and both modes
+sets the design-rule limits derived in section 11.6 of the Tilapia-LDU
+Specification: 160 ps of transition on data, 88, 60 and 60 ps on clock paths
+at SS, TT and FF, and a fanout of 49. The shift mode of both levels times
+`scan_en` as an input 0 to 3 ns after the mean clock arrival, instead of
+holding it at 1 (section 8.1), and flat timing counts its endpoints. The
+sign-off's electrical check holds the data limit and the fanout but not the
+clock-path limit (tried again with sign-off 1.6d: a 10 ps clock-path limit
+still passes), so the project's clock-slew check measures every pin of both
+levels' clock networks at each corner against it (a `tool:` row in
+`signoff/pending`).
 
-Under the limits the bank did not route clean on release 1.1's floorplan
-(limits run 01). Its floorplan is now fitted to what crosses it
-(`runs/bank_15_crossing_lanes.rst`, Specification sections 8.3, 9.2 and 9.6):
+Its clean run, release run 05 (`runs/release_05_clean.rst`), rebuilt both
+levels from an empty build folder at commit `a1e7d7d` with `make signoff
+PNR_SO_JOBS="8 --record"` (76 min 41 s, status 0) and gave **SIGNOFF PASS** at
+`ldu_bank` (28 checks) and at `tilapia_ldu` (29 checks). On its layouts flat
+timing passed in both modes at SS and FF, with the eight register stages on
+every bank's path and `scan_en` timed to all 20,825 scan flip-flops and clock
+gates in shift; the scan flush passed on the bank's 4 and the top's 20 chains;
+the outline, channel, drop-sum, SLVT, clock-slew and crossing-count checks
+passed, and each of those checks failed its bad input. `make handoff` on the
+same build failed its views check at the top on the `scan_en` setup arcs, one
+period apart, since the check's own timing of the routed top kept the layout
+flow's multicycle path on `scan_en`, which the views leave out; with that
+path left out of the check's timing too (commit `b7d5d50`, which changes no
+layout and no sign-off input), `make handoff` at `b7d5d50` on the same build
+passed its views check at both levels. Two clean runs before it
+failed at the top (commits `7fa0989` and `2ad98f7`: a DRC spacing at the way 2
+check-bit macro's pins and at the bank's pin edge, then the routing check's
+end-of-line keep-out at the bank's pins); both are recorded with their fixes.
+Commits after `a1e7d7d` change only documents, records and that views check.
 
-- The band below each check-bit macro holds no cells, so that its M2 and M4
-  tracks are a crossing lane for the nets between a way channel and the
-  middle of the bank. `make crossing-count` counts those nets at every macro
-  edge against the free tracks. On the committed floorplan at 135.27 um every
-  full cut fits (tightest 0.95 of its tracks); at the locked 135.0 um the cut
-  at the way 2 check-bit macro does not (1.00, layout c23 of bank run 16).
-- Pins stand two M5 tracks apart and 0.4 um clear of the M5 straps (the
-  spine edge at 0.44 of its tracks at most, against 0.99).
-- The bank's clock tree has wires of at most 50 um and no non-default rule.
+The bank's floorplan is fitted to the nets that cross it:
+
+- The check-bit macros of ways 1 and 2 stand in their own channels, about
+  4.8 um clear of the low data macro, with their pins west
+  (`runs/bank_17_check_macros_in_channels.rst`, Specification section 9.2).
+  Under the middle walls they closed every north-south cut below the data
+  row; now the tightest full cut of `make crossing-count` takes 0.61 of its
+  free tracks (1.00 on bank run 16 at the same outline), and no data net is
+  led round a macro.
+- The band below the check-bit macros of ways 0 and 3 holds no cells; pins
+  stand two M5 tracks apart and 0.4 um clear of the M5 straps; the bank's
+  clock tree has wires of at most 50 um and no non-default rule
+  (`runs/bank_15_crossing_lanes.rst`).
 - The bank's height is held within the 27,790 um2 that the RTL freeze locked
   (205.848 x 135.0 um).
 - The routed repair of both levels runs in rounds, each a session of its own
   that is kept only when the router leaves no violation and fewer nets are
-  over their transition limits, with none newly over; a failed round leaves
-  the database as it was (`runs/bank_16_repair_rounds.rst`, Specification
-  section 8.3).
+  over their transition limits, with none newly over; the bank's clock rounds
+  read TT as well as SS and FF (`runs/bank_16_repair_rounds.rst`,
+  Specification section 8.3).
+- The bank's abstract keeps the wires of other nets closed inside its pin
+  corridors, except on the pins' own tracks.
 - The top's layout flow gives `scan_en`'s setup into the banks two core
   clocks by a multicycle path, a layout target only, and repairs setup with
   15 ps in hand; sign-off times `scan_en` in the shift mode.
 
-No clean run has passed. Release run 04 (`runs/release_04_clean.rst`) failed
-twice: at commit ea862d2 the bank passed 27 of its sign-off checks but came
-out 135.27 um high, 27,845 um2 against the 27,790 um2 goal; at commit 9dc2eeb,
-with the height held to 135.0 um, the routed repair kept a round that left 9
-opens. Bank run 16 then rebuilt the bank at 135.0 um in scratch folders with
-the repair in rounds (layout c23, from the flow of commit 25a9d82, and c26,
-from the committed flow of commit 8ed2557, which read the same figures within
-0.2 ps):
+The figures below come from release run 05 at commit a1e7d7d (estimates where
+the SRAM macros' typical-only timing view is involved).
 
-- Every round left the bank clean, and the clock nets over their limits went
-  from 6 to 0 in two rounds. Sign-off's slack check passed (setup +44.7 ps,
-  hold +8.4 ps).
-- Its electrical check failed on 8 data pins at SS (worst 333.4 ps against
-  160 ps), 5 at TT and 4 at FF. Six nets between the way 1 and way 2 channels
-  are led round the way 2 check-bit macro, where `make crossing-count` fails
-  at 135.0 um (1,617 nets on 1,610 tracks at x = 119.6 um). Each repair round
-  for them moved other nets as far round and was undone.
-- The clock-slew check passed at SS and FF and failed at TT on 15 pins (up to
-  62.6 ps against 60 ps): the repair reads SS and FF only. Splitting every
-  long clock leaf ahead of the rounds, as the flow did before, took a branch
-  net to 97.7 ps at FF on a second build (c23 (2)), so the flow no longer
-  does it.
-- The top built on that bank passed sign-off's slack and electrical checks
-  (setup +19.8 ps, hold +11.9 ps) and the clock-slew check, and flat timing
-  passed in both modes at SS and FF (setup +21.8 ps at SS, hold +10.2 ps at
-  FF, the eight register stages on every bank's path, `scan_en` timed to all
-  20,825 scan flip-flops and clock gates in shift, port registers within
-  24.2 ps of their mean against 53.3 ps).
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Core clock, setup | 1066.67 ps at SS 0.63 V 100 C, 5% OCV, 32 ps uncertainty | bank +29.6 ps, top +24.7 ps, flat across both levels +5.4 ps (estimates) | release_05 |
+| Hold | 8 ps uncertainty, also at FF | bank +3.9 ps, top +12.2 ps, flat +4.1 ps at FF (estimates) | release_05 |
+| Scan shift | 100 MHz, `shift` mode | timed in both sign-off runs (passes), `scan_en` to all 20,825 endpoints in flat timing; every chain flushed in simulation, 4 in the bank and 20 at the top | release_05 |
+| Load throughput | two loads per cycle to different banks | 2.000 loads per cycle (goal at least 1.98) | bench `test=workload` |
+| Load-hit latency | at most 8 cycles, same for every bank | 8 cycles, spread 0; eight register stages found on every bank's path in flat timing, least setup slack among them 5.4 ps at SS (B5 to B6, estimate) | bench `test=workload`, release_05 |
+| Independent bundles | never stalled by a miss | 0 stalls | bench `test=independent` |
+| Partition utilization | 54% starting | 54% at the floorplan (outline 205.848 x 135.0 um, 27,789 um2) | release_05 |
+| Partition layers | M1 to M6, one third of M6 for the top | M1 to M6, 15 open M6 stripes kept for the top | release_05 |
+| Top layers | M1 to M7, M8 and M9 power | M2 to M7 signals, M8 and M9 mesh | release_05 |
+| Channels between banks | at most 12 um | 11.976 um | release_05 |
+| SLVT share | at most 25% of cells | bank 9.8%, top 12.4% | release_05 |
+| Static IR drop | at most 3% per rail, shared 1% bank and 2% top | bank 0.64% VDD, 0.64% VSS; top 1.14% VDD, 1.36% VSS; sum 1.78% and 2.00% | release_05 |
+| DRC and LVS | clean | both levels: deck of 258 rules passes on its windows, LVS items pass (0 shorts, 0 opens) | release_05 |
+| Transition and fanout | 160 ps data, 88/60/60 ps clock at SS/TT/FF, fanout 49 | data: worst 154.5 ps (bank, SS) and 138.6 ps (top, SS), 0 pins over; clock: worst 81.6/52.7/48.2 ps (bank) and 73.6/55.9/52.2 ps (top), 0 pins over | release_05 |
+| Cells | about 100,000 placed (21,000 a bank, 16,000 top) | 135,593 placed and 148,885 routed over four banks and the top, taps included (table below) | release_05 |
+| SRAM macros | 58 | 58 (14 a bank, 2 fill macros at the top) | s01 |
 
-Release 1.1 (tag `v1.1`) therefore stays the signed-off release and there is
-no tag `v1.2`. The figures of release 1.1 below still stand for its layouts.
+The targets of release 1.1 and 1.2 against release runs 03 and 05:
 
-Open items of release 1.2, each with its figure in `signoff/pending` or the
-run records:
+| Target | Release 1.1 (run 03) | Release 1.2 (run 05) | Met |
+|---|---|---|---|
+| Bank crossing count, tightest full cut | 0.93 | 0.61 (x = 86.2 um) | yes |
+| Bank global route, tightest area, at most 100% | 136% | 139% | no |
+| Bank global route, share of the die over 100%, at most 2% | 6.3% | 1.4% | yes |
+| Bank detailed routing closes at the first try, four threads | yes | yes | yes |
+| Bank hold buffers, at most 10% of its standard cells | 1,016 of 13,213 (7.7%) | 779 of 16,387 (4.8%) | yes |
+| SRAM read-data hold buffers | 249 | 0 | yes |
+| Design-rule limits in every constraint file | none set | set; electrical and clock-slew checks pass | yes |
+| `scan_en` timed in shift | held at 1 | timed to 20,825 endpoints | yes |
 
-- The bank at the locked outline: six data nets over the 160 ps limit round
-  the way 2 check-bit macro (c23, worst 333.4 ps at SS); the floorplan at
-  that macro has to give them tracks, since the crossing count fails there at
-  1.00.
-- The bank's routing margin: 127% and 6.2% on the committed floorplan at
-  135.27 um, 134% and 6.6% at 135.0 um, against 100% and 2%, after three
-  floorplans in release 1.2 and three in release 1.1.
-- The bank's clock pins at TT: 15 pins up to 62.6 ps on c23, against 60 ps,
-  since the repair reads SS and FF only.
-- The bank's hold buffers: 2,307 of 18,241 standard cells (12.6%) on c23,
-  against at most 10%. Its inputs hold for 25 ps after the mean clock
-  arrival, which the early B4 registers pull ahead of the port registers;
-  a 45 ps budget took the bank to 10.9% and was not adopted.
-- The clean run, `make handoff` on it, the layout pictures, the floorplan
-  note, the pin tables and the release notes' table of release 1.2 wait for
-  a bank that closes at the locked outline.
+The cells of each level and of the whole design are given in the next table,
+written by `scripts/cell_counts.py` from the placed and routed DEFs of release
+run 05 (`doc/cell_counts.rst`). Taps include the row-end cells; fillers and
+decaps are left out.
+
+| Level | Stage | Logic | Clock tree | Hold buffers | Taps | Standard cells | Macros |
+|---|---|---|---|---|---|---|---|
+| ldu_bank | placed | 14,837 | 0 | 0 | 4,973 | 19,810 | 14 |
+| ldu_bank | routed | 15,418 | 194 | 779 | 4,973 | 21,364 | 14 |
+| tilapia_ldu | placed | 51,069 | 0 | 22 | 5,262 | 56,353 | 2 |
+| tilapia_ldu | routed | 53,839 | 635 | 3,693 | 5,262 | 63,429 | 2 |
+| whole design | placed | 110,417 | 0 | 22 | 25,154 | 135,593 | 58 |
+| whole design | routed | 115,511 | 1,411 | 6,809 | 25,154 | 148,885 | 58 |
+
+The clock of each level, from the project's clock report
+(`make LEVEL-clock-report`, `flow/scripts/clock_report.tcl`) on the routed
+layouts of release run 05, is given in the next table. Insertion delays are the
+registers' late arrivals; hold buffers are counted against the standard cells
+without taps, fillers and decaps.
+
+| Figure | ldu_bank | tilapia_ldu |
+|---|---|---|
+| Insertion delay at SS, mean and max | 551 and 579 ps | 719 and 733 ps |
+| Insertion delay at FF, mean and max | 342 and 360 ps | 462 and 476 ps |
+| Port registers from the mean arrival at SS | -20 to +26 ps (limit 53) | -20 to +12 ps |
+| Hold buffers | 779 of 16,387 (4.8%) | 3,693 of 58,025 (6.4%) |
+| by class: SRAM read data, macro outputs, port inputs, scan shift, register to register, others | 0, 0, 761, 14, 0, 4 | 0, 13, 2,980, 319, 378, 3 |
+
+The bank's congestion at its global route, release 1.1 (left, the hot spot at
+way 2 enlarged) and release 1.2 (right, the hot spot at the way 1 check-bit
+macro enlarged), crowded gcell edges over 100% (yellow), 115% (orange) and
+130% (red) (`make congestion-map`, `scripts/congestion_map.py`; the right map
+from release run 05 with `CONGESTION_WINDOW=50,0,115,135`):
+
+![Bank congestion, release 1.1](doc/images/ldu_bank_congestion_1_1.png)
+![Bank congestion, release 1.2](doc/images/ldu_bank_congestion_1_2.png)
+
+Open items of release 1.2, each with its figure in the release notes:
+
+- The bank's routing margin: its global route reads 139% at the tightest
+  area, (73.0, 47.9) to (75.2, 50.2) um beside the way 1 check-bit macro,
+  against 100%; the share of the die over 100% (1.4%) meets its 2%. Nets from
+  the west half cross that macro on M6 between the top's stripes; a lane
+  below it and a narrower gap moved the hot spot without lowering it (bank
+  run 17). The item stands in `signoff/pending`. Detailed routing closes at
+  the first try.
+- The clock-path limit is held by the project's clock-slew check only, since
+  the sign-off's electrical check does not hold it (`tool:` row).
+- The sign-off's DRC runs its deck on a sample of windows (59 of the bank's
+  294, 301 of the top's 1,505); the two markers that failed the first clean
+  run lay outside the bank's own sample.
+- Flat timing passes with 5.4 ps of setup at SS (B5 to B6 in every bank) and
+  4.1 ps of hold at FF.
+- At the top, control mutant 98 survives, argued equivalent and not proven,
+  and mutant 20 changes no port, as release 1.1 lists them below.
+- The interface names the collisions that no bench test shows (Tilapia-LDU
+  Interface).
 
 ### Release 1.1: signed off
 
