@@ -19,7 +19,7 @@ the east end.
 
 ### Release 1.2: signed off
 
-Release 1.2 is signed off (git tag `v1.2`). It closes two gaps of
+Release 1.2 is signed off (git tag `v1.2`, commit 1cbb127). It closes two gaps of
 release 1.1's constraints. Every constraint file of both levels and both modes
 sets the design-rule limits derived in section 11.6 of the Tilapia-LDU
 Specification: 160 ps of transition on data, 88, 60 and 60 ps on clock paths
