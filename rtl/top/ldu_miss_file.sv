@@ -10,6 +10,7 @@ module ldu_miss_file
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      rst_pin_n,
 
   input  logic [1:0]                head_valid,
   input  logic [ITEM_W-1:0]         head0,
@@ -42,6 +43,7 @@ module ldu_miss_file
   input  logic                      drain_done,
 
   output logic                      busy_any,
+  output logic [4:0]                free_after,
   output logic [2:0]                cnt_miss,
   output logic [2:0]                cnt_merge
 );
@@ -391,6 +393,41 @@ module ldu_miss_file
           loads[e][2'(load_count[e][1:0] + 2'(merge0 && target0[e]))] <= load1;
         end
       end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Free entries
+  // ---------------------------------------------------------------------------
+
+  // Kept as a count, so that the wait queue's hold sees the entries free after
+  // the edge without a population count behind the allocation.
+  logic [4:0] free_count;
+  logic [4:0] released;
+
+  always_comb begin
+    released = '0;
+    if (drain_done) begin
+      for (int e = 0; e < E; e++) begin
+        released = released + 5'(draining[e]);
+      end
+    end
+  end
+
+  assign free_after = free_count - 5'(allocate0) - 5'(allocate1) + released;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_count <= 5'(E);
+    end else begin
+      free_count <= free_after;
+    end
+  end
+
+  // The reset pin guards the first edge, as in the wait queue
+  always_ff @(posedge clk) begin
+    if (rst_n && rst_pin_n) begin
+      assert (32'(free_count) == $countones(~busy));
     end
   end
 

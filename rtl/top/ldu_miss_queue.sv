@@ -5,6 +5,7 @@
 module ldu_miss_queue
   import ldu_pkg::*;
 #(
+  parameter int MISS_ENTRIES   = 16,
   parameter int CONFLICT_LOADS = 4,
   parameter int ITEM_W         = 41
 ) (
@@ -30,6 +31,7 @@ module ldu_miss_queue
   output logic [ITEM_W-1:0]   head0,
   output logic [ITEM_W-1:0]   head1,
   input  logic [1:0]          pop_count,
+  input  logic [4:0]          free_after,
 
   output logic                empty,
   output logic                ld_hold
@@ -43,8 +45,13 @@ module ldu_miss_queue
   // edges from I0 to the buffer write (I0, A1, B2 to B6, capture, and the cycle
   // before ld_stall takes effect), plus the loads parked in the conflict queue.
   localparam int LOADS_IN_FLIGHT = 2 * 9 + CONFLICT_LOADS;
-  localparam int LOAD_MARGIN     = 2;
-  localparam int DEPTH           = LOADS_IN_FLIGHT + STORE_SLOTS + LOAD_MARGIN;
+
+  // ld_hold rises only for loads beyond the free entries, and lets four such
+  // loads pass, the queue's content at two misses a cycle. A load that leaves
+  // for a new entry changes loads and free entries alike, so the queue holds
+  // at most the free entries, this allowance and the loads in flight.
+  localparam int HOLD_LOADS      = 4;
+  localparam int DEPTH           = LOADS_IN_FLIGHT + STORE_SLOTS + HOLD_LOADS + MISS_ENTRIES;
   localparam int BUFFER          = DEPTH - 2;
   localparam int PTR_W           = $clog2(BUFFER);
   localparam int COUNT_W         = $clog2(DEPTH + 1);
@@ -242,7 +249,7 @@ module ldu_miss_queue
       tail         <= wrap({1'b0, tail} + (PTR_W+1)'(arrival_count));
       buffer_count <= buffer_count + COUNT_W'(arrival_count) - COUNT_W'(moved);
       load_count   <= load_count_next;
-      ld_hold      <= load_count_next > COUNT_W'(DEPTH - STORE_SLOTS - LOADS_IN_FLIGHT);
+      ld_hold      <= 32'(load_count_next) > 32'(free_after) + HOLD_LOADS;
     end
   end
 

@@ -82,9 +82,11 @@ module ldu_miss_unit
   logic [ITEM_W-1:0] head0;
   logic [ITEM_W-1:0] head1;
   logic [1:0]        pop_count;
+  logic [4:0]        free_after;
   logic              wait_empty;
 
   ldu_miss_queue #(
+    .MISS_ENTRIES   (MISS_ENTRIES),
     .CONFLICT_LOADS (CONFLICT_LOADS),
     .ITEM_W         (ITEM_W)
   ) u_queue (
@@ -107,6 +109,7 @@ module ldu_miss_unit
     .head0           (head0),
     .head1           (head1),
     .pop_count       (pop_count),
+    .free_after      (free_after),
     .empty           (wait_empty),
     .ld_hold         (ld_hold)
   );
@@ -145,6 +148,7 @@ module ldu_miss_unit
   ) u_file (
     .clk             (clk),
     .rst_n           (rst_n),
+    .rst_pin_n       (rst_pin_n),
     .head_valid      (head_valid),
     .head0           (head0),
     .head1           (head1),
@@ -171,6 +175,7 @@ module ldu_miss_unit
     .drain_mark      (drain_mark),
     .drain_done      (drain_done),
     .busy_any        (busy_any),
+    .free_after      (free_after),
     .cnt_miss        (cnt_miss),
     .cnt_merge       (cnt_merge)
   );
