@@ -42,9 +42,8 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # ------------------------------------------------------------------------------
 # Port groups
 # ------------------------------------------------------------------------------
-# Scan ports carry no functional value while scan_en is low, so they take the
-# specification's default budget (430 ps in, 480 ps out), the smallest that it
-# allows. The shift mode gives them their real budget.
+# Scan ports carry no functional value while scan_en is low, so in func they
+# take the west budget. The shift mode gives them their real budget.
 set east_inputs   [get_ports -filter "direction == input"  l2_*]
 set east_outputs  [get_ports -filter "direction == output" l2_*]
 set south_inputs  [get_ports -filter "direction == input"  reg_*]
