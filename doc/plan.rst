@@ -390,10 +390,22 @@ follows the first.
 
 Misses that find no entry free wait in an in-order wait queue, and every store
 passes through the same queue so that it stays behind the older misses. The
-queue must take every load that can still arrive after ``ld_hold`` rises, so
-that ``ld_stall`` never throttles hits while entries are free. The loads that
-can arrive after the back end's state is registered are counted in the
-following table.
+two oldest operations stand in head registers, from which the miss file takes
+up to two loads, or one store, in each cycle.
+
+``ld_hold`` is registered and is high in cycle n+1 when the loads in the queue
+after edge n exceed the free entries after edge n by more than 4. The front end
+ORs it into the ``ld_stall`` register. Four loads are the queue's content while
+two misses a cycle leave it as fast as they arrive, two in the head registers
+and two behind them, so such a flow raises ``ld_hold`` only once every entry is
+busy. It can also rise while entries are free when more loads than that wait
+behind stores, which leave the queue one a cycle. The miss file keeps the count
+of free entries as a register, and the RTL asserts that it equals the number
+of entries that are not busy.
+
+The queue must take every load that can still arrive after ``ld_hold`` rises.
+The loads that can arrive after the back end's state is registered are counted
+in the following table.
 
 =================================================================  ================
 Source                                                             Loads
@@ -403,14 +415,15 @@ loads taken in the cycle before ``ld_stall`` takes effect           2
 conflict queue                                                     4
 =================================================================  ================
 
-That is 22 loads. The queue also holds up to ``STORE_SLOTS`` = 8 stores, since a
-store holds its buffer slot from the cycle in which it is taken until its write
-flits leave. Two more places are kept as margin, so the depth is
-22 + 8 + 2 = 32 operations, two head registers and a buffer of 30. ``ld_hold``
-is registered and is high in cycle n+1 when more than 2 loads are in the queue
-after edge n. The front end ORs it into the ``ld_stall`` register. The RTL
-asserts that the buffer never overflows. ``ld_hold`` depends on the load count
-alone, so it is low whenever no more than 2 loads wait.
+That is 22 loads. A load that leaves the queue for a new entry lowers the loads
+and the free entries alike, and a merge or a freed entry lowers their
+difference, so the difference never passes 4 + 22 = 26. With at most
+``MISS_ENTRIES`` entries free, the queue holds at most ``MISS_ENTRIES`` + 26
+loads. It also holds up to ``STORE_SLOTS`` = 8 stores, since a store holds its
+buffer slot from the cycle in which it is taken until its write flits leave.
+The depth is therefore ``MISS_ENTRIES`` + 34 operations, which is 42 at
+``MISS_ENTRIES`` = 8 (two head registers and a buffer of 40) and 58 at 24. The
+RTL asserts that the buffer never overflows.
 
 5.3 Stores at the miss-file stage
 ---------------------------------
@@ -1213,7 +1226,7 @@ top, ``MISS_ENTRIES`` = 24    44,960      11,754
 
 ``MISS_ENTRIES`` is 8, the value in the accepted range that comes nearest the
 cell estimate. Even so the top is more than twice its estimate, because the
-miss wait queue (32 items), the store write buffer (8 slots of 256 data bits
+miss wait queue (42 operations), the store write buffer (8 slots of 256 data bits
 and their byte enables) and the 512-bit staging register hold far more state
 than the estimate allowed for. The planned size of the top's own logic is
 therefore corrected to 36,000 cells, and that of a bank to 9,000 cells. No
