@@ -1192,8 +1192,9 @@ It is high in the following cases only.
   need no outstanding load).
 * For the conflict queue of four loads, only after a load has lost
   arbitration: it is high in the cycle after one in which the loads waiting
-  plus the loads taken plus 2 exceed 4. Loads to different banks with no store
-  to their sets never raise it (``test=workload``).
+  plus the loads taken, without a dropped slot-0 load, plus 2 exceed 4. Loads
+  to different banks never raise it (``test=workload``), except when a store
+  to one of their banks is forced (section 5.6).
 
 ``st_stall`` is high during reset and initialisation, while the three-entry
 store queue ahead of the banks has fewer than two free entries, and while fewer

@@ -217,8 +217,9 @@ Stall             High in cycle n+1 when
                   (section 6), or tag initialisation has not ended
 ================  ==============================================================
 
-During reset all three are high (section 7.4). ``st_stall`` does not rise for
-invalidate-all.
+A slot-0 load that is dropped because slot 1 names its destination (section 6)
+is not counted among the loads taken. During reset all three are high
+(section 7.4). ``st_stall`` does not rise for invalidate-all.
 
 The middle of the spine carries repeated buses only. No register stage is placed
 on the hit path between A1 and R7 outside the banks.
