@@ -1197,13 +1197,14 @@ It is high in the following cases only.
   to one of their banks is forced (section 5.6).
 
 ``st_stall`` is high during reset and initialisation, while the three-entry
-store queue ahead of the banks has fewer than two free entries, and while fewer
-than two of the eight slots of the store write buffer are free. A slot holds a
-store from its taking until its last write flit has left, so withheld request
-credits raise ``st_stall`` once eight stores wait for their flits
-(``test=capacity``, request credits used up). Invalidate-all does not raise
-``st_stall`` itself, but the store queue fills while stores wait for the CLEARs
-(section 5.4).
+store queue ahead of the banks has fewer than two free entries, and while the
+eight-slot store write buffer has fewer than two free slots besides the one
+offered to the next store (Tilapia-LDU Specification, section 4.4). A slot
+holds a store from its taking until its last write flit has left, so with
+request credits withheld ``st_stall`` rises once six to eight stores wait for
+their flits, and no more than eight ever wait (``test=capacity``, request
+credits used up). Invalidate-all does not raise ``st_stall`` itself, but the
+store queue fills while stores wait for the CLEARs (section 5.4).
 
 No upper bound is given for the latency of a load that lost arbitration, of a
 fill after its last beat, or for the stalls under sustained traffic. The bench
