@@ -70,19 +70,19 @@ These ports are listed in the following table.
      - 1
      - in
      - south
-     - 530 ps
+     - 430 ps
      - 0 in func, 1 in shift
    * - ``scan_in``
      - 20
      - in
      - south
-     - 530 ps
+     - 430 ps
      - chain inputs, bits 4b+3:4b for bank b, bits 19:16 for the top
    * - ``scan_out``
      - 20
      - out
      - south
-     - 530 ps
+     - 480 ps
      - chain outputs in the same order, tied low in the RTL
 
 1.3 Load slots and stalls

@@ -976,18 +976,23 @@ following table, with the time that each leaves inside the unit.
      - 580 ps
      - 580 ps
      - 454.67 ps
-   * - south (``reg_``, and ``scan_`` in func)
+   * - south (``reg_``)
      - 530 ps
      - 530 ps
      - 504.67 ps
+   * - scan (``scan_``, south edge) in func
+     - 430 ps
+     - 480 ps
+     - 604.67 ps in, 554.67 ps out
    * - every port in shift
      - 3.0 ns
      - 3.0 ns
      - 6.968 ns
 
-Every output of the top is driven from a register, except ``scan_out``, which
-comes from the ends of the chains. Every input reaches a register within its
-cycle.
+The scan ports enter at the south edge but carry no functional value while
+``scan_en`` is low, so in func they take the west budget. Every output of the
+top is driven from a register, except ``scan_out``, which comes from the ends
+of the chains. Every input reaches a register within its cycle.
 
 The top's sign-off reads the banks as views, so its mean clock arrival is that
 of the top's own registers. Timed flat, the unit's mean counts the banks'
