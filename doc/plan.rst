@@ -866,7 +866,7 @@ The long buses run on M4 and M6, whose pitches are 0.048 um and 0.064 um. An
 80 um spine gives 1,667 M4 and 1,250 M6 tracks, and 70% of them (2,042) are
 planned for signals, the rest going to the grid's vias and to detours. The
 install words and the fill write (1,321 wires) enter no port on the way, so
-they may run on the top's M6 stripes over the bank rows, which give about 850
+they may run on the top's M6 stripes over the bank rows, which give about 709
 tracks in each row (section 9.5). The remaining 1,713 wires then use 84% of the
 spine's planned tracks, and a spine of 1,713 / 25.5 = 67 um would be the least.
 The 80 um spine keeps 16% in hand, and its height is confirmed from the
@@ -892,9 +892,10 @@ project's floorplan check fails on any row piece that holds cells but no tap.
 The bank leaves at least one third of its M6 tracks to the top. Its M6 is a
 routing blockage in stripes of 3.2 um (50 tracks) on a 9.6 um period, starting
 at the bank's lower edge, and the bank's abstract leaves those stripes open.
-With a 160 um bank that is 17 stripes and 850 of its 2,500 tracks (34%). The
-bank's own M6 power straps lie in the two thirds that it keeps. M7 above the
-banks belongs to the top alone.
+The 135.0 um bank has 2,109 M6 tracks at the 0.064 um pitch, and its stripes
+are 14 whole ones and one of 0.6 um at its upper edge, about 709 tracks
+(33.6%). The bank's own M6 power straps lie in the two thirds that it keeps.
+M7 above the banks belongs to the top alone.
 
 9.6 Pins
 --------
