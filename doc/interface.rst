@@ -1384,7 +1384,8 @@ An INSTALL read half reads the tags only. If the line is present it returns
 word, its check bits and the tag row with the chosen way valid. The way is the
 lowest invalid one, or else the way of the bank's 2-bit round-robin victim
 counter. The counter is 0 after reset, is not changed by invalidate-all, and
-advances only when an INSTALL WRITE that takes the counter's way is performed.
+advances only when an INSTALL WRITE that takes the counter's way, because all
+four ways were valid, is performed.
 
 A WRITE always closes the open read half, so a second WRITE writes nothing.
 CLEAR writes zeros into row ``req_set[6:0]`` of both tag macros. Injection
