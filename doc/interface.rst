@@ -275,8 +275,9 @@ The three write ports are listed in the following table, where K is 0 or 1.
      - out
      - west
      - 480 ps
-     - with CTRL.check_en at 1, the word holds an uncorrectable granule and
-       the data is as read
+     - with CTRL.check_en at 1, the word holds an uncorrectable granule.
+       Its uncorrectable granules are returned as read and the others
+       corrected
    * - ``rff_wen``
      - 1
      - out
@@ -1173,10 +1174,11 @@ with every other load. A load that misses and is taken in cycle 0 sends its L2
 read in cycle 12 at the earliest.
 
 With CTRL.check_en at 1, a load whose word holds an uncorrectable granule is
-written with its data as read and ``werr`` high, even when the loaded bytes lie
-in a good granule, and a correctable granule is corrected. With check_en at 0
-the data is as read and ``werr`` is low (``test=ecc``, correction off). ``rff``
-writes have no error flag, since fills carry no check bits.
+written with ``werr`` high, even when the loaded bytes lie in a good granule.
+Its uncorrectable granules are returned as read and the others corrected.
+With check_en at 0 the data is as read and ``werr`` is low (``test=ecc``,
+correction off). ``rff`` writes have no error flag, since fills carry no check
+bits.
 
 ``ld_stall`` and ``st_stall`` are independent, and each is high while its side
 cannot take. ``ld_stall`` rises early enough that no taken load is ever dropped.

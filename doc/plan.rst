@@ -548,11 +548,11 @@ Interface, section 3.
 An error event is one bank access with one or more granules in error. Loads
 with correction enabled and every STORE read half are checked. An event is
 uncorrectable if any granule is. A load that hits a word with an uncorrectable
-granule is written with its data as read and ``werr`` set. The flag covers the
-whole 32-byte word, so it is set even when the loaded bytes lie in another
-granule. A load with correction disabled is not checked, reports nothing and
-returns the data as stored. The cache is not scrubbed, so a correctable error
-is reported on every load that reads it.
+granule is written with ``werr`` set, its uncorrectable granules as read and
+the others corrected. The flag covers the whole 32-byte word, so it is set even
+when the loaded bytes lie in another granule. A load with correction disabled
+is not checked, reports nothing and returns the data as stored. The cache is
+not scrubbed, so a correctable error is reported on every load that reads it.
 
 Error injection flips one bit, or two adjacent bits (the bit and the bit XOR
 1), of the codeword of chosen granules in every WRITE of a chosen bank that
