@@ -341,7 +341,8 @@ The L2 link ports are listed in the following table.
      - out
      - east
      - 580 ps
-     - write data, byte i of the half in bits 8i+7:8i, zero for a read
+     - write data, byte i of the half in bits 8i+7:8i, undefined where
+       ``l2_req_be`` is 0, zero for a read
    * - ``l2_req_be``
      - 16
      - out
@@ -1245,12 +1246,13 @@ write    1              0            {A[29:5], half}              the half's byt
 
 One read is sent for each miss entry that is allocated, and the L2 answers it
 with four beats carrying the same id, one for each value of ``l2_fill_beat``.
-The write flits of a store carry enables that are never all zero, and half 0 is
-sent before half 1. Reads and writes leave in the order in which their loads and
-stores reached the miss-file stage, which is the order of their A1 grants, and
-the two halves of one store are adjacent in that order. The L2 applies requests
-in the order received, so a read returns the line with every earlier write and
-without any later one.
+The write flits of a store carry enables that are never all zero, and their
+bytes whose enable is 0 are undefined. Half 0 is sent before half 1. Reads and
+writes leave in the order in which their loads and stores reached the
+miss-file stage, which is the order of their A1 grants, and the two halves of
+one store are adjacent in that order. The L2 applies requests in the order
+received, so a read returns the line with every earlier write and without any
+later one.
 
 Each beat uses one fill credit. The fill credits of section 4.6 are returned
 after initialisation, and then one for each beat that the unit takes. It
