@@ -1284,7 +1284,9 @@ ack not in exactly cycle s+2 (every run). The requester holds ``reg_req`` until
 it samples ``reg_ack`` high and then drops it for at least one cycle before the
 next transfer. A request dropped after the edge that took it is still
 performed and acknowledged in cycle s+2 (``test=registers``, one-cycle
-requests).
+requests). After a request dropped early, the next may rise in any cycle after
+its ack, and is answered in its own cycle s+2. No bench test raises it in the
+first cycle after the ack.
 
 No transfer is taken during reset and tag initialisation. A request that is
 high then waits and is taken at the edge after which ``ld_stall`` is first low,
