@@ -1569,7 +1569,7 @@ credits withheld it does not end. Each entry left to drain after the last beat
 takes up to 16 cycles. ``test=registers`` holds the run of invalidate-all under a
 miss to a new line every four cycles and a store in every cycle to this bound,
 with 225 cycles measured, checks that inval_busy is seen, and that a second
-write while busy starts nothing more.
+write while a fill is still held starts nothing more (section 5.5).
 
 5.5 Register writes during traffic
 ----------------------------------
@@ -1587,9 +1587,15 @@ given in the following table, for a write taken at edge s.
    * - any access during invalidate-all
      - It is answered as usual.
      - ``test=registers``
-   * - write of 1 to CTRL.invalidate while ``inval_busy`` is 1
-     - It starts nothing more, and one ``inval_done`` follows.
-     - ``test=registers``
+   * - write of 1 to CTRL.invalidate during an invalidate-all whose last
+       CLEAR is at edge L
+     - A write taken at edge L-2 or earlier starts nothing more, and one
+       ``inval_done`` follows. A write taken later starts a new
+       invalidate-all (section 5.4), even at edge L-1, where a read still
+       finds ``inval_busy`` at 1. ``ld_stall`` is then low in cycle L+1 only,
+       a second ``inval_done`` follows, and no data is lost.
+     - ``test=registers``, a second write while a fill is held. No bench
+       test of a write at edge L-1.
    * - write to CTRL.check_en during loads
      - Loads taken at edge s or later use the new value. Loads taken earlier
        use the old value if they are granted without a conflict, and a load
