@@ -70,19 +70,19 @@ These ports are listed in the following table.
      - 1
      - in
      - south
-     - 530 ps
+     - 430 ps
      - 0 in func, 1 in shift
    * - ``scan_in``
      - 20
      - in
      - south
-     - 530 ps
+     - 430 ps
      - chain inputs, bits 4b+3:4b for bank b, bits 19:16 for the top
    * - ``scan_out``
      - 20
      - out
      - south
-     - 530 ps
+     - 480 ps
      - chain outputs in the same order, tied low in the RTL
 
 1.3 Load slots and stalls
@@ -275,8 +275,9 @@ The three write ports are listed in the following table, where K is 0 or 1.
      - out
      - west
      - 480 ps
-     - with CTRL.check_en at 1, the word holds an uncorrectable granule and
-       the data is as read
+     - with CTRL.check_en at 1, the word holds an uncorrectable granule.
+       Its uncorrectable granules are returned as read and the others
+       corrected
    * - ``rff_wen``
      - 1
      - out
@@ -340,7 +341,8 @@ The L2 link ports are listed in the following table.
      - out
      - east
      - 580 ps
-     - write data, byte i of the half in bits 8i+7:8i, zero for a read
+     - write data, byte i of the half in bits 8i+7:8i, undefined where
+       ``l2_req_be`` is 0, zero for a read
    * - ``l2_req_be``
      - 16
      - out
@@ -1173,10 +1175,11 @@ with every other load. A load that misses and is taken in cycle 0 sends its L2
 read in cycle 12 at the earliest.
 
 With CTRL.check_en at 1, a load whose word holds an uncorrectable granule is
-written with its data as read and ``werr`` high, even when the loaded bytes lie
-in a good granule, and a correctable granule is corrected. With check_en at 0
-the data is as read and ``werr`` is low (``test=ecc``, correction off). ``rff``
-writes have no error flag, since fills carry no check bits.
+written with ``werr`` high, even when the loaded bytes lie in a good granule.
+Its uncorrectable granules are returned as read and the others corrected.
+With check_en at 0 the data is as read and ``werr`` is low (``test=ecc``,
+correction off). ``rff`` writes have no error flag, since fills carry no check
+bits.
 
 ``ld_stall`` and ``st_stall`` are independent, and each is high while its side
 cannot take. ``ld_stall`` rises early enough that no taken load is ever dropped.
@@ -1192,17 +1195,19 @@ It is high in the following cases only.
   need no outstanding load).
 * For the conflict queue of four loads, only after a load has lost
   arbitration: it is high in the cycle after one in which the loads waiting
-  plus the loads taken plus 2 exceed 4. Loads to different banks with no store
-  to their sets never raise it (``test=workload``).
+  plus the loads taken, without a dropped slot-0 load, plus 2 exceed 4. Loads
+  to different banks never raise it (``test=workload``), except when a store
+  to one of their banks is forced (section 5.6).
 
 ``st_stall`` is high during reset and initialisation, while the three-entry
-store queue ahead of the banks has fewer than two free entries, and while fewer
-than two of the eight slots of the store write buffer are free. A slot holds a
-store from its taking until its last write flit has left, so withheld request
-credits raise ``st_stall`` once eight stores wait for their flits
-(``test=capacity``, request credits used up). Invalidate-all does not raise
-``st_stall`` itself, but the store queue fills while stores wait for the CLEARs
-(section 5.4).
+store queue ahead of the banks has fewer than two free entries, and while the
+eight-slot store write buffer has fewer than two free slots besides the one
+offered to the next store (Tilapia-LDU Specification, section 4.4). A slot
+holds a store from its taking until its last write flit has left, so with
+request credits withheld ``st_stall`` rises once six to eight stores wait for
+their flits, and no more than eight ever wait (``test=capacity``, request
+credits used up). Invalidate-all does not raise ``st_stall`` itself, but the
+store queue fills while stores wait for the CLEARs (section 5.4).
 
 No upper bound is given for the latency of a load that lost arbitration, of a
 fill after its last beat, or for the stalls under sustained traffic. The bench
@@ -1241,12 +1246,13 @@ write    1              0            {A[29:5], half}              the half's byt
 
 One read is sent for each miss entry that is allocated, and the L2 answers it
 with four beats carrying the same id, one for each value of ``l2_fill_beat``.
-The write flits of a store carry enables that are never all zero, and half 0 is
-sent before half 1. Reads and writes leave in the order in which their loads and
-stores reached the miss-file stage, which is the order of their A1 grants, and
-the two halves of one store are adjacent in that order. The L2 applies requests
-in the order received, so a read returns the line with every earlier write and
-without any later one.
+The write flits of a store carry enables that are never all zero, and their
+bytes whose enable is 0 are undefined. Half 0 is sent before half 1. Reads and
+writes leave in the order in which their loads and stores reached the
+miss-file stage, which is the order of their A1 grants, and the two halves of
+one store are adjacent in that order. The L2 applies requests in the order
+received, so a read returns the line with every earlier write and without any
+later one.
 
 Each beat uses one fill credit. The fill credits of section 4.6 are returned
 after initialisation, and then one for each beat that the unit takes. It
@@ -1278,7 +1284,9 @@ ack not in exactly cycle s+2 (every run). The requester holds ``reg_req`` until
 it samples ``reg_ack`` high and then drops it for at least one cycle before the
 next transfer. A request dropped after the edge that took it is still
 performed and acknowledged in cycle s+2 (``test=registers``, one-cycle
-requests).
+requests). After a request dropped early, the next may rise in any cycle after
+its ack, and is answered in its own cycle s+2. No bench test raises it in the
+first cycle after the ack.
 
 No transfer is taken during reset and tag initialisation. A request that is
 high then waits and is taken at the edge after which ``ld_stall`` is first low,
@@ -1382,7 +1390,8 @@ An INSTALL read half reads the tags only. If the line is present it returns
 word, its check bits and the tag row with the chosen way valid. The way is the
 lowest invalid one, or else the way of the bank's 2-bit round-robin victim
 counter. The counter is 0 after reset, is not changed by invalidate-all, and
-advances only when an INSTALL WRITE that takes the counter's way is performed.
+advances only when an INSTALL WRITE that takes the counter's way, because all
+four ways were valid, is performed.
 
 A WRITE always closes the open read half, so a second WRITE writes nothing.
 CLEAR writes zeros into row ``req_set[6:0]`` of both tag macros. Injection
@@ -1560,7 +1569,7 @@ credits withheld it does not end. Each entry left to drain after the last beat
 takes up to 16 cycles. ``test=registers`` holds the run of invalidate-all under a
 miss to a new line every four cycles and a store in every cycle to this bound,
 with 225 cycles measured, checks that inval_busy is seen, and that a second
-write while busy starts nothing more.
+write while a fill is still held starts nothing more (section 5.5).
 
 5.5 Register writes during traffic
 ----------------------------------
@@ -1578,9 +1587,15 @@ given in the following table, for a write taken at edge s.
    * - any access during invalidate-all
      - It is answered as usual.
      - ``test=registers``
-   * - write of 1 to CTRL.invalidate while ``inval_busy`` is 1
-     - It starts nothing more, and one ``inval_done`` follows.
-     - ``test=registers``
+   * - write of 1 to CTRL.invalidate during an invalidate-all whose last
+       CLEAR is at edge L
+     - A write taken at edge L-2 or earlier starts nothing more, and one
+       ``inval_done`` follows. A write taken later starts a new
+       invalidate-all (section 5.4), even at edge L-1, where a read still
+       finds ``inval_busy`` at 1. ``ld_stall`` is then low in cycle L+1 only,
+       a second ``inval_done`` follows, and no data is lost.
+     - ``test=registers``, a second write while a fill is held. No bench
+       test of a write at edge L-1.
    * - write to CTRL.check_en during loads
      - Loads taken at edge s or later use the new value. Loads taken earlier
        use the old value if they are granted without a conflict, and a load

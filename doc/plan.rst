@@ -217,8 +217,9 @@ Stall             High in cycle n+1 when
                   (section 6), or tag initialisation has not ended
 ================  ==============================================================
 
-During reset all three are high (section 7.4). ``st_stall`` does not rise for
-invalidate-all.
+A slot-0 load that is dropped because slot 1 names its destination (section 6)
+is not counted among the loads taken. During reset all three are high
+(section 7.4). ``st_stall`` does not rise for invalidate-all.
 
 The middle of the spine carries repeated buses only. No register stage is placed
 on the hit path between A1 and R7 outside the banks.
@@ -560,11 +561,11 @@ Interface, section 3.
 An error event is one bank access with one or more granules in error. Loads
 with correction enabled and every STORE read half are checked. An event is
 uncorrectable if any granule is. A load that hits a word with an uncorrectable
-granule is written with its data as read and ``werr`` set. The flag covers the
-whole 32-byte word, so it is set even when the loaded bytes lie in another
-granule. A load with correction disabled is not checked, reports nothing and
-returns the data as stored. The cache is not scrubbed, so a correctable error
-is reported on every load that reads it.
+granule is written with ``werr`` set, its uncorrectable granules as read and
+the others corrected. The flag covers the whole 32-byte word, so it is set even
+when the loaded bytes lie in another granule. A load with correction disabled
+is not checked, reports nothing and returns the data as stored. The cache is
+not scrubbed, so a correctable error is reported on every load that reads it.
 
 Error injection flips one bit, or two adjacent bits (the bit and the bit XOR
 1), of the codeword of chosen granules in every WRITE of a chosen bank that
@@ -878,7 +879,7 @@ The long buses run on M4 and M6, whose pitches are 0.048 um and 0.064 um. An
 80 um spine gives 1,667 M4 and 1,250 M6 tracks, and 70% of them (2,042) are
 planned for signals, the rest going to the grid's vias and to detours. The
 install words and the fill write (1,321 wires) enter no port on the way, so
-they may run on the top's M6 stripes over the bank rows, which give about 850
+they may run on the top's M6 stripes over the bank rows, which give about 709
 tracks in each row (section 9.5). The remaining 1,713 wires then use 84% of the
 spine's planned tracks, and a spine of 1,713 / 25.5 = 67 um would be the least.
 The 80 um spine keeps 16% in hand, and its height is confirmed from the
@@ -904,9 +905,10 @@ project's floorplan check fails on any row piece that holds cells but no tap.
 The bank leaves at least one third of its M6 tracks to the top. Its M6 is a
 routing blockage in stripes of 3.2 um (50 tracks) on a 9.6 um period, starting
 at the bank's lower edge, and the bank's abstract leaves those stripes open.
-With a 160 um bank that is 17 stripes and 850 of its 2,500 tracks (34%). The
-bank's own M6 power straps lie in the two thirds that it keeps. M7 above the
-banks belongs to the top alone.
+The 135.0 um bank has 2,109 M6 tracks at the 0.064 um pitch, and its stripes
+are 14 whole ones and one of 0.6 um at its upper edge, about 709 tracks
+(33.6%). The bank's own M6 power straps lie in the two thirds that it keeps.
+M7 above the banks belongs to the top alone.
 
 9.6 Pins
 --------
@@ -988,18 +990,23 @@ following table, with the time that each leaves inside the unit.
      - 580 ps
      - 580 ps
      - 454.67 ps
-   * - south (``reg_``, and ``scan_`` in func)
+   * - south (``reg_``)
      - 530 ps
      - 530 ps
      - 504.67 ps
+   * - scan (``scan_``, south edge) in func
+     - 430 ps
+     - 480 ps
+     - 604.67 ps in, 554.67 ps out
    * - every port in shift
      - 3.0 ns
      - 3.0 ns
      - 6.968 ns
 
-Every output of the top is driven from a register, except ``scan_out``, which
-comes from the ends of the chains. Every input reaches a register within its
-cycle.
+The scan ports enter at the south edge but carry no functional value while
+``scan_en`` is low, so in func they take the west budget. Every output of the
+top is driven from a register, except ``scan_out``, which comes from the ends
+of the chains. Every input reaches a register within its cycle.
 
 The top's sign-off reads the banks as views, so its mean clock arrival is that
 of the top's own registers. Timed flat, the unit's mean counts the banks'
