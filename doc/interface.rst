@@ -1188,11 +1188,15 @@ It is high in the following cases only.
 * During reset and initialisation (section 4.6).
 * From the cycle after the ack of an invalidate-all write to the end of its
   CLEARs (section 5.4).
-* For the miss path, while more than 2 misses wait for a free entry, which
-  needs every one of the ``MISS_ENTRIES`` entries busy. It never rises for the
-  miss path while fewer lines than that are outstanding (``test=capacity``,
-  seven lines outstanding, and ``test=independent``, 0 stalls of bundles that
-  need no outstanding load).
+* For the miss path, in the cycle after one in which the loads in the miss
+  wait queue exceed the free miss entries by more than 4 (Tilapia-LDU
+  Specification, section 5.2). Two misses a cycle that leave the queue as
+  they arrive keep at most four loads in it, so it rises only once every
+  entry is busy, or when loads held behind stores outnumber the free entries
+  by more than 4. It does not rise for the miss path while fewer than
+  ``MISS_ENTRIES`` lines are outstanding (``test=capacity``, a burst of seven
+  lines in bundles of two misses, and ``test=independent``, 0 stalls of
+  bundles that need no outstanding load).
 * For the conflict queue of four loads, only after a load has lost
   arbitration: it is high in the cycle after one in which the loads waiting
   plus the loads taken, without a dropped slot-0 load, plus 2 exceed 4. Loads

@@ -1313,8 +1313,10 @@ Run                     Content
                         interleaved fills, back-to-back beats from a prompt L2, a miss
                         during a drain, every entry busy and no request credits, beats
                         for entries with no read open
-``test=independent``    misses filling at the peak load rate beside independent bundles,
-                        for the figure ``independent_stalls``
+``test=independent``    two bundles of two misses to absent lines in consecutive cycles,
+                        then misses in one or both slots and in runs of consecutive
+                        bundles beside independent bundles, for the figure
+                        ``independent_stalls``
 ``test=conflicts``      bank conflicts, two loads to one word, two loads to one
                         destination, a full conflict queue
 ``test=stores``         a load and a store to one word in both orders, hit and miss, with
@@ -1327,9 +1329,11 @@ Run                     Content
                         error counters, status and the interrupt
 ``test=scoreboard``     a stalled bundle with loads, ``ld_stall`` high with ``sb_stall``
                         low, fill clears, two loads to one destination, empty issue slots
-``test=capacity``       every way of a set and round-robin eviction, hits while fewer
-                        lines than entries are outstanding, the miss file and the wait
-                        queue full with ``ld_hold``, request credits used up
+``test=capacity``       every way of a set and round-robin eviction, a burst of
+                        ``MISS_ENTRIES`` - 1 lines in bundles of two misses with no
+                        ``ld_stall`` from its first miss, hits while fewer lines than
+                        entries are outstanding, the miss file and the wait queue full
+                        with ``ld_hold``, request credits used up
 ``test=reset``          reset in mid-traffic at the minimum length with a transfer on
                         every port as ``rst_n`` falls, an access in the first cycle after
                         reset ends, reset alone, reset in each cycle of a register write
@@ -1345,9 +1349,12 @@ window, and must be at least 1.98. ``hit_latency_cycles`` is the cycle of the
 register-file write less the cycle of taking, less one, over hits without a
 conflict, and must be at most 8. ``hit_latency_spread_cycles`` is its range over
 the four banks and must be 0. ``independent_stalls`` counts the cycles in which
-a bundle that names no register pending on a miss waits with ``ld_stall`` or
-``sb_stall`` high, in a run without stores or bank conflicts that keeps an entry
-free, and must be 0.
+a bundle that names no register pending on a miss, or an empty issue slot,
+waits with ``ld_stall`` or ``sb_stall`` high while fewer than ``MISS_ENTRIES``
+lines are outstanding, in a run without stores or bank conflicts, and must be
+0. A line counts as outstanding from the cycle in which its miss is taken until
+40 cycles after its last fill write, which covers an INSTALL's limits of
+section 4.3 (16 cycles for its read half, then 21 for its WRITE).
 
 The top never sends the bank request fields that its own address generation
 and arbiter exclude, such as sizes 6 and 7, a WRITE without a read half, or a
