@@ -9,8 +9,8 @@ followed. R18 to R22 were found while the specification was written, R23 to R25 
 the hold repair of the routed levels, R26 to R28 in the preparation of
 the release, R31 and R32 when release 1.1's constraints were read for the hand-off,
 R33 to R36 when the bank's floorplan was fitted to those constraints, and
-R37 and R38 from release run 04, and R39 from the bank's crossing count at
-the locked outline. Every fix
+R37 and R38 from release run 04, R39 from the bank's crossing count at
+the locked outline, and R40 from the miss-path stall tests. Every fix
 below is part of the Tilapia-LDU Specification and the Tilapia-LDU Interface.
 Bench runs are named by their plusargs. The protocol models are run by
 ``make model`` outside CI. The floorplan check is the project's own script
@@ -102,7 +102,8 @@ The findings are given in the following table.
        register, 16 entries and the pending bits) come to about 5,400
        flip-flops, so the top is nearer 24,000 cells than 16,000.
      - medium
-     - The wait queue is sized for the loads in flight only. The first synthesis
+     - The wait queue is sized from the loads in flight, the free miss entries
+       and the stores (Tilapia-LDU Specification, section 5.2). The first synthesis
        counts both levels, sets ``MISS_ENTRIES`` within 8 to 24 nearest the
        estimate, and the planned sizes are corrected without padding or cutting
        function.
@@ -436,3 +437,16 @@ The findings are given in the following table.
        (six floorplans; the chosen one 0.60 at its tightest full cut, global
        route 118% and 1.1%); release run 05 (0.61, electrical check passing
        at both levels with no data pin over 160 ps)
+   * - R40
+     - Two bundles of two misses to two absent lines in consecutive cycles
+       stand in the wait queue's buffer and head registers together for one
+       cycle. ``ld_hold`` counted more than 2 queued loads, so ``ld_stall``
+       rose for one cycle with two of the eight entries busy, against the
+       requirement that a miss never stalls an independent bundle.
+     - high
+     - ``ld_hold`` rises only when the queued loads exceed the free entries by
+       more than 4, and the queue is ``MISS_ENTRIES`` deeper to hold them
+       (section 5.2 of the Tilapia-LDU Specification).
+     - ``test=capacity`` (no ``ld_stall`` from the first miss of its burst)
+       and ``test=independent`` (0 stalls), each failing on the former rule
+       (3 stall cycles and 33 stalls); release run 06
