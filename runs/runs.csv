@@ -65,3 +65,5 @@ bank_17_c27,461f666,ldu_bank,sign-off (whole run; scratch),14.0,0.0,10.7,118% ti
 release_05_clean_first,7fa0989,both,sign-off (clean checkout),14.0 bank,0.0,10.7 bank,118% tightest and 1.1% above 100% in the bank,bank deck passes; top deck fails M4.S.2 (2) and M5.S.2 (2),27789,SIGNOFF PASS ldu_bank; SIGNOFF FAIL tilapia_ldu on drc: PDN via 32 nm from the way 2 check-bit macro's pins and a top wire 36 nm from a bank wire in an abstract pin corridor; 56 min 23 s
 release_05_clean_second,2ad98f7,both,sign-off (clean checkout),29.6 bank,0.0,3.9 bank,139% tightest and 1.4% above 100% in the bank,decks pass; top routing check fails Lef58EolKeepOut/M5 (4368),27789,SIGNOFF PASS ldu_bank; SIGNOFF FAIL tilapia_ldu on routing: the abstract kept the pins' own-track wires closed within the end-of-line keep-out of the top's wires; 59 min 43 s
 release_05_clean,a1e7d7d,both,sign-off (clean checkout),24.7 top,0.0,12.2 top,139% tightest and 1.4% above 100% in the bank,0 router markers; decks pass on their windows,27789 and 148256,SIGNOFF PASS ldu_bank and tilapia_ldu (bank setup +29.6 ps and hold +3.9 ps); flat timing setup +5.4 ps at SS and hold +4.1 ps at FF; scan flush outline channels drop sum SLVT clock-slew and crossing count pass; views check passes at b7d5d50 on the same build; hold buffers 779 (4.8%) a bank and 3693 (6.4%) at the top; mutants 30/30 20/20 and 29/30 19/20 (survivors 20 and 98); 76 min 41 s
+release_06_s35,1395f2a,both,sign-off (scratch),25.3 top,0.0,12.1 top,139% tightest and 1.4% above 100% in the bank,0 router markers; decks pass on their windows,27789 and 148256,the wait queue's new hold rule alone: SIGNOFF PASS ldu_bank; tilapia_ldu passes every check but record (locked figures of release run 05: synth_cells 38560 against 36049); own checks pass; bank func clock-path limit at 10 ps: electrical check passes 19 of 19 (tool row stands)
+release_06_clean,e7c4794,both,sign-off (clean checkout),25.3 top,0.0,12.1 top,139% tightest and 1.4% above 100% in the bank,0 router markers; decks pass on their windows,27789 and 148256,SIGNOFF PASS ldu_bank and tilapia_ldu (bank setup +29.6 ps and hold +3.9 ps); flat timing setup +5.4 ps at SS and hold +4.1 ps at FF with eight stages on every bank; scan flush outline channels drop sum SLVT clock-slew and crossing count pass; views check passes; hold buffers 779 (4.8%) a bank and 3080 (5.2%) at the top; independent_stalls 0; mutants 30/30 20/20 and 29/30 19/20 (survivors 20 and 98); 96 min 3 s
