@@ -113,5 +113,5 @@ The cycle 7 slack is the worst setup and hold slack from the B6 registers of
 each bank instance to R7, as the flat timing check reports it for its session
 of the func mode at the slow corner. A routed length counts the wiring of the
 DEF, without vias. The tables in this checkout were read from the layouts of
-release run 05 (commit a1e7d7d), and their slack from that run's flat timing
+release run 06 (commit e7c4794), and their slack from that run's flat timing
 check, which passed in all four sessions.
