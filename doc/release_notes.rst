@@ -2,19 +2,20 @@
 Tilapia-LDU Release Notes
 ############################
 
-Release 1.2 of Tilapia-LDU is the nonblocking load unit and 128 KB four-bank
+Release 1.3 of Tilapia-LDU is the nonblocking load unit and 128 KB four-bank
 L1 data cache of one VLIW DSP core, in ASAP7 at 937.5 MHz, as one hard block
 ``tilapia_ldu`` that holds four placements of the bank partition ``ldu_bank``.
-Release 1.2 is signed off (tag ``v1.2``, commit ``1cbb127``): its clean run at
-commit ``a1e7d7d`` gave SIGNOFF PASS at both levels, and the project's own
-checks passed on its layouts (section 2.2). Release 1.1 (tag ``v1.1``, commit
-``cee9e94``) was the release before it. Release 1.2 keeps the RTL, the
-outline and the locked limits, sets the design-rule limits in every
-constraint file, times ``scan_en`` in the shift mode, and rebuilds both levels
-on a bank floorplan fitted to the nets that cross it. These notes give what
-the release holds, what changed, the run that its figures come from, what is
-signed off, and what stays open. Section 3 keeps the notes of release 1.1 and
-section 4 those of release 1.0.
+Release 1.3 is signed off (tag ``v1.3``): its clean run at
+commit ``e7c4794`` gave SIGNOFF PASS at both levels, and the project's own
+checks passed on its layouts (section 2.2). Release 1.2 (tag ``v1.2``, commit
+``1cbb127``) was the release before it. Release 1.3 mends the miss path's
+``ld_stall``, which release 1.2 raised while miss entries were free, adds the
+bench tests that see such a stall, corrects the interface and the
+specification in ten places, and rebuilds both levels; the bank's RTL and
+layout flow are unchanged. These notes give what the release holds, what
+changed, the run that its figures come from, what is signed off, and what
+stays open. Section 3 keeps the notes of release 1.2, section 4 those of
+release 1.1 and section 5 those of release 1.0.
 
 ==========
 1 Contents
@@ -41,7 +42,116 @@ its design in the Tilapia-LDU Specification, and its budgets and boundary in
 the Tilapia-LDU Integration Notes.
 
 =============
-2 Release 1.2
+2 Release 1.3
+=============
+
+Release 1.3 mends the miss path's ``ld_stall``: release 1.2 raised it while
+miss entries were free, against the requirement that a miss never stalls an
+independent bundle. Its figures come from release run 06 at commit
+``e7c4794``.
+
+2.1 What changed
+----------------
+
+* The miss wait queue raises ``ld_hold`` only when the loads that it holds
+  after an edge exceed the miss entries free after that edge by more than 4
+  (Tilapia-LDU Specification, section 5.2). The miss file counts its free
+  entries in a register, checked against its busy flags by an assertion. The
+  queue holds ``MISS_ENTRIES`` + 34 operations, 42 at the built 8 entries: up
+  to ``MISS_ENTRIES`` + 26 loads (4 beyond the free entries before it holds,
+  and 22 that can still arrive once ``ld_stall`` rises) and the 8 stores of
+  the write buffer. In release 1.2 it rose when more than 2 loads stood in
+  the queue, so that two bundles of two misses in consecutive cycles raised
+  ``ld_stall`` for one cycle with every entry free.
+* The testbench sees such a stall. ``test=capacity`` counts ``ld_stall`` from
+  the first miss of its burst of ``MISS_ENTRIES`` - 1 lines in bundles of two
+  misses, and ``test=independent`` opens with two bundles of two misses to
+  absent lines in consecutive cycles and then sends misses in one or both
+  slots and in runs of consecutive bundles, counting every stall of a bundle
+  that needs no outstanding load from the cycle in which a miss is taken
+  (section 14.1). On release 1.2's RTL they read 3 stall cycles and 33
+  (both fail); on release 1.3's, 0 and 0.
+* The interface and the specification are corrected in ten places: the
+  conflict queue's ``ld_stall`` rule and its forced-store exception, the
+  ``st_stall`` rule of the write buffer with the number of stores that raise
+  it, the scan ports' func budget (430 ps in, 480 ps out), the bank's M6
+  stripes at its 135.0 um height, the victim counter, the uncorrectable
+  granules of a load, the undefined bytes of a write flit, the next register
+  request after one dropped early, and a second invalidate-all write by its
+  edge.
+* The RTL change alters the top's netlist only. Both levels are rebuilt and
+  signed off from an empty build folder; the bank's layout is that of
+  release 1.2's floorplan and flow.
+
+The change comes after the RTL freeze (section 12.1 of the specification)
+because a test of the requirements failed on the frozen RTL.
+
+2.2 Release run 06
+------------------
+
+``make signoff PNR_SO_JOBS="8 --record"`` from a fresh clone of commit
+``e7c4794``, into an empty build folder at four layout threads, ran for
+96 min 3 s and ended with status 0::
+
+    SIGNOFF PASS ldu_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tilapia_ldu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Flat timing, with the eight register stages on every bank's path, the scan
+flush (4 and 20 chains), the outline, channel, drop-sum, SLVT, clock-slew and
+crossing-count checks passed on its layouts, and each of them failed its bad
+input. ``make handoff`` on that build passed its views check at both
+levels. The bank's figures equal release run 05's but for the bench's cycle
+count and activity. The figures are set against release 1.2
+(release run 05) in the following table; the run's record is
+runs/release_06_clean.rst.
+
+=========================================  ======================  ======================
+Figure                                     Release 1.2 (run 05)    Release 1.3 (run 06)
+=========================================  ======================  ======================
+``independent_stalls`` (new tests)         33 on release 1.2's RTL 0
+``ld_stall`` cycles in ``test=capacity``   3 on release 1.2's RTL  0
+Synthesized cells, top                     36,049                  38,560
+Bank setup and hold slack (sign-off)       +29.6 and +3.9 ps       +29.6 and +3.9 ps
+Top setup and hold slack (sign-off)        +24.7 and +12.2 ps      +25.3 and +12.1 ps
+Flat setup at SS, hold at FF               +5.4 and +4.1 ps        +5.4 and +4.1 ps
+Port registers from their mean (flat)      38.7 ps at SS           30.2 ps at SS
+Data transition, limit 160 ps              154.5 ps (bank, SS)     154.5 ps (bank, SS)
+Clock transition, top, 88/60/60 ps         73.6/55.9/52.2 ps       71.0/45.3/43.5 ps
+Bank hold buffers                          779 (4.8%)              779 (4.8%)
+Top hold buffers                           3,693 (6.4%)            3,080 (5.2%)
+Static IR drop, sum of both levels         1.78% and 2.00%         1.78% and 2.00%
+SLVT share, bank and top                   9.8% and 12.4%          9.8% and 10.3%
+Mutants caught, top                        29 of 30, 19 of 20      29 of 30, 19 of 20
+=========================================  ======================  ======================
+
+2.3 Open items
+--------------
+
+The open items of release 1.3 are given in the following table; those of
+release 1.2 stand as section 3.3 gives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Figure and reason
+   * - ``test=capacity`` at 24 entries
+     - The bench's capacity run fails at ``MISS_ENTRIES`` = 24 on the
+       testbench's own choice of destination: its capacity check loads into
+       ``r20``, which a miss still held in the queue names, so the scoreboard
+       holds the bundle. The release builds 8 entries, at which it passes.
+       Listed as a miss.
+   * - Pipeline protocol model
+     - ``protocol/ldu_pipeline.m`` still holds release 1.2's hold rule (more
+       than 2 queued loads) and was not run on this release; it checks no
+       property of ``ld_stall``.
+   * - Earlier figure of independent bundles
+     - Releases 1.0 to 1.2 gave 0 stalls from tests that could not see one;
+       their RTL stalls (section 3).
+
+=============
+3 Release 1.2
 =============
 
 Release 1.2 closes two gaps of release 1.1's constraints: no constraint file
@@ -49,7 +159,7 @@ set a transition, fanout or capacitance limit, and ``scan_en`` was a constant
 in both modes (design review R31 and R32). Its figures come from release run
 05 at commit ``a1e7d7d``.
 
-2.1 What changed
+3.1 What changed
 ----------------
 
 * Every constraint file of both levels and both modes sets the design-rule
@@ -92,7 +202,7 @@ in both modes (design review R31 and R32). Its figures come from release run
   clocks by a multicycle path, a layout target only, and repairs setup with
   15 ps in hand; sign-off times ``scan_en`` in the shift mode.
 
-2.2 Release run 05
+3.2 Release run 05
 ------------------
 
 ``make signoff PNR_SO_JOBS="8 --record"`` from a fresh clone of commit
@@ -137,11 +247,11 @@ SLVT share, bank and top                   16.2% and 12.4%         9.8% and 12.4
 Mutants caught, top                        29 of 30, 19 of 20      29 of 30, 19 of 20
 =========================================  ======================  ======================
 
-2.3 Open items
+3.3 Open items
 --------------
 
 The open items of release 1.2 are given in the following table; those of
-release 1.1 stand as section 3.4 gives them, except that the bank's SRAM read
+release 1.1 stand as section 4.4 gives them, except that the bank's SRAM read
 data and register-to-register hold buffers are gone.
 
 .. list-table::
@@ -169,13 +279,13 @@ data and register-to-register hold buffers are gone.
      - Setup +5.4 ps at SS (B5 to B6 in every bank) and hold +4.1 ps at FF,
        against +19.1 and +10.2 ps in release 1.1.
    * - Mutants 98 and 20
-     - As release 1.1 lists them (section 3.4).
+     - As release 1.1 lists them (section 4.4).
 
 =============
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 What changed
+4.1 What changed
 ----------------
 
 * The bank's SRAM clock lead is built to a window that holds at both corners,
@@ -204,11 +314,11 @@ data and register-to-register hold buffers are gone.
   section 11.1; design review R30).
 * A proof harness states that no write of a store slot is sent between the
   slot's take and its release (``formal/store_flits/``, ``make
-  proof-store-flits``); it is not decided (section 3.4).
+  proof-store-flits``); it is not decided (section 4.4).
 * Three floorplans were tried for the bank's routing margin (bank runs 12 to
   14); none met the target and none was adopted.
 
-3.2 Source of the figures
+4.2 Source of the figures
 -------------------------
 
 Every figure of this section comes from release run 03: ``make signoff``
@@ -225,7 +335,7 @@ Both runs are recorded in ``release_03``; release runs 01 and 02 and bank
 runs 11 to 14 in their own records. The bank's layout equals release run
 02's byte for byte.
 
-3.3 Release 1.0 and 1.1
+4.3 Release 1.0 and 1.1
 -----------------------
 
 The figures of both releases are given in the following table. Those of
@@ -267,11 +377,11 @@ DRC and LVS                                clean                   clean
 Views check                                passes                  passes
 =========================================  ======================  ======================
 
-3.4 Open items
+4.4 Open items
 --------------
 
 The open items of release 1.1 are given in the following table; those of
-release 1.0 that are not named here stand as section 4.3 gives them.
+release 1.0 that are not named here stand as section 5.3 gives them.
 
 .. list-table::
    :header-rows: 1
@@ -334,13 +444,13 @@ release 1.0 that are not named here stand as section 4.3 gives them.
        holds the 60 ps limit at TT (48.0 and 45.0 ps).
 
 =============
-4 Release 1.0
+5 Release 1.0
 =============
 
 The rest of these notes are those of release 1.0, whose figures come from
 release run 01 at commit ``b208776``.
 
-4.1 Source of the figures
+5.1 Source of the figures
 -------------------------
 
 Every figure below comes from release run 01, which rebuilt both levels from
@@ -363,7 +473,7 @@ the layout flow, so the layouts of the clean run are those of the release.
 The runs and their report lines are recorded in the run record
 ``release_01``.
 
-4.2 Signed-off results
+5.2 Signed-off results
 ----------------------
 
 Both levels give SIGNOFF PASS from the installed sign-off command, with 28
@@ -399,7 +509,7 @@ The views check of ``make handoff`` passes at both levels. The bank's Liberty
 arcs agree with its routed timing within 1.1 ps and the top's within 1.6 ps,
 with no arc optimistic by more than the Liberty's rounding of 0.01 ps.
 
-4.3 Open items
+5.3 Open items
 --------------
 
 The open items and limitations of release 1.0 are given in the following
