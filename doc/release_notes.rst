@@ -5,7 +5,7 @@ Tilapia-LDU Release Notes
 Release 1.3 of Tilapia-LDU is the nonblocking load unit and 128 KB four-bank
 L1 data cache of one VLIW DSP core, in ASAP7 at 937.5 MHz, as one hard block
 ``tilapia_ldu`` that holds four placements of the bank partition ``ldu_bank``.
-Release 1.3 is signed off (tag ``v1.3``): its clean run at
+Release 1.3 is signed off (tag ``v1.3``, commit ``cedc195``): its clean run at
 commit ``e7c4794`` gave SIGNOFF PASS at both levels, and the project's own
 checks passed on its layouts (section 2.2). Release 1.2 (tag ``v1.2``, commit
 ``1cbb127``) was the release before it. Release 1.3 mends the miss path's

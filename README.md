@@ -19,24 +19,25 @@ the east end.
 
 ### Release 1.3: signed off
 
-Release 1.3 is signed off (git tag `v1.3`). It mends the miss
-path's `ld_stall`. Release 1.2's miss wait queue raised `ld_hold`, which the
+Release 1.3 is signed off (git tag `v1.3`, commit cedc195). It mends the
+miss path's `ld_stall`. Release 1.2's miss wait queue raised `ld_hold`, which the
 front end ORs into `ld_stall`, when more than 2 loads stood in it, so two
 bundles of two misses in consecutive cycles stalled the issue stage for one
 cycle with every miss entry free, against the requirement that a miss never
 stalls an independent bundle. The queue now raises it only when the loads in
 it exceed the free miss entries by more than 4, and holds `MISS_ENTRIES` + 34
 operations, 42 at the built 8 entries (Tilapia-LDU Specification, section
-5.2). The change to the frozen RTL answers a failing test (section 12.1):
+5.2). The change to the frozen RTL answers a failing test (Tilapia-LDU
+Specification, section 12.1):
 
 - `test=capacity` counts `ld_stall` from the first miss of its burst of
   `MISS_ENTRIES` - 1 lines in bundles of two misses, and `test=independent`
   sends two bundles of two misses in consecutive cycles, then misses in one
   or both slots and in runs of consecutive bundles, counting every stall of a
-  bundle that needs no outstanding load (section 14.1). On release 1.2's RTL
+  bundle that needs no outstanding load (specification, section 14.1). On release 1.2's RTL
   they read 3 and 33 stall cycles and fail; on release 1.3's, 0 and 0.
-- The interface and the specification are corrected in ten places (release
-  notes, section 2.1), among them the scan ports' func budget of 430 ps in
+- The interface and the specification are corrected in ten places (Tilapia-LDU
+  Release Notes, section 2.1), among them the scan ports' func budget of 430 ps in
   and 480 ps out, which the constraints already used.
 
 Its clean run, release run 06 (`runs/release_06_clean.rst`), rebuilt both
@@ -47,8 +48,8 @@ timing passed in both modes at SS and FF, with the eight register stages on
 every bank's path and `scan_en` timed to all 21,242 scan flip-flops and clock
 gates in shift; the scan flush passed on the bank's 4 and the top's 20 chains;
 the outline, channel, drop-sum, SLVT, clock-slew and crossing-count checks
-passed, and each of those checks failed its bad input. `make handoff` on the same build passed its views check at both levels. The bank's
-RTL, constraints and flow are those of release 1.2, and its figures equal
+passed, and each of those checks failed its bad input. `make handoff` on
+the same build passed its views check at both levels. The bank's RTL, constraints and flow are those of release 1.2, and its figures equal
 release run 05's but for the bench's cycle count and the power from its
 activity. Commits after `e7c4794` change only documents and records.
 No ECO or metal-change script of an earlier layout is left unused: the
