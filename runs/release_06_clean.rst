@@ -239,8 +239,12 @@ What was not run
   above 2 queued loads, ``protocol/ldu_pipeline.m``) and was not run again;
   it takes that rule as a limit on its inputs and checks no property of
   ``ld_stall``, so it could not show the stall.
-- The bench at ``MISS_ENTRIES`` = 24 was not part of the run; its
-  ``test=capacity`` fails there on the testbench's own choice of ``r20``.
+- The bench at ``MISS_ENTRIES`` = 24 is not part of the run. Run apart, on
+  this commit's sources with the top's default set to 24 (``signoff run
+  --only design,bench``), 13 of its 14 runs passed, ``test=independent``
+  with ``independent_stalls`` 0 and no assertion failing; ``test=capacity``
+  failed ("no L2 read for line 001341 after 400 cycles") on the testbench's
+  own choice of ``r20``, which a miss still held in the queue names.
 - No ECO or metal-change script of an earlier layout stands unused: the
   routed repair (``flow/scripts/eco_*.tcl``) is part of the flow and ran on
   this layout.

@@ -150,7 +150,9 @@ Open items of release 1.3, each with its figure in the release notes:
 - `test=capacity` fails at `MISS_ENTRIES` = 24, on the testbench's own choice
   of destination: its capacity check loads into `r20`, which a miss still
   held in the queue names, so the scoreboard holds the bundle. The release
-  builds 8 entries, at which it passes. Listed as a miss.
+  builds 8 entries, at which it passes. The other 13 runs pass at 24
+  entries, `test=independent` with 0 stalls (`runs/release_06_clean.rst`).
+  Listed as a miss.
 - `independent_stalls` counts a line as outstanding until 40 cycles after its
   last fill write, and is counted in `test=independent` only.
 - The pipeline protocol model (`protocol/ldu_pipeline.m`) still holds
