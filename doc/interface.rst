@@ -1190,13 +1190,16 @@ It is high in the following cases only.
   CLEARs (section 5.4).
 * For the miss path, in the cycle after one in which the loads in the miss
   wait queue exceed the free miss entries by more than 4 (Tilapia-LDU
-  Specification, section 5.2). Two misses a cycle that leave the queue as
-  they arrive keep at most four loads in it, so it rises only once every
-  entry is busy, or when loads held behind stores outnumber the free entries
-  by more than 4. It does not rise for the miss path while fewer than
-  ``MISS_ENTRIES`` lines are outstanding (``test=capacity``, a burst of seven
-  lines in bundles of two misses, and ``test=independent``, 0 stalls of
-  bundles that need no outstanding load).
+  Specification, section 5.2), counting every load in the queue, also one that
+  will merge into another load's entry. Two misses a cycle that leave the
+  queue as they arrive keep at most four loads in it, so without stores among
+  the misses it rises only once every entry is busy, and it does not rise for
+  the miss path while fewer than ``MISS_ENTRIES`` lines are outstanding
+  (``test=capacity``, a burst of ``MISS_ENTRIES`` - 1 lines in bundles of two
+  misses, and ``test=independent``, 0 stalls of bundles that need no
+  outstanding load). A store leaves the queue by itself, in a cycle in which
+  no load leaves, so with stores among the misses it can rise while entries
+  are free and fewer than ``MISS_ENTRIES`` lines are outstanding.
 * For the conflict queue of four loads, only after a load has lost
   arbitration: it is high in the cycle after one in which the loads waiting
   plus the loads taken, without a dropped slot-0 load, plus 2 exceed 4. Loads
