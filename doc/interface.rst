@@ -1261,6 +1261,17 @@ one store are adjacent in that order. The L2 applies requests in the order
 received, so a read returns the line with every earlier write and without any
 later one.
 
+Requests wait in the unit's request queue while no credit is held. The queue
+holds ``MISS_ENTRIES`` + 16 requests, one read for each entry and the two write
+flits of each store write buffer slot, so it never refuses one.
+``test=capacity`` (request queue with no credit) lets the unit use up its
+request credits once at least two queues' worth of requests have been sent,
+then has six to eight stores taken and a miss for every entry, and holds the
+credits back for 60 cycles more: at 8 entries, after 223 requests, 7 stores
+and 8 misses wait, 22 requests at once. Once the credits return it checks
+that each read leaves once and each write flit once, in the order of its
+store.
+
 Each beat uses one fill credit. The fill credits of section 4.6 are returned
 after initialisation, and then one for each beat that the unit takes. It
 returns one credit in every cycle in which it owes one, so the credit of a beat
@@ -1575,8 +1586,10 @@ fill beat of the open reads, as long as the L2 answers every read. With request
 credits withheld it does not end. Each entry left to drain after the last beat
 takes up to 16 cycles. ``test=registers`` holds the run of invalidate-all under a
 miss to a new line every four cycles and a store in every cycle to this bound,
-with 225 cycles measured, checks that inval_busy is seen, and that a second
-write while a fill is still held starts nothing more (section 5.5).
+with 225 cycles measured, checks that inval_busy is seen, that inval_done still
+reads 1 40 cycles after the end and after a write of 1 to every other bit of
+STATUS, and is cleared by its own W1C, and that a second write while a fill
+is still held starts nothing more (section 5.5).
 
 5.5 Register writes during traffic
 ----------------------------------

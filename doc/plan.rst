@@ -1333,13 +1333,16 @@ Run                     Content
                         ``MISS_ENTRIES`` - 1 lines in bundles of two misses with no
                         ``ld_stall`` from its first miss, hits while fewer lines than
                         entries are outstanding, the miss file and the wait queue full
-                        with ``ld_hold``, request credits used up
+                        with ``ld_hold``, request credits used up, a read for
+                        every entry and six to eight stores' write flits waiting
+                        together in the request queue with no request credit
 ``test=reset``          reset in mid-traffic at the minimum length with a transfer on
                         every port as ``rst_n`` falls, an access in the first cycle after
                         reset ends, reset alone, reset in each cycle of a register write
                         and of a fill and its drain, reset during initialisation
 ``test=registers``      register map and reset values, write-1-to-clear, counters,
-                        invalidate-all under sustained misses, access against
+                        invalidate-all under sustained misses, ``inval_done`` held
+                        until its own write-1-to-clear, access against
                         invalidate-all and reset
 ``test=random``         random mixed traffic against the reference model
 ======================  ==================================================================
