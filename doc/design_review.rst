@@ -287,15 +287,20 @@ The findings are given in the following table.
        at its release, and read only when a write of that slot is sent to the
        L2. If a write of a slot could go out between its take and its
        release, the count written at the take would decide when the slot is
-       freed; control mutant 98, which inverts that value, survives the
-       bench.
+       freed. Control mutant 98, drawn on that value, survived the bench of
+       release 1.3.
      - low
      - None needed if no such write exists: a slot's writes are queued only
        at its release, and a slot is offered again only once its last write
        is sent. A proof harness on the store buffer and the L2 link as
        written states this; its base case holds and its induction was not
-       decided in 30 minutes (75 at depths 1 and 2), so the mutant stays open, argued equivalent
-       and not proven.
+       decided in 30 minutes (75 at depths 1 and 2), so the property is
+       argued and not proven. Since the bench's request-queue section was
+       added to ``test=capacity``, the sign-off's mutant check finds mutant
+       98 caught in that run's later section with one request credit (a
+       write flit with no byte enabled), while the RTL with a count of 1, 2
+       or 3 written at the take passes ``test=capacity`` at seeds 1 to 3 in
+       the simulator; what the run sees of the drawn mutant is not known.
      - ``make proof-store-flits`` (undecided, a listed miss),
        ``make proof-store-flits-cases`` (a buffer that frees a slot one write
        early fails from reset)

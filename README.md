@@ -26,6 +26,14 @@ loads in it exceed the free miss entries by more than 4, and holds
 Specification, section 5.2). What changed from release 1.2 is given in the
 Tilapia-LDU Release Notes, section 2.1.
 
+Since the release the bench holds two more checks (commit dc5c8a1), with
+the RTL, constraints and layout unchanged: `test=capacity` fills the L2
+request queue with the reads of every miss entry and the write flits of a
+full store write buffer while no request credit is held, after the queue has
+gone round more than twice, and `test=registers` reads `inval_done` still set
+40 cycles after an invalidate-all and after writes of 1 to the other STATUS
+bits (Tilapia-LDU Interface, sections 4.4 and 5.4).
+
 `test=capacity` counts `ld_stall` from the first miss of its burst of
 `MISS_ENTRIES` - 1 lines in bundles of two misses, and `test=independent`
 sends two bundles of two misses in consecutive cycles, then misses in one or
@@ -136,10 +144,18 @@ Open items of release 1.3, each with its figure in the release notes:
   294, 301 of the top's 1,505).
 - Flat timing passes with 5.4 ps of setup at SS (B5 to B6 in every bank) and
   4.1 ps of hold at FF.
-- At the top, control mutant 98 survives, argued equivalent and not proven
-  (`make proof-store-flits` is undecided), and mutant 20, the inverted test
-  pin of one B5 clock gate, changes no port and is caught by the project's
-  clock gate check (`make check-clock-gates-cases`).
+- At the top, mutant 20, the inverted test pin of one B5 clock gate, changes
+  no port and is caught by the project's clock gate check (`make
+  check-clock-gates-cases`). Control mutant 98 survived release 1.3's bench,
+  argued equivalent and not proven (`make proof-store-flits` is undecided).
+  Since commit dc5c8a1 the sign-off's mutant check finds it caught by
+  `test=capacity`, on a write flit with no byte enabled in cycle 8354, which
+  lies in the run's section with one request credit through a reset; that
+  section's random traffic changed when the request-queue section was added
+  ahead of it. The same change written into the RTL, a count of 1, 2 or 3
+  written at the slot's take, passes `test=capacity` at seeds 1 to 3 in the
+  simulator (3 also at seeds 4 to 12), so what that run sees of the mutant as
+  drawn is not known here.
 - `test=capacity` fails at `MISS_ENTRIES` = 24, on the testbench's own choice
   of destination: its capacity check loads into `r20`, which a miss still
   held in the queue names, so the scoreboard holds the bundle. The release
